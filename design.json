@@ -1,0 +1,35 @@
+{
+  "top": "xcor",
+  "files": [
+    "rtl/xcor_sync.sv",
+    "rtl/xcor_reset_sync.sv",
+    "rtl/xcor_clock_gate.sv",
+    "rtl/xcor_sram_sp512x64.sv",
+    "rtl/xcor_sram_tp256x32.sv",
+    "rtl/xcor_sram_tp512x32.sv",
+    "rtl/xcor.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.474, "target_ns": 8.474},
+    {"port": "clk_smp", "period_ns": 25.0, "target_ns": 25.0},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_smp_n", "active": "low", "sync": false},
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/xcor_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/xcor_func.sdc"]},
+  "goal": {"figure": "bench_hypothesis_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

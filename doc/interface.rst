@@ -1,0 +1,221 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst  Sinope-XCOR ports, registers and interface behaviour
+.. ---------------------------------------------------------------------------
+
+=====================================
+Sinope-XCOR interface
+=====================================
+
+1 Ports
+=======
+
+``xcor`` has three mutually asynchronous clock domains. Each has an
+active-low reset that is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The ports are listed below.
+
+================  =====  ======  ========  ==================================
+Port              Dir    Width   Domain    Function
+================  =====  ======  ========  ==================================
+``clk_core``      in     1       --        core clock, 118 MHz
+``rst_core_n``    in     1       async     core reset
+``clk_smp``       in     1       --        sample clock, 40 MHz
+``rst_smp_n``     in     1       async     sample reset
+``smp_a_i``       in     12      clk_smp   channel A in-phase sample
+``smp_a_q``       in     12      clk_smp   channel A quadrature sample
+``smp_b_i``       in     12      clk_smp   channel B in-phase sample
+``smp_b_q``       in     12      clk_smp   channel B quadrature sample
+``smp_valid``     in     1       clk_smp   sample qualifier
+``smp_start``     in     1       clk_smp   first sample of a burst, with
+                                           ``smp_valid``
+``hclk``          in     1       --        AHB clock, 50 MHz
+``hresetn``       in     1       async     AHB reset
+``hsel``          in     1       hclk      slave select
+``haddr``         in     12      hclk      byte address
+``htrans``        in     2       hclk      transfer type
+``hwrite``        in     1       hclk      write
+``hsize``         in     3       hclk      transfer size
+``hburst``        in     3       hclk      burst type, not used
+``hprot``         in     4       hclk      protection, not used
+``hwdata``        in     32      hclk      write data
+``hready``        in     1       hclk      bus ready
+``hreadyout``     out    1       hclk      slave ready
+``hresp``         out    1       hclk      response, 1 is ERROR
+``hrdata``        out    32      hclk      read data
+``irq``           out    1       hclk      interrupt, active high level
+``scan_en``       in     1       --        scan shift enable
+``test_mode``     in     1       --        test mode, bypasses reset
+                                           synchronizers
+``scan_in``       in     8       --        scan chain inputs
+``scan_out``      out    8       --        scan chain outputs
+================  =====  ======  ========  ==================================
+
+In functional operation ``scan_en`` and ``test_mode`` are 0.
+
+2 Sample interface
+==================
+
+2.1 Normal operation
+--------------------
+
+Samples are registered on the rising edge of ``clk_smp`` when ``smp_valid``
+is 1. Each 12-bit component is two's complement. A sample with both
+``smp_valid`` and ``smp_start`` set is sample 0 of a burst, and the next
+2,047 valid samples complete it. Invalid cycles may fall anywhere inside a
+burst. When the 2,048th sample has been written the burst store holds
+samples and the ``CAPTURED`` cause is set. Valid samples outside a burst are
+ignored.
+
+2.2 Conflicts
+-------------
+
+The outcome of each conflict on the sample interface is fixed.
+
+================================  ============================================
+Case                              Outcome
+================================  ============================================
+``smp_start`` during a capture    capture restarts at sample 0 with this
+                                  sample
+``smp_start`` during a search     the burst is dropped, ``OVERRUN`` is set,
+                                  the burst store is untouched
+``smp_start`` with a stored       the old burst or its spectra are replaced
+burst and no search
+``rst_smp_n`` during a capture    the burst ends, the burst store is empty,
+                                  ``CAPTURE_LOST`` is set, no word older
+                                  than the reset is written afterwards
+``rst_core_n`` during a capture   the burst is lost, the burst store is empty
+                                  after the core reset
+Samples in the first two          ignored; the third and later cycles are
+``clk_smp`` cycles after          accepted
+``rst_smp_n`` rises
+================================  ============================================
+
+3 AHB-Lite slave
+================
+
+3.1 Transfers
+-------------
+
+The slave accepts single 32-bit transfers (``hsize`` = 2) at word-aligned
+addresses. ``hburst`` and ``hprot`` are ignored, so bursts are taken as
+single transfers. IDLE and BUSY transfers get a zero-wait OKAY response.
+Every register access crosses into ``clk_core``, so a NONSEQ or SEQ
+transfer is answered after a number of wait states that depends on the
+clock phases, typically 4 to 7 ``hclk`` cycles. Read data is valid in the
+last cycle of the data phase.
+
+The following transfers get a two-cycle ERROR response and have no effect.
+
+- ``hsize`` other than 2, or ``haddr[1:0]`` not zero
+- an address outside the register map
+- a write to ``GRID_COUNT`` to ``DETECT`` while ``STATUS.BUSY`` is 1
+- any transfer while the core is in reset, as seen by ``hclk``
+
+3.2 Resets
+----------
+
+The behaviour around each reset is given below.
+
+================================  ============================================
+Case                              Outcome
+================================  ============================================
+``rst_core_n`` low                every NONSEQ or SEQ transfer gets ERROR from
+                                  the first ``hclk`` cycle of the reset, and
+                                  a transfer in its data phase ends with
+                                  ERROR; the core registers take their reset
+                                  values
+``rst_core_n`` rises              transfers get ERROR until the bridge sees
+                                  the core out of reset, at most 5 ``hclk``
+                                  cycles later, and OKAY after that
+``hresetn`` low                   the core keeps running; a register write
+                                  whose request has not reached the core is
+                                  dropped and is never executed later
+``hresetn`` rises                 ``hreadyout`` is 0 for the first two
+                                  ``hclk`` cycles, so a transfer presented at
+                                  once is accepted when it rises
+================================  ============================================
+
+3.3 Interrupt
+-------------
+
+``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, synchronized to ``hclk``. A
+write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` completes only when ``irq``
+already shows the level that results from it, so ``irq`` is valid in the
+first ``hclk`` cycle after the data phase ends. When a cause is set in the
+same core cycle as a write clears it, the cause stays set.
+
+4 Registers
+===========
+
+Addresses are byte offsets. Reserved bits read as zero and ignore writes.
+Reset values apply after ``rst_core_n``.
+
+=======  ================  ====  ============  ===================================
+Offset   Name              Type  Reset         Fields
+=======  ================  ====  ============  ===================================
+0x000    ``ID``            RO    0x58430001    block identifier and revision
+0x004    ``CTRL``          WO    --            [0] START, [1] ABORT; reads 0
+0x008    ``STATUS``        RO    0             [0] BUSY, [2:1] OWNER, [3] ABORTED,
+                                               [4] EARLY_EXIT (revision B),
+                                               [21:16] HYP_INDEX
+0x00C    ``IRQ_STATUS``    W1C   0             [0] SEARCH_DONE, [1] HYP_DONE,
+                                               [2] CAPTURED, [3] OVERRUN,
+                                               [4] CAPTURE_LOST
+0x010    ``IRQ_ENABLE``    RW    0             same bits as ``IRQ_STATUS``
+0x014    ``GRID_COUNT``    RW    0             [5:0] hypotheses, 0 runs one
+0x018    ``DOPPLER_START`` RW    0             frequency word of hypothesis 0
+0x01C    ``DOPPLER_STEP``  RW    0             frequency increment per hypothesis
+0x020    ``RATE_START``    RW    0             rate word of hypothesis 0
+0x024    ``RATE_STEP``     RW    0             rate increment per hypothesis
+0x028    ``DETECT``        RW    0             [7:0] FRACTION, [15:8] WINDOW
+0x02C    ``EARLY_EXIT``    RO    0             reserved in revision A
+0x030    ``CYCLES_REF``    RO    0             [19:0] cycles from start to the
+                                               first hypothesis
+0x034    ``CYCLES_HYP``    RO    0             [15:0] largest cycles of one
+                                               hypothesis in the last search
+0x038    ``BURST_COUNT``   RO    0             [11:0] samples written of the
+                                               current or last burst
+0x040    ``BEST_INDEX``    RO    0             [5:0] best hypothesis
+0x044    ``BEST_MANT``     RO    0             normalized peak power mantissa
+0x048    ``BEST_EXP``      RO    0             signed peak power exponent
+0x04C    ``BEST_LAG``      RO    0             [8:0] peak lag, [24:16] leading
+                                               edge lag
+0x050    ``BEST_CODE``     RO    0             [7:0] peak code
+0x060    ``LAST_INDEX``    RO    0             as ``BEST_INDEX``, last hypothesis
+0x064    ``LAST_MANT``     RO    0             as ``BEST_MANT``
+0x068    ``LAST_EXP``      RO    0             as ``BEST_EXP``
+0x06C    ``LAST_LAG``      RO    0             as ``BEST_LAG``
+0x070    ``LAST_CODE``     RO    0             as ``BEST_CODE``
+0x080    ``A_EXPONENT``    RO    0             [4:0], [12:8], [20:16], [28:24]
+                                               A spectrum exponents of blocks
+                                               0 to 3
+=======  ================  ====  ============  ===================================
+
+Writes to read-only registers are ignored and answered OKAY.
+
+4.1 Owner states
+----------------
+
+``STATUS.OWNER`` gives the burst store owner: 0 empty, 1 capturing,
+2 samples, 3 spectra.
+
+4.2 Search control
+------------------
+
+Writing ``CTRL.START`` starts a search when ``BUSY`` is 0 and the owner is
+samples or spectra; otherwise the write has no effect. From samples the
+search first transforms channel A and the owner becomes spectra; from
+spectra it goes straight to the hypotheses. ``BEST_*`` is cleared at the
+start. ``CTRL.ABORT`` during a search stops the FFT issue at once, lets the
+butterflies in flight drain and ends the search with ``ABORTED`` and
+``SEARCH_DONE`` set. An abort before the owner became spectra leaves the
+owner empty. Writing START and ABORT together is an abort when busy and a
+start when idle.
+
+4.3 Results
+-----------
+
+After each hypothesis ``LAST_*`` is loaded and ``HYP_DONE`` is set. The
+hypothesis replaces ``BEST_*`` when its exponent is larger, or equal with a
+larger mantissa; a tie keeps the earlier one. The peak power is
+``MANT / 2^31 * 2^EXP``. The lags are circular sample offsets of channel B
+against channel A within a 512-sample block.
