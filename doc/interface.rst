@@ -16,9 +16,9 @@ two-stage synchronizer in its own domain. The ports are listed below.
 ================  =====  ======  ========  ==================================
 Port              Dir    Width   Domain    Function
 ================  =====  ======  ========  ==================================
-``clk_core``      in     1       --        core clock, 118 MHz
+``clk_core``      in     1       n/a       core clock, 118 MHz
 ``rst_core_n``    in     1       async     core reset
-``clk_smp``       in     1       --        sample clock, 40 MHz
+``clk_smp``       in     1       n/a       sample clock, 40 MHz
 ``rst_smp_n``     in     1       async     sample reset
 ``smp_a_i``       in     12      clk_smp   channel A in-phase sample
 ``smp_a_q``       in     12      clk_smp   channel A quadrature sample
@@ -27,7 +27,7 @@ Port              Dir    Width   Domain    Function
 ``smp_valid``     in     1       clk_smp   sample qualifier
 ``smp_start``     in     1       clk_smp   first sample of a burst, with
                                            ``smp_valid``
-``hclk``          in     1       --        AHB clock, 50 MHz
+``hclk``          in     1       n/a       AHB clock, 50 MHz
 ``hresetn``       in     1       async     AHB reset
 ``hsel``          in     1       hclk      slave select
 ``haddr``         in     12      hclk      byte address
@@ -42,11 +42,11 @@ Port              Dir    Width   Domain    Function
 ``hresp``         out    1       hclk      response, 1 is ERROR
 ``hrdata``        out    32      hclk      read data
 ``irq``           out    1       hclk      interrupt, active high level
-``scan_en``       in     1       --        scan shift enable
-``test_mode``     in     1       --        test mode, bypasses reset
+``scan_en``       in     1       n/a       scan shift enable
+``test_mode``     in     1       n/a       test mode, bypasses reset
                                            synchronizers
-``scan_in``       in     8       --        scan chain inputs
-``scan_out``      out    8       --        scan chain outputs
+``scan_in``       in     8       n/a       scan chain inputs
+``scan_out``      out    8       n/a       scan chain outputs
 ================  =====  ======  ========  ==================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0.
@@ -149,46 +149,46 @@ same core cycle as a write clears it, the cause stays set.
 Addresses are byte offsets. Reserved bits read as zero and ignore writes.
 Reset values apply after ``rst_core_n``.
 
-=======  ================  ====  ============  ===================================
-Offset   Name              Type  Reset         Fields
-=======  ================  ====  ============  ===================================
-0x000    ``ID``            RO    0x58430001    block identifier and revision
-0x004    ``CTRL``          WO    --            [0] START, [1] ABORT; reads 0
-0x008    ``STATUS``        RO    0             [0] BUSY, [2:1] OWNER, [3] ABORTED,
-                                               [4] EARLY_EXIT (revision B),
-                                               [21:16] HYP_INDEX
-0x00C    ``IRQ_STATUS``    W1C   0             [0] SEARCH_DONE, [1] HYP_DONE,
-                                               [2] CAPTURED, [3] OVERRUN,
-                                               [4] CAPTURE_LOST
-0x010    ``IRQ_ENABLE``    RW    0             same bits as ``IRQ_STATUS``
-0x014    ``GRID_COUNT``    RW    0             [5:0] hypotheses, 0 runs one
-0x018    ``DOPPLER_START`` RW    0             frequency word of hypothesis 0
-0x01C    ``DOPPLER_STEP``  RW    0             frequency increment per hypothesis
-0x020    ``RATE_START``    RW    0             rate word of hypothesis 0
-0x024    ``RATE_STEP``     RW    0             rate increment per hypothesis
-0x028    ``DETECT``        RW    0             [7:0] FRACTION, [15:8] WINDOW
-0x02C    ``EARLY_EXIT``    RO    0             reserved in revision A
-0x030    ``CYCLES_REF``    RO    0             [19:0] cycles from start to the
-                                               first hypothesis
-0x034    ``CYCLES_HYP``    RO    0             [15:0] largest cycles of one
-                                               hypothesis in the last search
-0x038    ``BURST_COUNT``   RO    0             [11:0] samples written of the
-                                               current or last burst
-0x040    ``BEST_INDEX``    RO    0             [5:0] best hypothesis
-0x044    ``BEST_MANT``     RO    0             normalized peak power mantissa
-0x048    ``BEST_EXP``      RO    0             signed peak power exponent
-0x04C    ``BEST_LAG``      RO    0             [8:0] peak lag, [24:16] leading
-                                               edge lag
-0x050    ``BEST_CODE``     RO    0             [7:0] peak code
-0x060    ``LAST_INDEX``    RO    0             as ``BEST_INDEX``, last hypothesis
-0x064    ``LAST_MANT``     RO    0             as ``BEST_MANT``
-0x068    ``LAST_EXP``      RO    0             as ``BEST_EXP``
-0x06C    ``LAST_LAG``      RO    0             as ``BEST_LAG``
-0x070    ``LAST_CODE``     RO    0             as ``BEST_CODE``
-0x080    ``A_EXPONENT``    RO    0             [4:0], [12:8], [20:16], [28:24]
-                                               A spectrum exponents of blocks
-                                               0 to 3
-=======  ================  ====  ============  ===================================
+=======  =================  ====  ============  ===================================
+Offset   Name               Type  Reset         Fields
+=======  =================  ====  ============  ===================================
+0x000    ``ID``             RO    0x58430001    block identifier and revision
+0x004    ``CTRL``           WO    n/a           [0] START, [1] ABORT; reads 0
+0x008    ``STATUS``         RO    0             [0] BUSY, [2:1] OWNER, [3] ABORTED,
+                                                [4] EARLY_EXIT (revision B),
+                                                [21:16] HYP_INDEX
+0x00C    ``IRQ_STATUS``     W1C   0             [0] SEARCH_DONE, [1] HYP_DONE,
+                                                [2] CAPTURED, [3] OVERRUN,
+                                                [4] CAPTURE_LOST
+0x010    ``IRQ_ENABLE``     RW    0             same bits as ``IRQ_STATUS``
+0x014    ``GRID_COUNT``     RW    0             [5:0] hypotheses, 0 runs one
+0x018    ``DOPPLER_START``  RW    0             frequency word of hypothesis 0
+0x01C    ``DOPPLER_STEP``   RW    0             frequency increment per hypothesis
+0x020    ``RATE_START``     RW    0             rate word of hypothesis 0
+0x024    ``RATE_STEP``      RW    0             rate increment per hypothesis
+0x028    ``DETECT``         RW    0             [7:0] FRACTION, [15:8] WINDOW
+0x02C    ``EARLY_EXIT``     RO    0             reserved in revision A
+0x030    ``CYCLES_REF``     RO    0             [19:0] cycles from start to the
+                                                first hypothesis
+0x034    ``CYCLES_HYP``     RO    0             [15:0] largest cycles of one
+                                                hypothesis in the last search
+0x038    ``BURST_COUNT``    RO    0             [11:0] samples written of the
+                                                current or last burst
+0x040    ``BEST_INDEX``     RO    0             [5:0] best hypothesis
+0x044    ``BEST_MANT``      RO    0             normalized peak power mantissa
+0x048    ``BEST_EXP``       RO    0             signed peak power exponent
+0x04C    ``BEST_LAG``       RO    0             [8:0] peak lag, [24:16] leading
+                                                edge lag
+0x050    ``BEST_CODE``      RO    0             [7:0] peak code
+0x060    ``LAST_INDEX``     RO    0             as ``BEST_INDEX``, last hypothesis
+0x064    ``LAST_MANT``      RO    0             as ``BEST_MANT``
+0x068    ``LAST_EXP``       RO    0             as ``BEST_EXP``
+0x06C    ``LAST_LAG``       RO    0             as ``BEST_LAG``
+0x070    ``LAST_CODE``      RO    0             as ``BEST_CODE``
+0x080    ``A_EXPONENT``     RO    0             [4:0], [12:8], [20:16], [28:24]
+                                                A spectrum exponents of blocks
+                                                0 to 3
+=======  =================  ====  ============  ===================================
 
 Writes to read-only registers are ignored and answered OKAY.
 

@@ -20,9 +20,9 @@ synchronized active-low ``rst_n`` of its domain, and contains its own
 
 The following formats are used throughout.
 
-=====================  ==================================================
+=====================  ====================================================
 Item                   Format
-=====================  ==================================================
+=====================  ====================================================
 Complex word           ``{I[15:0], Q[15:0]}``, two's complement, I high
 Burst store word       ``[63:32]`` channel A, ``[31:0]`` channel B, each a
                        complex word; samples are sign-extended from 12 bits
@@ -33,7 +33,7 @@ Accumulator word       32-bit two's complement, real in ``u_acc_re``,
                        imaginary in ``u_acc_im``, row = bin k
 NCO phase, frequency   32-bit unsigned, one turn = 2^32
 NCO rate               32-bit two's complement, added to the frequency
-=====================  ==================================================
+=====================  ====================================================
 
 Every scaled quantity is a mantissa times two to the power of an exponent.
 A right shift by s adds s to the exponent, a left shift subtracts it. Right
@@ -85,11 +85,11 @@ Source latency                   6      ``src_req`` to ``src_valid``, every
                                         kind
 Burst store read                 3      request cycle to data on
                                         ``bs_*_rdata``
-Combiner drain                   --     ``comb_busy`` stays high from the
+Combiner drain                   n/a    ``comb_busy`` stays high from the
                                         first sink bin until the last
                                         accumulator write and the maximum
                                         are done
-Leading-edge search              --     ``search_cycles(window)`` in
+Leading-edge search              n/a    ``search_cycles(window)`` in
                                         ``model/detector.py``, independent
                                         of the data
 ===============================  =====  ===================================
@@ -100,32 +100,32 @@ Leading-edge search              --     ``search_cycles(window)`` in
 6.1 Sequencer to registers
 --------------------------
 
-=====================  ====  ==========================================
-Signal                 Dir   Meaning
-=====================  ====  ==========================================
-``cfg_grid_count[5:0]``  in  hypotheses per search, 0 runs one
-``cfg_doppler_start``    in  32-bit frequency word of hypothesis 0
-``cfg_doppler_step``     in  32-bit increment per hypothesis
-``cfg_rate_start``       in  32-bit rate word of hypothesis 0
-``cfg_rate_step``        in  32-bit increment per hypothesis
-``cfg_fraction[7:0]``    in  leading-edge threshold, power x f/256
-``cfg_window[7:0]``      in  samples searched before the peak
-``search_start``         in  pulse, accepted only when idle and the
-                             burst store holds samples or spectra
-``search_abort``         in  pulse, stops issue and ends the search
-``owner[1:0]``           in  burst store owner (0 empty, 1 capturing,
-                             2 samples, 3 spectra)
-``busy``                 out high from an accepted start to the end
-``spectra_valid``        out pulse after the A pass of block 3
-``hyp_done``             out pulse after each hypothesis's result
-``search_done``          out pulse at the end of the search
-``search_aborted``       out level, last search ended by abort
-``last_*``, ``best_*``   out index[5:0], peak_mant[31:0],
-                             peak_exp[15:0], peak_code[7:0],
-                             peak_lag[8:0], edge_lag[8:0]
-``ref_cycles[19:0]``     out cycles from start to the first B pass
-``hyp_cycles_max[15:0]`` out largest cycles of one hypothesis
-=====================  ====  ==========================================
+========================  ====  ==========================================
+Signal                    Dir   Meaning
+========================  ====  ==========================================
+``cfg_grid_count[5:0]``   in    hypotheses per search, 0 runs one
+``cfg_doppler_start``     in    32-bit frequency word of hypothesis 0
+``cfg_doppler_step``      in    32-bit increment per hypothesis
+``cfg_rate_start``        in    32-bit rate word of hypothesis 0
+``cfg_rate_step``         in    32-bit increment per hypothesis
+``cfg_fraction[7:0]``     in    leading-edge threshold, power x f/256
+``cfg_window[7:0]``       in    samples searched before the peak
+``search_start``          in    pulse, accepted only when idle and the
+                                burst store holds samples or spectra
+``search_abort``          in    pulse, stops issue and ends the search
+``owner[1:0]``            in    burst store owner (0 empty, 1 capturing,
+                                2 samples, 3 spectra)
+``busy``                  out   high from an accepted start to the end
+``spectra_valid``         out   pulse after the A pass of block 3
+``hyp_done``              out   pulse after each hypothesis's result
+``search_done``           out   pulse at the end of the search
+``search_aborted``        out   level, last search ended by abort
+``last_*``, ``best_*``    out   index[5:0], peak_mant[31:0],
+                                peak_exp[15:0], peak_code[7:0],
+                                peak_lag[8:0], edge_lag[8:0]
+``ref_cycles[19:0]``      out   cycles from start to the first B pass
+``hyp_cycles_max[15:0]``  out   largest cycles of one hypothesis
+========================  ====  ==========================================
 
 6.2 Pass control, broadcast by the sequencer
 --------------------------------------------
@@ -139,22 +139,22 @@ until the next ``pass_start``), ``seq_stop`` (level, joins the issue hold),
 6.3 FFT engine source and sink
 ------------------------------
 
-================================  ====  =====================================
-Signal                            Dir   Meaning
-================================  ====  =====================================
-``src_req``, ``src_index[7:0]``   out   pair n and n+256 of the block
-``src_valid``                     in    six cycles after ``src_req``
-``src_x0[31:0]``, ``src_x1[31:0]`` in   samples n and n+256 (kind A, B) or
-                                        bins n and n+256 (inverse)
-``snk_valid``                     out   one stage-9 butterfly
-``snk_k0[8:0]``, ``snk_k1[8:0]``  out   natural indices, bit-reversed 2m
-                                        and 2m+1
-``snk_x0[31:0]``, ``snk_x1[31:0]`` out  complex outputs
-``comb_busy``                     in    hold term before the first inverse
-                                        butterfly
-``det_rd_en``, ``det_rd_row0/1``  in    detector reads of bank 0 and 1
-``det_rd_data0/1[31:0]``          out   two cycles after ``det_rd_en``
-================================  ====  =====================================
+==================================  ====  =====================================
+Signal                              Dir   Meaning
+==================================  ====  =====================================
+``src_req``, ``src_index[7:0]``     out   pair n and n+256 of the block
+``src_valid``                       in    six cycles after ``src_req``
+``src_x0[31:0]``, ``src_x1[31:0]``  in    samples n and n+256 (kind A, B) or
+                                          bins n and n+256 (inverse)
+``snk_valid``                       out   one stage-9 butterfly
+``snk_k0[8:0]``, ``snk_k1[8:0]``    out   natural indices, bit-reversed 2m
+                                          and 2m+1
+``snk_x0[31:0]``, ``snk_x1[31:0]``  out   complex outputs
+``comb_busy``                       in    hold term before the first inverse
+                                          butterfly
+``det_rd_en``, ``det_rd_row0/1``    in    detector reads of bank 0 and 1
+``det_rd_data0/1[31:0]``            out   two cycles after ``det_rd_en``
+==================================  ====  =====================================
 
 The engine writes A bins itself: ``bs_abin_wr``, ``bs_abin_block[1:0]``,
 ``bs_abin_addr[8:0]``, ``bs_abin_data[31:0]``, one bin per cycle.
@@ -166,14 +166,14 @@ Each requester drives its own request; the schedule never points two at one
 macro in the same cycle. Read data of macro b appears on ``bs_rdata[b]``
 three cycles after the request.
 
-=======================  ======================================================
-Requester                Signals
-=======================  ======================================================
-Capture                  ``cap_wr``, ``cap_addr[10:0]``, ``cap_data[63:0]``
-Rotator (A and B source) ``rot_rd``, ``rot_block[1:0]``, ``rot_addr[8:0]``
-Combiner (A bins)        ``comb_rd``, ``comb_block[1:0]``, ``comb_addr[8:0]``
-FFT engine (A bins)      ``bs_abin_*`` as above, written with the A half mask
-=======================  ======================================================
+========================  ======================================================
+Requester                 Signals
+========================  ======================================================
+Capture                   ``cap_wr``, ``cap_addr[10:0]``, ``cap_data[63:0]``
+Rotator (A and B source)  ``rot_rd``, ``rot_block[1:0]``, ``rot_addr[8:0]``
+Combiner (A bins)         ``comb_rd``, ``comb_block[1:0]``, ``comb_addr[8:0]``
+FFT engine (A bins)       ``bs_abin_*`` as above, written with the A half mask
+========================  ======================================================
 
 7 Trace
 =======

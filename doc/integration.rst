@@ -1,0 +1,174 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst  Sinope-XCOR notes for chip integration
+.. ---------------------------------------------------------------------------
+
+=====================================
+Sinope-XCOR integration notes
+=====================================
+
+1 Block
+=======
+
+``xcor`` is a flat hard block in IHP SG13G2. It takes two channels of
+samples from the converter interface on its west edge, is controlled through
+an AHB-Lite slave on its north edge and raises one interrupt. It contains
+three mutually asynchronous clock domains and one supply domain. Revisions A
+and B have the same footprint and pins, and differ only in the early-exit
+function of revision B (Sinope-XCOR specification, section 13).
+The function, floorplan and budgets are given in the Sinope-XCOR
+specification, and the ports and registers in the Sinope-XCOR interface.
+
+2 Pins
+======
+
+The pin groups, their edges and their timing are listed below. Every input
+is captured and every output launched on the rising edge of its clock.
+
+============================  ======  ===========  ========================================
+Pins                          Edge    Clock        Timing at the pin
+============================  ======  ===========  ========================================
+``smp_a_i``, ``smp_a_q``,     west    ``clk_smp``  input valid at most 10 ns after the
+``smp_b_i``, ``smp_b_q``,                          edge and held at least until the edge,
+``smp_valid``, ``smp_start``                       driven by ``sg13g2_buf_2`` or stronger
+``clk_smp``, ``rst_smp_n``    west    none         clock and asynchronous reset
+AHB-Lite inputs               north   ``hclk``     input valid at most 11 ns after the
+                                                   edge, driven by ``sg13g2_buf_4`` or
+                                                   stronger
+``hreadyout``, ``hresp``,     north   ``hclk``     from flops, leaving 11 ns to the
+``hrdata``, ``irq``                                fabric, 30 fF load
+``hclk``, ``hresetn``,        north   none         clocks and asynchronous resets
+``clk_core``, ``rst_core_n``
+``scan_en``, ``test_mode``,   south   none         test only (section 8)
+``scan_in``, ``scan_out``
+``VDD``, ``VSS``              top     none         TopMetal1 straps (section 7)
+============================  ======  ===========  ========================================
+
+Pins on the west edge are on Metal3, and pins on the north and south edges
+on Metal2 or Metal4. The test pins lie between the two macro towers. The
+pin coordinates are given in the LEF of the release views.
+
+The port delays count from the mean arrival of the clock at the block's port
+registers, not from the clock pin. The chip must therefore balance its clock
+tree to the block's clock insertion delay, which is given in the Liberty view
+for each corner.
+
+3 Clocks
+========
+
+The three clocks are listed below. They are mutually asynchronous, so no
+phase or frequency relation between them is required.
+
+============  =========  =========================  ==============================
+Clock         Function   Frequency                  Scan shift
+============  =========  =========================  ==============================
+``clk_core``  core       118 MHz                    25 MHz
+``clk_smp``   samples    40 MHz                     25 MHz
+``hclk``      AHB-Lite   50 MHz                     25 MHz
+============  =========  =========================  ==============================
+
+Every crossing inside the block is synchronized. The capture FIFO is drained
+at ``clk_core`` and has eight entries, so ``clk_core`` must stay faster than
+the rate of valid samples. No clock is divided or forwarded.
+
+4 Resets
+========
+
+The three resets are active low. Each is asserted asynchronously, so it acts
+without its clock running, and each is released through a two-stage
+synchronizer in its own domain. No order between them is required, and
+each domain may be reset alone. The outcome of a reset of one domain is
+given in the Sinope-XCOR specification, section 8. The delays after release
+are listed below.
+
+==============  ==================================================================
+Reset           After release
+==============  ==================================================================
+``rst_core_n``  transfers get ERROR until the bridge sees the core out of reset,
+                at most 5 ``hclk`` cycles, then OKAY
+``rst_smp_n``   samples in the first two ``clk_smp`` cycles are ignored
+``hresetn``     ``hreadyout`` is 0 for the first two ``hclk`` cycles
+==============  ==================================================================
+
+5 Interrupt
+===========
+
+``irq`` is an active-high level from a flop on ``hclk``. It is the OR of the
+enabled causes (``SEARCH_DONE``, ``HYP_DONE``, ``CAPTURED``, ``OVERRUN`` and
+``CAPTURE_LOST``) and is meant for a level-sensitive interrupt input. A
+write that clears a cause or an enable completes only when ``irq`` already
+shows the resulting level, so an interrupt handler can return right after the
+write without a second read. ``irq`` is 0 while ``hresetn`` is asserted.
+
+6 AHB-Lite slave
+================
+
+The slave decodes a 4 KB window on ``haddr[11:0]`` and accepts single 32-bit
+transfers at word-aligned addresses. ``hburst`` and ``hprot`` are ignored,
+so a burst is taken as a sequence of single transfers. IDLE and BUSY
+transfers get a zero-wait OKAY. Every register access crosses into
+``clk_core``, so a NONSEQ or SEQ transfer is answered after a number of wait
+states that depends on the clock phases, typically 4 to 7 ``hclk`` cycles.
+A wrong size or alignment, an unmapped address, a configuration write during
+a search and any transfer while the core is in reset get a two-cycle ERROR
+response and have no effect. The register map is given in the Sinope-XCOR
+interface, section 4.
+
+7 Supplies
+==========
+
+The block has one supply domain, ``VDD`` and ``VSS``, which also feeds the
+macro arrays. Its supply pins are its vertical TopMetal1 straps. The block
+uses Metal1 to Metal5 and TopMetal1, and TopMetal2 over the block belongs to
+the chip. The chip's horizontal TopMetal2 straps feed the block through vias
+where they cross its TopMetal1 straps.
+
+The block's static IR drop is computed with the block fed only at those
+crossings, at a TopMetal2 pitch that the chip must keep or tighten. The
+pitch assumed and the drop measured are given with the release views. The
+limit is 3% per rail. The Sinope-XCOR requirements set no split of that limit
+between the block and the chip, so the block's own drop, from its TopMetal1
+pins to the cells and macros, is reported against the full 3%. Because the
+drops of the two levels add, the chip must budget its own part on top of the
+block's figure.
+
+8 Test
+======
+
+The block has full scan with eight chains and two modes, listed below. The
+macros are not scanned, and their BIST inputs are tied inactive inside the
+block.
+
+=========  ===========  =============  =====================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  =====================================
+``func``   0            0              118, 40 and 50 MHz
+``shift``  1            1              25 MHz each
+=========  ===========  =============  =====================================
+
+Chains 0 to 5 run on ``clk_core``, chain 6 on ``clk_smp`` and chain 7 on
+``hclk``, each from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` bypasses
+the reset synchronizers and connects the reset pins to every flop, so the
+three resets must be held high during shift. In functional operation
+``scan_en`` and ``test_mode`` must be tied to 0.
+
+9 Views
+=======
+
+The views delivered for each revision are listed below. They are built by
+``make views`` from a clean checkout with the installed tools.
+
+===========  ===========================================================
+View         Content
+===========  ===========================================================
+GDS          layout of the block
+LEF          abstract with size, pins and obstructions
+Liberty      timing model of the ports at the slow and fast corners
+Netlist      Verilog netlist after scan insertion
+SPEF         extracted parasitics at the slow and fast corners
+SDC          constraints of the ``func`` and ``shift`` modes
+===========  ===========================================================
+
+The figures that later runs produce are given with the release views: the
+block size and pin coordinates, the clock insertion delay, the TopMetal2
+pitch assumed and the static IR drop measured, and the sign-off status of
+each revision.

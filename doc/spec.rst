@@ -1,0 +1,692 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst  Sinope-XCOR block specification
+.. ---------------------------------------------------------------------------
+
+=====================================
+Sinope-XCOR specification
+=====================================
+
+1 Design
+========
+
+Sinope-XCOR is the burst cross-correlator of a LEO satellite positioning
+receiver. It captures a burst of 2,048 sample pairs from two channels and
+transforms channel A once. For each Doppler hypothesis of a programmed grid it
+then rotates channel B, transforms it in four blocks of 512 samples,
+multiplies each B spectrum by the conjugate A spectrum, accumulates the four
+products coherently and transforms the sum back. Each hypothesis reports its
+correlation peak, the lag of the peak and the leading edge before it, and the
+strongest hypothesis of the grid is kept for software.
+
+The block ``xcor`` is flat and is built in IHP SG13G2 from standard cells and
+eight SRAM macros. Software controls it through a 32-bit AHB-Lite slave with
+one interrupt. The ports and registers are specified in the Sinope-XCOR
+interface document and the signals between the units in the Sinope-XCOR
+microarchitecture document. The targets come from the Sinope-XCOR
+requirements. The main figures are listed below.
+
+=========================  ================================================
+Item                       Value
+=========================  ================================================
+Core clock ``clk_core``    118 MHz (8.474 ns)
+Sample clock ``clk_smp``   40 MHz
+AHB clock ``hclk``         50 MHz, all three clocks mutually asynchronous
+Burst                      2,048 sample pairs of 12-bit I/Q per channel
+Transform                  512 points, radix 2, block-scaled 16-bit I/Q
+Hypothesis                 at most 16,000 ``clk_core`` cycles
+32-point grid              within 5 ms
+Standard cells             about 32,000
+SRAM macros                eight, 1.094 mm2
+Core                       about 2,150 x 1,433 um (estimate, section 10)
+Timing corners             slow 1.08 V 125 C with 5% OCV, hold also fast
+=========================  ================================================
+
+2 Function
+==========
+
+The units are listed below in data-flow order. Every unit has its own clock
+gate (``xcor_clock_gate``, test enable from ``scan_en``) whose enable is the
+unit's busy or valid state.
+
+==============  ====================================  ==========================
+Unit            Module                                Clock
+==============  ====================================  ==========================
+Capture         ``xcor_capture``                      ``clk_smp``, ``clk_core``
+Burst store     ``xcor_burst_store``                  ``clk_core``
+Compensation    ``xcor_nco``, ``xcor_rotator``        ``clk_core``
+FFT engine      ``xcor_fft``, ``xcor_fft_issue``,     ``clk_core``
+                ``xcor_fft_butterfly``,
+                ``xcor_fft_twiddle``
+Combiner        ``xcor_combiner``                     ``clk_core``
+Detector        ``xcor_detector``                     ``clk_core``
+Sequencer       ``xcor_sequencer``                    ``clk_core``
+Registers       ``xcor_regs``                         ``clk_core``
+AHB bridge      ``xcor_ahb_bridge``                   ``hclk``, ``clk_core``
+==============  ====================================  ==========================
+
+Every kit cell that the RTL names sits behind one of these wrappers:
+``xcor_sram_sp512x64``, ``xcor_sram_tp256x32``, ``xcor_sram_tp512x32``,
+``xcor_clock_gate`` (``sg13g2_slgcp_1``), ``xcor_sync`` (two-stage
+synchronizer) and ``xcor_reset_sync``.
+
+2.1 Capture
+-----------
+
+The sample bus is registered right behind the pins on the rising edge of
+``clk_smp``. Every valid sample pair enters an 8-entry asynchronous FIFO with
+its start flag. The FIFO pointers are Gray coded. The core side frames bursts
+on the start flag, sign-extends each component to 16 bits and writes sample n
+of the burst to row n[8:0] of burst store macro n[10:9]. Framing and its
+conflicts are specified in the Sinope-XCOR interface, section 2.
+
+2.2 Burst store
+---------------
+
+Four single-port 512x64 macros hold one block of 512 samples each, channel A
+in the upper half of the word and channel B in the lower half. The A pass
+replaces every A sample by the A spectrum bin of the same index, written with
+a bit mask that keeps the B half. The store therefore holds the B samples for
+every hypothesis and the A spectra from the first hypothesis on. Read data
+appears three cycles after the request.
+
+The passes run one at a time, and the first and last stage of a pass never
+overlap, so no two requesters address one macro in the same cycle. Ownership
+of the store is given in section 7.
+
+2.3 Compensation
+----------------
+
+The rotator multiplies every B sample by the conjugate of the phasor of a
+second-order NCO. The phase, frequency and rate words are 32 bits and one
+turn is 2^32. For hypothesis h the NCO starts at phase 0 on sample 0 of the
+burst with frequency f and rate r, and each sample adds the frequency to the
+phase and the rate to the frequency. Sample n of the burst is therefore
+rotated by
+
+.. math::
+
+   \varphi(n) = n f + r \, n (n-1) / 2 \quad (\mathrm{mod}\ 2^{32})
+
+The fused first stage of the transform takes samples n and n+256 of a block
+in one butterfly, so the NCO keeps two states, one for each half of the
+block. Both step once per butterfly after their phases are used. At the start
+of each B pass the lower state takes the upper one and the upper one jumps
+256 samples ahead in closed form:
+
+.. math::
+
+   \varphi' = \varphi + 256 f + 32640 \, r, \qquad f' = f + 256 r
+
+The constant 32,640 is 256 x 255 / 2. The phasor is read from a table
+addressed by the top bits of the phase. The table size, phasor width and
+rounding are fixed bit for bit by the reference model. They must keep every
+rotated component below 2^13 in magnitude for 12-bit inputs, because the
+first transform stage applies no scaling.
+
+2.4 FFT engine
+--------------
+
+One engine performs every transform. It is a 512-point radix-2 FFT with
+decimation in frequency and nine stages, and it computes one butterfly per
+cycle in place in two two-port 256x32 macros. The inverse uses the conjugate
+twiddles and no 1/512 factor, since the exponent carries the scale. The
+twiddle and multiplier operand width is the parameter ``FFT_WIDTH``, 16 by
+default and set between 14 and 18 after trial synthesis. The memory word
+stays 16-bit I/Q at every setting, so throughput does not depend on it.
+
+Stage 1 is fused with the source and stage 9 with the sink, so neither the
+input nor the output of a pass takes an extra trip through the FFT memory.
+The sources and sinks of the three pass kinds are listed below. Half rate is
+one butterfly every other cycle, set by the single burst store port and by
+the combiner's one accumulation per cycle.
+
+=========  ======================================  =================================
+Pass       Stage 1 source                          Stage 9 sink
+=========  ======================================  =================================
+A forward  burst store A half, half rate           A bins into the burst store A
+                                                   half by bit mask, half rate
+B forward  burst store B half through the          combiner, half rate
+           rotator, half rate
+Inverse    both accumulators through the           detector and FFT memory, full
+           normalizer, two bins per cycle          rate
+=========  ======================================  =================================
+
+Each cycle the issue stage forms the next butterfly's read addresses, bank
+swap, twiddle index and stage, checks them against the writes in flight, and
+issues or holds. A hold stops every issue-side register in the same cycle:
+the butterfly and stage counters, the twiddle address, the pass state and the
+valid bit entering the pipeline. Butterflies already issued always drain.
+The macros may be read while held, because the valid bit and not the read
+enable carries the decision. A butterfly is held for any of these terms:
+
+- a write that it depends on is in flight. The first butterfly of a stage
+  depends on every write of the stage before, because its block exponent is
+  set by all of them.
+- the half-rate pacing of a fused stage.
+- ``comb_busy``, before the first inverse butterfly, until the last
+  accumulator write and the maximum of the sums are done.
+- ``seq_stop`` from the sequencer, raised by an abort and in revision B by
+  early exit.
+
+The accumulator read enables are the one exception to reading while held.
+They are gated by the hold, so no read meets a write on port B.
+
+The read-to-write latency is at most 8 cycles without contention: issue,
+address to the macro, macro access and capture, twiddle multiply in two
+stages, add and scale, and write. Each added cycle costs one bubble at each of
+the 40 stage boundaries of a hypothesis. The reference model is
+cycle-accurate for issue and hold, and the issue and hold trace of the RTL
+must match it cycle for cycle across the full regression, including the
+two-hypothesis workload.
+
+2.5 Combiner
+------------
+
+For each stage-9 butterfly of a B pass the combiner reads the two A bins of
+the same index from the burst store, multiplies each B bin by the conjugate
+of its A bin into 33-bit real and imaginary products, aligns them (section 4)
+and adds them by read-modify-write into the 32-bit sums of ``u_acc_re`` and
+``u_acc_im``, one bin per cycle. Block 0 starts a new sum. During block 3 the
+combiner keeps the largest component magnitude of the sums it writes, which
+sets the normalization of the inverse pass.
+
+2.6 Inverse transform and detector
+----------------------------------
+
+The inverse pass reads bins n and n+256 of both accumulators in one cycle,
+normalizes them below 2^13 and transforms them at full rate. The detector
+takes both outputs of every stage-9 butterfly, forms the power I^2 + Q^2 and
+keeps the peak and its lag. Only a strictly greater power replaces the peak,
+so the first in delivery order wins a tie. The peak is reported as a
+mantissa with its MSB at bit 31 and a signed exponent (section 4), so that
+hypotheses scaled differently compare correctly. The detector also forms an
+8-bit floating peak code, monotonic in the peak power, from the exponent with
+an offset and the top bits of the mantissa. Revision B compares this code
+with the early-exit threshold. The offset and the split between exponent and
+mantissa bits are fixed by the reference model.
+
+The leading-edge rule follows the UWB localization dissertation, section
+9.3, which sets the threshold at a fraction of the peak and takes the leading
+edge as the earliest sample before the peak that reaches it. The threshold is
+(P x ``FRACTION``) >> 8, where P is the peak power as the detector holds it.
+The edge is the earliest sample, in time order, of the ``WINDOW`` samples
+before the peak (circular modulo 512) whose power reaches the threshold, or
+the peak itself if none does. Note that the dissertation's threshold of a
+quarter of the peak magnitude is ``FRACTION`` = 16 here, because the detector
+compares power. The search reads two time samples per cycle from the FFT
+memory and takes a fixed number of cycles for a given window, at most
+``WINDOW``/2 + 12, whatever the data.
+
+2.7 Sequencer and Doppler grid
+------------------------------
+
+A search runs when ``CTRL.START`` is written while the burst store holds
+samples or spectra (Sinope-XCOR interface, section 4.2). From samples the
+sequencer first runs the A passes of blocks 0 to 3 and keeps the four A
+exponents. From spectra it goes straight to the hypotheses. Hypothesis h
+uses
+
+.. math::
+
+   f_h = \mathrm{DOPPLER\_START} + h \cdot \mathrm{DOPPLER\_STEP}, \qquad
+   r_h = \mathrm{RATE\_START} + h \cdot \mathrm{RATE\_STEP} \quad (\mathrm{mod}\ 2^{32})
+
+both formed by accumulation. For each hypothesis the sequencer loads the NCO,
+runs the B passes of blocks 0 to 3, the inverse pass and the leading-edge
+search, then loads the ``LAST_*`` registers and sets ``HYP_DONE``. The
+hypothesis replaces ``BEST_*`` when its exponent, compared as a signed
+number, is larger, or when the exponents are equal and its mantissa is
+larger. A tie keeps the earlier hypothesis. ``SEARCH_DONE`` is set after the
+last hypothesis. An abort raises ``seq_stop``, lets the butterflies in flight
+drain and ends the search with ``ABORTED`` and ``SEARCH_DONE``.
+
+3 Memories
+==========
+
+The eight macros, their words and the use of their ports are listed below.
+The word formats are defined in the Sinope-XCOR microarchitecture, section 2.
+
+====================  ==================================  ================================  ===================================
+Instances             Macro                               Word                              Port use
+====================  ==================================  ================================  ===================================
+``u_bs0`` to          RM_IHPSG13_1P_512x64_c2_bm_bist     [63:32] A sample, then A bin,     one port: capture write, A sample
+``u_bs3``                                                 [31:0] B sample                   read, A bin write by mask, B sample
+                                                                                            read, A bin read by the combiner
+``u_fft0``,           RM_IHPSG13_2P_256x32_c2_bm_bist     16-bit I and Q                    port A read (engine, detector),
+``u_fft1``                                                                                  port B write
+``u_acc_re``,         RM_IHPSG13_2P_512x32_c2_bm_bist     32-bit real or imaginary sum of   accumulation: A read, B write.
+``u_acc_im``                                              bin k at row k                    Inverse load: A and B read
+====================  ==================================  ================================  ===================================
+
+In the FFT memory, element i of the 9-bit index space lies in bank
+parity(i) at row i[8:1]. The two operands of a butterfly differ in exactly
+one index bit, so they always lie in different banks and are read in one
+cycle. During the inverse load, port A of each accumulator reads bin n and
+port B reads bin n+256.
+
+The SRAM wrappers tie the ``*_DLY`` inputs to 1 and hold the BIST inputs
+inactive. Every DOUT bit is captured by a flop next to its pin with no logic
+in between, and every macro input is driven from a flop through at most a
+small mux (section 12).
+
+4 Arithmetic and exponents
+==========================
+
+Every scaled quantity is a mantissa times a power of two. A right shift by s
+adds s to the exponent. Right shifts are arithmetic and round toward minus
+infinity unless stated otherwise.
+
+Each transform stage s = 2 to 9 shifts its inputs right by shift[s]. The
+shift is 0 when M < 2^13, 1 when M < 2^14 and 2 otherwise, where M is the
+largest output component magnitude written by stage s-1. Stage 1 applies
+no shift, because every source delivers components below 2^13. The pass
+exponent is the sum of shift[2..9] and lies between 0 and 16. The butterfly
+rounding and the twiddle quantization at each ``FFT_WIDTH`` are fixed bit for
+bit by the reference model.
+
+The exponent of a result is the sum of every shift along the path. The steps
+are listed below, with e_A[b] and e_B[b] the pass exponents of the A and B
+passes of block b and e_I that of the inverse pass.
+
+================  ===============================================  ===========================================
+Step              Operation                                        Exponent after the step
+================  ===============================================  ===========================================
+A pass            block scaling, kept per block (``A_EXPONENT``)   e_A[b]
+B pass            block scaling                                    e_B[b]
+Product           B bin times conjugate A bin, 33 bits             e_A[b] + e_B[b]
+Guard shift       right by 3                                       e_b = e_A[b] + e_B[b] + 3
+Alignment         block 0 is written as it is. Later blocks shift  E = e_0 after block 0,
+                  the running sum or the product, whichever has    then E = max(E, e_b)
+                  the smaller exponent, right to the larger one,
+                  by at most 31
+Normalization     shift by L - 13, where L is the bit length of    E_n = E + L - 13
+                  the largest sum component (negative means a
+                  left shift)
+Inverse pass      block scaling                                    E_t = E_n + e_I
+Peak power        I^2 + Q^2 with its MSB at bit p, mantissa        ``EXP`` = 2 E_t + p
+                  shifted up to bit 31
+================  ===============================================  ===========================================
+
+The guard shift is needed because the corner bin (-32768, -32768) gives a
+product component of 2^31 and four coherent full-scale blocks reach 2^33.
+After the shift four such blocks stay at 2^30. The peak power is
+``MANT`` x 2^(``EXP`` - 31). A zero power reports ``MANT`` = 0 and the most
+negative exponent.
+
+5 Schedule and cycle budget
+===========================
+
+The engine runs one pass at a time. The cycles of each pass, estimated at a
+read-to-write latency of 8, are listed below.
+
+======================  ====================  =============================
+Pass                    Runs                  Cycles
+======================  ====================  =============================
+A transform             per block, once per   about 2,900
+                        burst
+B transform             per block, 4 per      about 2,880
+                        hypothesis
+Inverse transform       once per hypothesis   about 2,410
+Leading-edge search     once per hypothesis   at most ``WINDOW``/2 + 12
+Hypothesis              4 B blocks, inverse,  about 14,170, limit 16,000
+                        search and control
+======================  ====================  =============================
+
+A B pass issues 9 x 256 butterflies. Its two fused stages run at half rate
+and take 512 cycles each, the seven inner stages take 1,792 cycles, and each
+of the eight stage boundaries costs one read-to-write latency, which gives
+512 + 1,792 + 512 + 64 = 2,880 cycles. The inverse pass runs both fused
+stages at full rate, which gives 256 + 1,792 + 256 + 64 = 2,368 cycles, and
+waits for the combiner drain before its first butterfly. The A pass adds the
+burst store read latency to the B figure. Four B passes and the inverse pass
+take about 13,930 cycles, and the leading-edge search and the control
+between passes make up the rest of the hypothesis estimate.
+
+A 32-point grid then takes 4 x 2,900 + 32 x 14,170 = 465,000 cycles, or
+3.9 ms at 118 MHz, against 5 ms (590,000 cycles). At the hypothesis limit the
+same grid takes 523,600 cycles (4.4 ms). These are estimates until the
+workload run of the testbench measures them. That run captures one burst,
+searches a grid of two hypotheses and prints ``FIGURE hypothesis_cycles``
+(the largest cycles of one hypothesis) and ``FIGURE reference_cycles`` (from
+the search start to the first hypothesis start). Sign-off requires
+reference_cycles + 32 x hypothesis_cycles to stay within 590,000.
+
+6 Clocks and crossings
+======================
+
+The three clocks are mutually asynchronous. Their periods are listed below.
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps.
+
+============  ============  ==========  =================  ===========================
+Clock         ``func``      ``shift``   Setup uncertainty  Logic
+============  ============  ==========  =================  ===========================
+``clk_core``  8.474 ns      40 ns       0.254 ns           every unit, core side of
+                                                           capture and bridge
+``clk_smp``   25 ns         40 ns       0.75 ns            sample registers, FIFO
+                                                           write side
+``hclk``      20 ns         40 ns       0.6 ns             bus side of the bridge,
+                                                           ``irq``
+============  ============  ==========  =================  ===========================
+
+The crossings are listed below. Each is bounded by a maximum delay of one
+destination period, measured without clock latency, and has no hold check.
+The bound lets the data settle before its qualifier arrives, which takes at
+least two destination periods through the synchronizer.
+
+======================================  ============  ============  ==========================  =========
+Signal                                  From          To            Scheme                      Bound
+======================================  ============  ============  ==========================  =========
+Capture FIFO write pointer (Gray)       ``clk_smp``   ``clk_core``  two-stage synchronizer      8.474 ns
+Capture FIFO read pointer (Gray)        ``clk_core``  ``clk_smp``   two-stage synchronizer      25 ns
+Capture FIFO words                      ``clk_smp``   ``clk_core``  qualified by the            8.474 ns
+                                                                    synchronized write pointer
+Bridge request toggle, address and      ``hclk``      ``clk_core``  toggle synchronizer, data   8.474 ns
+write data                                                          qualified
+Bridge acknowledge toggle, read data    ``clk_core``  ``hclk``      toggle synchronizer, data   20 ns
+                                                                    qualified
+Interrupt level                         ``clk_core``  ``hclk``      synchronizer                20 ns
+Core reset state                        ``clk_core``  ``hclk``      synchronizer, asserted      20 ns
+                                                                    asynchronously
+Core reset state                        ``clk_core``  ``clk_smp``   synchronizer                25 ns
+Sample reset state                      ``clk_smp``   ``clk_core``  synchronizer, asserted      8.474 ns
+                                                                    asynchronously
+======================================  ============  ============  ==========================  =========
+
+No combinational logic lies between a launching flop and the first stage of
+a synchronizer, and no two synchronizers are chained.
+
+7 Burst store ownership
+=======================
+
+The burst store has one owner at a time, shown in ``STATUS.OWNER``. The
+states and their transitions are listed below. Capture writes only while no
+search runs.
+
+==============  =====  ===================================================
+State           Code   Entered and left
+==============  =====  ===================================================
+empty           0      after reset, after a lost capture and after an abort
+                       before the A spectra are complete. A burst start
+                       moves it to capturing
+capturing       1      a burst start. The 2,048th sample moves it to
+                       samples and sets ``CAPTURED``. A further burst start
+                       restarts the capture at sample 0
+samples         2      a completed capture. A search start runs the A
+                       passes and moves it to spectra
+spectra         3      the end of the A pass of block 3. A search start
+                       skips the A passes
+==============  =====  ===================================================
+
+A search start is accepted only in the samples and spectra states and has no
+effect otherwise. A burst start during a search is dropped, sets
+``OVERRUN`` and leaves the store untouched. A burst start with samples or
+spectra stored and no search running replaces them and moves the owner to
+capturing.
+
+8 Resets
+========
+
+Each reset is asserted asynchronously and released through
+``xcor_reset_sync`` in its own domain. Logic that spans two domains is reset
+by either domain's reset. The bridge's handshake flops (toggles, last-seen
+and pending) are reset by ``hresetn`` or ``rst_core_n``, and the capture FIFO
+pointers and the core-side burst state by ``rst_smp_n`` or ``rst_core_n``. The
+bridge's holding registers are not reset. The outcome of a reset of one
+domain alone is listed below, consistent with the Sinope-XCOR interface,
+sections 2.2 and 3.2.
+
+==============  ==========================================  ===================================
+Reset alone     While asserted                              After release
+==============  ==========================================  ===================================
+``rst_core_n``  Core registers take their reset values,     ERROR until the bridge sees the
+                the owner is empty and a search or capture  core out of reset, at most 5
+                in progress is lost. Capture drops          ``hclk`` cycles, then OKAY. A new
+                samples. The bridge answers ERROR from the  burst starts with ``smp_start``
+                first ``hclk`` cycle, including a transfer
+                already in its data phase
+``rst_smp_n``   Capture accepts nothing. A burst being      Samples in the first two
+                captured ends with ``CAPTURE_LOST``, the    ``clk_smp`` cycles are ignored,
+                owner becomes empty and no word older than  the third and later are accepted
+                the reset is written afterwards. A search
+                and register accesses go on
+``hresetn``     The core keeps running. A handshake in      ``hreadyout`` is 0 for the first
+                flight is abandoned on both sides, and a    two ``hclk`` cycles, so a transfer
+                write whose request has not reached the     presented at once is accepted when
+                core is never executed. ``irq`` is 0        it rises
+==============  ==========================================  ===================================
+
+In ``test_mode`` the reset synchronizers are bypassed, so the reset pins
+control every flop directly.
+
+9 Test
+======
+
+The design has full scan. The test modes are listed below.
+
+=========  ===========  =============  ============================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ============================================
+``func``   0            0              8.474, 25 and 20 ns
+``shift``  1            1              40 ns each (25 MHz)
+=========  ===========  =============  ============================================
+
+There is one chain group per clock domain and no chain crosses a domain, so
+no lockup latch is needed. The eight chains are listed below.
+
+======  ============  =====================================  ===================
+Chains  Domain        Ports                                  Length
+======  ============  =====================================  ===================
+6       ``clk_core``  ``scan_in[5:0]``, ``scan_out[5:0]``    balanced within 10%
+1       ``clk_smp``   ``scan_in[6]``, ``scan_out[6]``        shorter
+1       ``hclk``      ``scan_in[7]``, ``scan_out[7]``        shorter
+======  ============  =====================================  ===================
+
+The ``clk_smp`` and ``hclk`` chains are shorter than the core chains and do
+not set the shift time. No chain ends on the first stage of a synchronizer.
+The macros are not scanned. The scan ports are declared in the RTL with
+``scan_out`` tied low until scan insertion. A shift simulation through every
+chain checks the stitched netlist.
+
+10 Floorplan
+============
+
+10.1 Size
+---------
+
+The macros are the eight largest objects. Their sizes are listed below.
+
+======================  ==================  ================  =============
+Instances               Macro               Size (um)         Area (mm2)
+======================  ==================  ================  =============
+``u_bs0`` to ``u_bs3``  1P 512x64           784.5 x 191.3     4 x 0.1501
+``u_fft0``, ``u_fft1``  2P 256x32           702.8 x 137.0     2 x 0.0963
+``u_acc_re``,           2P 512x32           685.5 x 219.8     2 x 0.1507
+``u_acc_im``
+Total                                                         1.094
+======================  ==================  ================  =============
+
+The standard cells after scan insertion, tie cells included, are estimated
+at 0.63 mm2. Utilization counts cells plus macros over the core, so the
+starting utilization of 56% gives a core of (1.094 + 0.63) / 0.56 =
+3.08 mm2. At 1.5:1, wider than tall, the core is 2,150 x 1,433 um. The
+cell area is an estimate until the first synthesis replaces it, and the
+core is then derived from the scan netlist's area. Clock tree, hold and
+repair cells raise the utilization later, and the final figure is reported.
+
+10.2 Macro placement
+--------------------
+
+The macros block Metal1 to Metal4 and only Metal5 crosses them, in one
+direction, so a row of macros stops all vertical signal routing. Their pins
+are on one edge. The macros are therefore stacked in two towers at the west
+and east edges, with each pin edge facing a logic channel. The towers are
+listed below from the south edge upward. Orientation R0 puts the pins down
+and MX puts them up, and no other orientation is used. Channel widths are
+measured between macro edges.
+
+==========  ==================================  ===================================
+Tower       Stack from south                    Size
+==========  ==================================  ===================================
+West        BS0 (MX), 130 um channel, BS1       784.5 um wide,
+            (R0), BS2 (MX), 130 um channel,     4 x 191.3 + 2 x 130 = 1,025 um high
+            BS3 (R0)
+East        FFT0 (MX), 320 um channel, FFT1     702.8 um wide,
+            (R0), ACC_RE (MX), 150 um channel,  2 x 137.0 + 2 x 219.8 + 320 + 150
+            ACC_IM (R0)                         = 1,184 um high
+==========  ==================================  ===================================
+
+Each west channel holds the capture flops and write muxes of the two macros
+that face it. The east 320 um channel holds the butterfly datapath and the
+issue stage. Its rows, 300 x 702.8 um inside the halos, hold 0.137 mm2 of
+cells at 65% density, the area that a trial synthesis at ``FFT_WIDTH`` 18
+must fit. The 150 um channel holds the accumulation.
+
+The remaining 663 um between the towers holds the rotator and NCO by the
+mouths of the burst store channels, the combiner multiply by the accumulator
+channel and the detector between them. The band above the towers holds the
+capture at its west end next to the sample pins, and the sequencer,
+registers and AHB bridge under the AHB pins in the middle. Every macro has a
+10 um halo, and partial placement blockages keep the cells under the channel
+mouths below 70% density. The floorplan script finds the macros by master
+name and derives every coordinate from the die size and the macro sizes.
+
+10.3 Pins
+---------
+
+The pins are placed by edge as listed below. Pins on the west edge are on
+Metal3, and pins on the north and south edges are on Metal2 or Metal4.
+
+=======  ======================================================================
+Edge     Ports
+=======  ======================================================================
+West     ``smp_*``, ``clk_smp``, ``rst_smp_n``, beside the capture
+North    AHB-Lite ports, ``irq``, ``hclk``, ``hresetn``, ``clk_core``,
+         ``rst_core_n``
+South    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, between the
+         towers
+East     none
+=======  ======================================================================
+
+11 Power grid
+=============
+
+The grid uses the layers listed below. Signals use Metal1 to Metal5.
+
+============  ===========  ==============================================
+Layer         Direction    Use
+============  ===========  ==============================================
+Metal1        horizontal   standard cell rails
+Metal5        horizontal   straps, and straps across the Metal4 power pins
+                           of every macro
+TopMetal1     vertical     straps, which are the block's ``VDD`` and
+                           ``VSS`` pins
+TopMetal2     none         not used, left to the chip
+============  ===========  ==============================================
+
+The macro pins ``VDD!`` and ``VDDARRAY!`` connect to ``VDD`` and ``VSS!``
+to ``VSS``. Over the macro bodies Metal5 straps are left out where the
+channels' horizontal buses need the tracks.
+
+The static IR drop must stay within 3% per rail. It is computed with the
+block fed only where the chip's TopMetal2 straps cross its TopMetal1 straps,
+and not with every strap fed along its length. The TopMetal2 pitch assumed is
+given with the release views (Sinope-XCOR integration notes, section 7).
+
+12 Timing budgets
+=================
+
+The budgets to watch are listed below. All are at the slow corner unless
+stated.
+
+==============================  =============================================
+Path or figure                  Budget
+==============================  =============================================
+FFT issue hold loop             single cycle, at least 0.5 ns setup slack
+                                after routing
+Macro DOUT to capture flop      about 1.0 ns, about 1.6 ns with the early
+                                macro clock
+Macro input hold                1.05 ns slow, 0.41 ns fast, met by the early
+                                macro clock and not by buffers
+``smp_*`` input to first flop   25 - 10 - 0.75 = 14.25 ns, flop directly
+                                behind the pin
+AHB inputs and outputs          20 - 11 - 0.6 = 8.4 ns, registered at the
+                                pin side
+Hypothesis                      16,000 cycles
+Static IR drop                  3% per rail
+Cells                           about 32,000 plus about 3,000 tie, clock and
+                                hold cells, sign-off ceiling 64,000
+==============================  =============================================
+
+The issue hold loop is the worst path of the design. Each cycle the hold is
+formed and must reach every issue-side enable in the same cycle. The 0.5 ns
+of slack is kept for the stop term of revision B.
+
+The macro outputs are late. Their slow-corner clock-to-output is 5.25 to
+5.39 ns (256x32), 6.42 to 6.56 ns (512x64) and 6.56 to 6.70 ns (512x32). The
+DOUT margin of the slowest output of each macro is derived below with the
+5% late derate and 0.254 ns of uncertainty.
+
+=================================  =========  =========  =========
+Step (ns)                          512x32     512x64     256x32
+=================================  =========  =========  =========
+Clock-to-output                    6.70       6.56       5.39
+With 5% late derate                7.04       6.89       5.66
+Plus uncertainty                   7.29       7.14       5.91
+Left in 8.474 ns                   1.19       1.33       2.56
+Left with the macro clock 0.7 ns   1.89       2.03       3.26
+early
+=================================  =========  =========  =========
+
+The capture flop's setup and the wire to it come out of what is left, which
+leaves about 1.0 ns on the 512x32 macros, and about 1.6 ns with the early
+clock once the derate on the longer register branch is counted.
+
+The macro inputs need 0.85 to 1.05 ns of hold at the slow corner and 0.34 to
+0.41 ns at the fast corner, against a flop clock-to-output of about 0.4 ns
+and 0.19 ns. Meeting that with delay cells would take about 770 of them.
+Instead every macro clock pin is clocked early, on a branch of its own, by
+about 0.7 ns at the slow corner (1.05 - 0.4 + 0.05) and at least 0.27 ns at
+the fast corner (0.41 - 0.19 + 0.05), where 0.05 ns is the hold
+uncertainty. This offset is a stated target of the clock
+tree and is measured by the project's own script at every corner. The macro
+inputs lose the same time on setup, so MEN and WEN setup (0.46 ns) is
+rechecked with it.
+
+13 Early exit in revision B
+===========================
+
+Revision B adds early exit as a functional ECO on the frozen revision A
+database. It awaits the ground operator's acquisition qualification, so both
+revisions are delivered. With early exit enabled, a
+hypothesis whose peak code exceeds the programmed threshold ends the
+search. The register that revision A reserves becomes the one listed below.
+
+======  ==============  ====  =====  ===========================================
+Offset  Name            Type  Reset  Fields
+======  ==============  ====  =====  ===========================================
+0x02C   ``EARLY_EXIT``  RW    0      [0] ENABLE, [15:8] THRESHOLD
+======  ==============  ====  =====  ===========================================
+
+Once the peak search of a hypothesis has ended, its 8-bit peak code is
+compared with ``THRESHOLD``. When ``ENABLE`` is 1 and the code is greater, a
+stop flop is set. It joins the issue hold through ``seq_stop``, so issue
+stops the next cycle and no butterfly of a later hypothesis issues. The
+exiting hypothesis still runs its leading-edge search, loads ``LAST_*``,
+enters ``BEST_*`` by the usual rule and sets ``HYP_DONE``. The sequencer then
+skips the remaining grid points, sets ``STATUS.EARLY_EXIT`` and ends the
+search with ``SEARCH_DONE``. The next accepted start clears the stop flop
+and ``STATUS.EARLY_EXIT``. A write to ``EARLY_EXIT`` is accepted during a
+search and applies from the next comparison. ``ID`` reads 0x58430002.
+
+The ECO keeps the clock tree, macro placement and pins as they are. At most
+200 cells are added or moved, new flops join existing clock leaves and scan
+chains, and the result is proved equivalent to the changed RTL. The RTL
+change is a patch that the build applies to a copy, so the revision A
+database is still rebuilt from its own sources. Revision B has its own
+sign-off level (``xcor_eco``) with the same limits.
+
+Revision A provides for the change in two ways. Spare-cell clusters of gates
+and flops, with their inputs tied and their flops on the nearest clock leaf
+and in a scan chain, are placed beside the registers, the sequencer, the
+detector and the issue stage. The hold network keeps at least 0.5 ns of
+setup slack at the slow corner, so that one more term fits in the cycle.
