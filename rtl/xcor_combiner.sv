@@ -1,0 +1,459 @@
+// ----------------------------------------------------------------------------
+// xcor_combiner.sv  Cross-spectrum accumulation and inverse source
+// ----------------------------------------------------------------------------
+
+module xcor_combiner (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // pass control
+  input  logic              pass_start,
+  input  logic [1:0]        pass_kind,
+  input  logic [1:0]        pass_block,
+  input  logic [4:0]        pass_exponent,
+  input  logic [4:0]        a_exponent,
+
+  // engine sink, B passes
+  input  logic              snk_valid,
+  input  logic [8:0]        snk_k0,
+  input  logic [8:0]        snk_k1,
+  input  logic [31:0]       snk_x0,
+  input  logic [31:0]       snk_x1,
+
+  // A bins from the burst store
+  output logic              comb_rd,
+  output logic [1:0]        comb_block,
+  output logic [8:0]        comb_addr,
+  input  logic [3:0][63:0]  bs_rdata,
+
+  // engine source, inverse pass
+  input  logic              src_req,
+  input  logic [7:0]        src_index,
+  output logic              src_valid,
+  output logic [31:0]       src_x0,
+  output logic [31:0]       src_x1,
+
+  output logic              comb_busy,
+  output logic signed [7:0] norm_exponent
+);
+
+  logic gclk;
+  logic take;
+  logic load;
+
+  assign take = snk_valid & (pass_kind == 2'd1);
+  assign load = src_req & (pass_kind == 2'd2) & ~comb_busy;
+
+  // ==========================================================================
+  // Control pipeline
+  // ==========================================================================
+
+  // One bit per stage: input, second bin, three delays to the A bin,
+  // two multiply stages, shift, add and write, magnitude, normalization
+  logic        input_valid;
+  logic        second;
+  logic [3:1]  delay_valid;
+  logic        m1_valid;
+  logic        m2_valid;
+  logic        shift_valid;
+  logic        write_valid;
+  logic        magnitude_valid;
+  logic        first_pending;
+  logic        exponent_valid;
+  logic [2:1]  load_pipe;
+  logic        read_valid;
+  logic        dout_valid;
+  logic        data_valid;
+  logic        bin_valid;
+
+  assign bin_valid = input_valid | second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid     <= 1'b0;
+      second          <= 1'b0;
+      delay_valid     <= '0;
+      m1_valid        <= 1'b0;
+      m2_valid        <= 1'b0;
+      shift_valid     <= 1'b0;
+      write_valid     <= 1'b0;
+      magnitude_valid <= 1'b0;
+      first_pending   <= 1'b0;
+      exponent_valid  <= 1'b0;
+      comb_busy       <= 1'b0;
+      load_pipe       <= '0;
+      read_valid      <= 1'b0;
+      dout_valid      <= 1'b0;
+      data_valid      <= 1'b0;
+      src_valid       <= 1'b0;
+    end else begin
+      input_valid     <= take;
+      second          <= input_valid;
+      delay_valid     <= {delay_valid[2:1], bin_valid};
+      m1_valid        <= delay_valid[3];
+      m2_valid        <= m1_valid;
+      shift_valid     <= m2_valid;
+      write_valid     <= shift_valid;
+      magnitude_valid <= write_valid;
+      exponent_valid  <= take & first_pending;
+      if (pass_start) begin
+        first_pending <= pass_kind == 2'd1;
+      end else if (take) begin
+        first_pending <= 1'b0;
+      end
+      comb_busy <= take | bin_valid | (|delay_valid) | m1_valid | m2_valid
+                 | shift_valid | write_valid | magnitude_valid;
+      load_pipe  <= {load_pipe[1], load};
+      read_valid <= load_pipe[2];
+      dout_valid <= read_valid;
+      data_valid <= dout_valid;
+      src_valid  <= data_valid;
+    end
+  end
+
+  xcor_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (take | comb_busy | load | (|load_pipe) | read_valid | dout_valid | data_valid | src_valid),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // ==========================================================================
+  // Exponent alignment, fixed for the pass at its first bin
+  // ==========================================================================
+
+  logic [5:0]  product_exponent;
+  logic [6:0]  acc_exponent;
+  logic [6:0]  target_exponent;
+  logic [6:0]  new_exponent;
+  logic [6:0]  acc_difference;
+  logic [6:0]  product_difference;
+  logic [4:0]  acc_shift;
+  logic [4:0]  product_shift;
+  logic        block_zero;
+
+  assign target_exponent    = {1'b0, product_exponent} + 7'd3;
+  assign new_exponent       = (block_zero || target_exponent > acc_exponent) ? target_exponent : acc_exponent;
+  assign acc_difference     = new_exponent - acc_exponent;
+  assign product_difference = new_exponent - {1'b0, product_exponent};
+
+  always_ff @(posedge gclk) begin
+    if (take) begin
+      product_exponent <= a_exponent + pass_exponent;
+      block_zero       <= pass_block == 2'd0;
+    end
+  end
+
+  // Shifts saturate at 31
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_exponent  <= 7'd0;
+      acc_shift     <= 5'd0;
+      product_shift <= 5'd0;
+    end else if (exponent_valid) begin
+      acc_exponent  <= new_exponent;
+      acc_shift     <= acc_difference > 7'd31 ? 5'd31 : acc_difference[4:0];
+      product_shift <= product_difference > 7'd31 ? 5'd31 : product_difference[4:0];
+    end
+  end
+
+  // ==========================================================================
+  // Bins in, one per cycle, and A bin requests
+  // ==========================================================================
+
+  logic [8:0]  k0_in;
+  logic [8:0]  k1_in;
+  logic [31:0] x0_in;
+  logic [31:0] x1_in;
+  logic [8:0]  bin_index;
+  logic [31:0] bin_value;
+  logic [8:0]  delay_index [1:3];
+  logic [31:0] delay_value [1:3];
+
+  always_ff @(posedge gclk) begin
+    if (take) begin
+      k0_in <= snk_k0;
+      k1_in <= snk_k1;
+      x0_in <= snk_x0;
+      x1_in <= snk_x1;
+    end
+  end
+
+  assign bin_index = second ? k1_in : k0_in;
+  assign bin_value = second ? x1_in : x0_in;
+
+  assign comb_rd    = bin_valid;
+  assign comb_block = pass_block;
+  assign comb_addr  = bin_index;
+
+  // B bin waits three cycles for its A bin
+  always_ff @(posedge gclk) begin
+    delay_index[1] <= bin_index;
+    delay_value[1] <= bin_value;
+    delay_index[2] <= delay_index[1];
+    delay_value[2] <= delay_value[1];
+    delay_index[3] <= delay_index[2];
+    delay_value[3] <= delay_value[2];
+  end
+
+  // ==========================================================================
+  // B times conjugate A, two stages
+  // ==========================================================================
+
+  logic [63:0]        a_word;
+  logic [31:0]        a_bin;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
+  logic signed [8:0]  ai_low;
+  logic signed [8:0]  aq_low;
+  logic signed [7:0]  ai_high;
+  logic signed [7:0]  aq_high;
+  logic signed [24:0] ii_low_m1;
+  logic signed [24:0] qq_low_m1;
+  logic signed [24:0] qi_low_m1;
+  logic signed [24:0] iq_low_m1;
+  logic signed [23:0] ii_high_m1;
+  logic signed [23:0] qq_high_m1;
+  logic signed [23:0] qi_high_m1;
+  logic signed [23:0] iq_high_m1;
+  logic [8:0]         m1_index;
+  logic [8:0]         m2_index;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
+
+  assign a_word  = bs_rdata[pass_block];
+  assign a_bin   = a_word[63:32];
+  assign b_i     = delay_value[3][31:16];
+  assign b_q     = delay_value[3][15:0];
+  assign ai_low  = $signed({1'b0, a_bin[23:16]});
+  assign aq_low  = $signed({1'b0, a_bin[7:0]});
+  assign ai_high = a_bin[31:24];
+  assign aq_high = a_bin[15:8];
+
+  // A is split into bytes, so the first stage holds eight 16x8 products
+  always_ff @(posedge gclk) begin
+    ii_low_m1  <= b_i * ai_low;
+    qq_low_m1  <= b_q * aq_low;
+    qi_low_m1  <= b_q * ai_low;
+    iq_low_m1  <= b_i * aq_low;
+    ii_high_m1 <= b_i * ai_high;
+    qq_high_m1 <= b_q * aq_high;
+    qi_high_m1 <= b_q * ai_high;
+    iq_high_m1 <= b_i * aq_high;
+    m1_index   <= delay_index[3];
+  end
+
+  always_ff @(posedge gclk) begin
+    product_re <= ((33'(ii_high_m1) + 33'(qq_high_m1)) <<< 8) + ii_low_m1 + qq_low_m1;
+    product_im <= ((33'(qi_high_m1) - 33'(iq_high_m1)) <<< 8) + qi_low_m1 - iq_low_m1;
+    m2_index   <= m1_index;
+  end
+
+  // ==========================================================================
+  // Read-modify-write of the sums
+  // ==========================================================================
+
+  logic               acc_a_men;
+  logic [8:0]         acc_a_addr;
+  logic               acc_b_men;
+  logic               acc_b_wen;
+  logic               acc_b_ren;
+  logic [8:0]         acc_b_addr;
+  logic [31:0]        acc_b_re;
+  logic [31:0]        acc_b_im;
+  logic [31:0]        re_a_dout;
+  logic [31:0]        im_a_dout;
+  logic [31:0]        re_b_dout;
+  logic [31:0]        im_b_dout;
+  logic [31:0]        re_a_data;
+  logic [31:0]        im_a_data;
+  logic [31:0]        re_b_data;
+  logic [31:0]        im_b_data;
+  logic [7:0]         load_index [1:2];
+  logic               acc_keep;
+  logic signed [31:0] acc_re_shifted;
+  logic signed [31:0] acc_im_shifted;
+  logic signed [31:0] product_re_shifted;
+  logic signed [31:0] product_im_shifted;
+  logic [8:0]         shift_index;
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
+
+  // Inverse reads wait two cycles, so that the data meets the six-cycle latency
+  always_ff @(posedge gclk) begin
+    load_index[1] <= src_index;
+    load_index[2] <= load_index[1];
+  end
+
+  // Port A reads a sum three cycles after its bin request, or bin n of the
+  // inverse; port B writes, or reads bin n+256 of the inverse
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_a_men <= 1'b0;
+      acc_b_men <= 1'b0;
+      acc_b_wen <= 1'b0;
+      acc_b_ren <= 1'b0;
+    end else begin
+      acc_a_men <= (delay_valid[2] & ~block_zero) | load_pipe[2];
+      acc_b_men <= shift_valid | load_pipe[2];
+      acc_b_wen <= shift_valid;
+      acc_b_ren <= load_pipe[2];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    acc_a_addr <= load_pipe[2] ? {1'b0, load_index[2]} : delay_index[2];
+    acc_b_addr <= load_pipe[2] ? {1'b1, load_index[2]} : shift_index;
+    acc_b_re   <= sum_re[31:0];
+    acc_b_im   <= sum_im[31:0];
+  end
+
+  xcor_sram_tp512x32 u_acc_re (
+    .clk    (clk),
+    .a_men  (acc_a_men),
+    .a_ren  (acc_a_men),
+    .a_addr (acc_a_addr),
+    .a_dout (re_a_dout),
+    .b_men  (acc_b_men),
+    .b_wen  (acc_b_wen),
+    .b_ren  (acc_b_ren),
+    .b_addr (acc_b_addr),
+    .b_din  (acc_b_re),
+    .b_dout (re_b_dout)
+  );
+
+  xcor_sram_tp512x32 u_acc_im (
+    .clk    (clk),
+    .a_men  (acc_a_men),
+    .a_ren  (acc_a_men),
+    .a_addr (acc_a_addr),
+    .a_dout (im_a_dout),
+    .b_men  (acc_b_men),
+    .b_wen  (acc_b_wen),
+    .b_ren  (acc_b_ren),
+    .b_addr (acc_b_addr),
+    .b_din  (acc_b_im),
+    .b_dout (im_b_dout)
+  );
+
+  // Read data captured at the macros
+  always_ff @(posedge gclk) begin
+    re_a_data <= re_a_dout;
+    im_a_data <= im_a_dout;
+    re_b_data <= re_b_dout;
+    im_b_data <= im_b_dout;
+  end
+
+  // Alignment; block 0 ignores the old sum
+  always_ff @(posedge gclk) begin
+    acc_keep <= ~block_zero;
+  end
+
+  always_ff @(posedge gclk) begin
+    acc_re_shifted     <= acc_keep ? $signed(re_a_data) >>> acc_shift : 32'sd0;
+    acc_im_shifted     <= acc_keep ? $signed(im_a_data) >>> acc_shift : 32'sd0;
+    product_re_shifted <= 32'(product_re >>> product_shift);
+    product_im_shifted <= 32'(product_im >>> product_shift);
+    shift_index        <= m2_index;
+  end
+
+  assign sum_re = acc_re_shifted + product_re_shifted;
+  assign sum_im = acc_im_shifted + product_im_shifted;
+
+  // ==========================================================================
+  // Largest magnitude and normalization shift
+  // ==========================================================================
+
+  // Only the bit length of the largest magnitude is needed, and the OR of
+  // all magnitudes has the same bit length, so no comparator is used
+  logic [31:0]       magnitude_re;
+  logic [31:0]       magnitude_im;
+  logic [31:0]       magnitude;
+  logic [5:0]        bit_length;
+  logic signed [6:0] nrm;
+
+  assign magnitude_re = acc_b_re[31] ? -acc_b_re : acc_b_re;
+  assign magnitude_im = acc_b_im[31] ? -acc_b_im : acc_b_im;
+
+  always_ff @(posedge gclk) begin
+    if (exponent_valid) begin
+      magnitude <= 32'd0;
+    end else if (write_valid) begin
+      magnitude <= magnitude | magnitude_re | magnitude_im;
+    end
+  end
+
+  always_comb begin
+    bit_length = 6'd0;
+    for (int b = 0; b < 32; b++) begin
+      if (magnitude[b]) begin
+        bit_length = 6'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      nrm           <= 7'sd0;
+      norm_exponent <= 8'sd0;
+    end else if (magnitude_valid) begin
+      nrm           <= $signed({1'b0, bit_length}) - 7'sd13;
+      norm_exponent <= $signed({1'b0, acc_exponent}) + $signed({1'b0, bit_length}) - 8'sd13;
+    end
+  end
+
+  // ==========================================================================
+  // Inverse source
+  // ==========================================================================
+
+  // Right shift by nrm, or left by -nrm, as one right shift of the value
+  // moved up by 13; a result of -8192 is raised to -8191 to stay below 2^13
+  function automatic logic [15:0] normalize(input logic [31:0] value, input logic [5:0] amount);
+    logic signed [44:0] moved;
+    logic signed [15:0] result;
+    moved  = $signed({value, 13'd0}) >>> amount;
+    result = moved[15:0];
+    if (result == -16'sd8192) begin
+      result = -16'sd8191;
+    end
+    return result;
+  endfunction
+
+  logic [5:0] normalize_amount;
+
+  assign normalize_amount = 6'(nrm + 7'sd13);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_x0 <= 32'd0;
+      src_x1 <= 32'd0;
+    end else if (data_valid) begin
+      src_x0 <= {normalize(re_a_data, normalize_amount), normalize(im_a_data, normalize_amount)};
+      src_x1 <= {normalize(re_b_data, normalize_amount), normalize(im_b_data, normalize_amount)};
+    end else begin
+      src_x0 <= 32'd0;
+      src_x1 <= 32'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && input_valid))
+        else $error("sink bins closer than every other cycle");
+      if (shift_valid) begin
+        assert (sum_re[32] == sum_re[31] && sum_im[32] == sum_im[31])
+          else $error("accumulator sum wraps at bin %0d", shift_index);
+      end
+      assert (!(acc_b_wen && acc_b_ren))
+        else $error("accumulator port B reads and writes in one cycle");
+      assert (!(src_req && pass_kind == 2'd2 && comb_busy))
+        else $error("inverse source request while the combiner drains");
+    end
+  end
+
+endmodule
