@@ -201,52 +201,123 @@ module xcor_combiner (
   // B times conjugate A, two stages
   // ==========================================================================
 
+  localparam int PRODUCT_ROWS = 17;
+
+  // Radix-4 Booth rows of one 16 x 16 product, recoded on the early operand
+  // (the B bin). Each row carries an inverted sign bit in place of its sign
+  // extension; the constant row takes the offsets and the negation carries.
+  function automatic logic [7:0][32:0] booth_rows(input logic [15:0] multiplicand,
+                                                  input logic [15:0] multiplier,
+                                                  input logic        negate);
+    logic [16:0]      triplets;
+    logic [2:0]       digit;
+    logic             negative;
+    logic [16:0]      magnitude;
+    logic [17:0]      row;
+    logic [7:0][32:0] rows;
+    triplets = {multiplier, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      digit = triplets[2 * k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[15], multiplicand};
+        3'b011, 3'b100:                 magnitude = {multiplicand, 1'b0};
+        default:                        magnitude = 17'd0;
+      endcase
+      negative = digit[2] ^ negate;
+      row      = {~(magnitude[16] ^ negative), magnitude ^ {17{negative}}};
+      rows[k]  = 33'(row) << (2 * k);
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [32:0] booth_constant(input logic [15:0] first_multiplier,
+                                                 input logic        first_negate,
+                                                 input logic [15:0] second_multiplier,
+                                                 input logic        second_negate);
+    logic [16:0] first_triplets;
+    logic [16:0] second_triplets;
+    logic [32:0] constant;
+    first_triplets  = {first_multiplier, 1'b0};
+    second_triplets = {second_multiplier, 1'b0};
+    constant = '0;
+    for (int k = 0; k < 8; k++) begin
+      constant = constant + (33'(first_triplets[2 * k + 2] ^ first_negate) << (2 * k))
+                          + (33'(second_triplets[2 * k + 2] ^ second_negate) << (2 * k))
+                          - (33'd2 << (2 * k + 17));
+    end
+    return constant;
+  endfunction
+
+  // Three-to-two reduction down to a sum and a carry row
+  function automatic logic [1:0][32:0] compress(input logic [PRODUCT_ROWS-1:0][32:0] rows);
+    logic [PRODUCT_ROWS-1:0][32:0] work;
+    logic [32:0] a;
+    logic [32:0] b;
+    logic [32:0] c;
+    int          count;
+    int          next;
+    work  = rows;
+    count = PRODUCT_ROWS;
+    for (int level = 0; level < 6; level++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int r = 0; r < PRODUCT_ROWS; r += 3) begin
+          if (r + 2 < count) begin
+            a = work[r];
+            b = work[r + 1];
+            c = work[r + 2];
+            work[next]     = a ^ b ^ c;
+            work[next + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            next += 2;
+          end else if (r < count) begin
+            work[next] = work[r];
+            if (r + 1 < count) begin
+              work[next + 1] = work[r + 1];
+            end
+            next += count - r;
+          end
+        end
+        count = next;
+      end
+    end
+    return work[1:0];
+  endfunction
+
   logic [63:0]        a_word;
   logic [31:0]        a_bin;
-  logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
-  logic signed [8:0]  ai_low;
-  logic signed [8:0]  aq_low;
-  logic signed [7:0]  ai_high;
-  logic signed [7:0]  aq_high;
-  logic signed [24:0] ii_low_m1;
-  logic signed [24:0] qq_low_m1;
-  logic signed [24:0] qi_low_m1;
-  logic signed [24:0] iq_low_m1;
-  logic signed [23:0] ii_high_m1;
-  logic signed [23:0] qq_high_m1;
-  logic signed [23:0] qi_high_m1;
-  logic signed [23:0] iq_high_m1;
+  logic [15:0]        a_i;
+  logic [15:0]        a_q;
+  logic [15:0]        b_i;
+  logic [15:0]        b_q;
+  logic [1:0][32:0]   partial_re;
+  logic [1:0][32:0]   partial_im;
   logic [8:0]         m1_index;
   logic [8:0]         m2_index;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  assign a_word  = bs_rdata[pass_block];
-  assign a_bin   = a_word[63:32];
-  assign b_i     = delay_value[3][31:16];
-  assign b_q     = delay_value[3][15:0];
-  assign ai_low  = $signed({1'b0, a_bin[23:16]});
-  assign aq_low  = $signed({1'b0, a_bin[7:0]});
-  assign ai_high = a_bin[31:24];
-  assign aq_high = a_bin[15:8];
+  assign a_word = bs_rdata[pass_block];
+  assign a_bin  = a_word[63:32];
+  assign a_i    = a_bin[31:16];
+  assign a_q    = a_bin[15:0];
+  assign b_i    = delay_value[3][31:16];
+  assign b_q    = delay_value[3][15:0];
 
-  // A is split into bytes, so the first stage holds eight 16x8 products
+  // Real part bi*ai + bq*aq, imaginary part bq*ai - bi*aq, each as one
+  // carry-save sum; the minus is taken on the Booth digits of bi
   always_ff @(posedge gclk) begin
-    ii_low_m1  <= b_i * ai_low;
-    qq_low_m1  <= b_q * aq_low;
-    qi_low_m1  <= b_q * ai_low;
-    iq_low_m1  <= b_i * aq_low;
-    ii_high_m1 <= b_i * ai_high;
-    qq_high_m1 <= b_q * aq_high;
-    qi_high_m1 <= b_q * ai_high;
-    iq_high_m1 <= b_i * aq_high;
+    partial_re <= compress({booth_constant(b_i, 1'b0, b_q, 1'b0),
+                            booth_rows(a_q, b_q, 1'b0),
+                            booth_rows(a_i, b_i, 1'b0)});
+    partial_im <= compress({booth_constant(b_q, 1'b0, b_i, 1'b1),
+                            booth_rows(a_q, b_i, 1'b1),
+                            booth_rows(a_i, b_q, 1'b0)});
     m1_index   <= delay_index[3];
   end
 
   always_ff @(posedge gclk) begin
-    product_re <= ((33'(ii_high_m1) + 33'(qq_high_m1)) <<< 8) + ii_low_m1 + qq_low_m1;
-    product_im <= ((33'(qi_high_m1) - 33'(iq_high_m1)) <<< 8) + qi_low_m1 - iq_low_m1;
+    product_re <= partial_re[0] + partial_re[1];
+    product_im <= partial_im[0] + partial_im[1];
     m2_index   <= m1_index;
   end
 

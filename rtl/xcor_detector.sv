@@ -116,14 +116,68 @@ module xcor_detector (
   // Powers, two per cycle, shared by the peak and the search
   // ==========================================================================
 
+  localparam int SQUARE_ROWS = 16;
+  localparam int POWER_ROWS  = 2 * SQUARE_ROWS;
+
+  // Rows of x*x with the cross products folded: m*m over the ones'
+  // complement magnitude m, plus 2m + 1 when x is negative
+  function automatic logic [SQUARE_ROWS-1:0][31:0] square_rows(input logic [15:0] x);
+    logic [14:0] m;
+    logic [SQUARE_ROWS-1:0][31:0] rows;
+    m = x[14:0] ^ {15{x[15]}};
+    rows = '0;
+    for (int i = 0; i < 15; i++) begin
+      rows[0][2 * i] = m[i];
+    end
+    rows[1] = x[15] ? {16'd0, m, 1'b1} : 32'd0;
+    for (int i = 0; i < 14; i++) begin
+      rows[2 + i] = m[i] ? (32'(m >> (i + 1)) << (2 * i + 2)) : 32'd0;
+    end
+    return rows;
+  endfunction
+
+  // Three-to-two reduction down to a sum and a carry row
+  function automatic logic [1:0][31:0] compress(input logic [POWER_ROWS-1:0][31:0] rows);
+    logic [POWER_ROWS-1:0][31:0] work;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    int          count;
+    int          next;
+    work  = rows;
+    count = POWER_ROWS;
+    for (int level = 0; level < 8; level++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int r = 0; r < POWER_ROWS; r += 3) begin
+          if (r + 2 < count) begin
+            a = work[r];
+            b = work[r + 1];
+            c = work[r + 2];
+            work[next]     = a ^ b ^ c;
+            work[next + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            next += 2;
+          end else if (r < count) begin
+            work[next] = work[r];
+            if (r + 1 < count) begin
+              work[next + 1] = work[r + 1];
+            end
+            next += count - r;
+          end
+        end
+        count = next;
+      end
+    end
+    return work[1:0];
+  endfunction
+
   logic [31:0]        even_word;
   logic [31:0]        odd_word;
   logic [5:1]         swap_pipe;
   logic [31:0]        even_power;
   logic [31:0]        odd_power;
-  logic signed [15:0] value [4];
-  logic signed [23:0] square_high [4];
-  logic signed [24:0] square_low [4];
+  logic [1:0][31:0]   partial0;
+  logic [1:0][31:0]   partial1;
   logic [31:0]        power0;
   logic [31:0]        power1;
   logic [8:0]         k0_p1;
@@ -136,24 +190,17 @@ module xcor_detector (
   assign even_word = searching ? det_rd_data0 : snk_x0;
   assign odd_word  = searching ? det_rd_data1 : snk_x1;
 
-  assign value[0] = even_word[31:16];
-  assign value[1] = even_word[15:0];
-  assign value[2] = odd_word[31:16];
-  assign value[3] = odd_word[15:0];
-
-  // Squares split by bytes of one factor, as in the multipliers
+  // I*I + Q*Q as carry-save rows, then one carry-propagate add
   always_ff @(posedge gclk) begin
-    for (int c = 0; c < 4; c++) begin
-      square_high[c] <= value[c] * $signed(value[c][15:8]);
-      square_low[c]  <= value[c] * $signed({1'b0, value[c][7:0]});
-    end
-    k0_p1 <= snk_k0;
-    k1_p1 <= snk_k1;
+    partial0 <= compress({square_rows(even_word[15:0]), square_rows(even_word[31:16])});
+    partial1 <= compress({square_rows(odd_word[15:0]), square_rows(odd_word[31:16])});
+    k0_p1    <= snk_k0;
+    k1_p1    <= snk_k1;
   end
 
   always_ff @(posedge gclk) begin
-    power0 <= 32'(((33'(square_high[0]) + 33'(square_high[1])) <<< 8) + square_low[0] + square_low[1]);
-    power1 <= 32'(((33'(square_high[2]) + 33'(square_high[3])) <<< 8) + square_low[2] + square_low[3]);
+    power0 <= partial0[0] + partial0[1];
+    power1 <= partial1[0] + partial1[1];
     k0_p2  <= k0_p1;
     k1_p2  <= k1_p1;
   end
@@ -251,9 +298,15 @@ module xcor_detector (
   logic [7:0]  pair_pipe [1:5];
   logic        even_inside [1:5];
   logic        odd_inside [1:5];
-  logic [23:0] threshold_low;
-  logic [23:0] threshold_high;
-  logic [31:0] threshold;
+  logic [8:0]         fraction_rest;
+  logic [2:0]         digits_left;
+  logic [2:0]         digit;
+  logic [35:0]        digit_magnitude;
+  logic signed [36:0] addend;
+  logic               addend_negative;
+  logic signed [36:0] scaled_sum;
+  logic signed [36:0] product;
+  logic [31:0]        threshold;
   logic        found;
   logic [8:0]  edge_lag;
 
@@ -267,14 +320,47 @@ module xcor_detector (
   assign even_distance = {pair, 1'b0} - window_start;
   assign odd_distance  = {pair, 1'b1} - window_start;
 
-  // Threshold = peak power x fraction / 256, by halves of the power
+  // Threshold = peak power x fraction / 256, one radix-4 Booth digit of the
+  // fraction per cycle on 4 x power, so five right shifts by 2 leave the
+  // quotient. The last digit lands in the cycle before the first comparison.
+  assign digit = start_pipe[2] ? {cfg_fraction[1:0], 1'b0} : fraction_rest[2:0];
+
+  always_comb begin
+    case (digit)
+      3'b001, 3'b010, 3'b101, 3'b110: digit_magnitude = {2'b00, peak_power, 2'b00};
+      3'b011, 3'b100:                 digit_magnitude = {1'b0, peak_power, 3'b000};
+      default:                        digit_magnitude = 36'd0;
+    endcase
+  end
+
+  assign scaled_sum = product + addend + 37'(addend_negative);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      digits_left <= 3'd0;
+    end else if (start_pipe[2]) begin
+      digits_left <= 3'd5;
+    end else if (digits_left != 3'd0) begin
+      digits_left <= digits_left - 3'd1;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (start_pipe[2]) begin
-      threshold_low  <= peak_power[15:0] * cfg_fraction;
-      threshold_high <= peak_power[31:16] * cfg_fraction;
+      fraction_rest <= {2'b00, cfg_fraction[7:1]};
+    end else begin
+      fraction_rest <= fraction_rest >> 2;
     end
-    threshold <= {threshold_high, 8'd0} + 32'(threshold_low[23:8]);
+    addend          <= $signed({digit[2], digit_magnitude ^ {36{digit[2]}}});
+    addend_negative <= digit[2];
+    if (start_pipe[2]) begin
+      product <= 37'sd0;
+    end else if (digits_left != 3'd0) begin
+      product <= scaled_sum >>> 2;
+    end
   end
+
+  assign threshold = product[31:0];
 
   assign even_power = swap_pipe[5] ? power1 : power0;
   assign odd_power  = swap_pipe[5] ? power0 : power1;

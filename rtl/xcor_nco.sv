@@ -17,24 +17,72 @@ module xcor_nco (
   output logic [31:0] phase_high
 );
 
+  // The two states share one phase adder and one frequency adder. A step
+  // updates the lower state and swaps the two, and a second update in the
+  // next cycle swaps them back, so both outputs are correct in the step
+  // cycle and exchanged in the cycle after it. A step therefore must not
+  // follow a step or a jump directly.
+
   logic        gclk;
+  logic        step_second;
+  logic        jump_second;
   logic [31:0] freq_low;
   logic [31:0] freq_high;
   logic [31:0] rate;
-  logic [31:0] jump_phase;
-  logic [31:0] jump_freq;
+  logic [31:0] phase_left;
+  logic [31:0] phase_right;
+  logic [31:0] freq_left;
+  logic [31:0] freq_right;
+  logic [31:0] phase_sum;
+  logic [31:0] freq_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_second <= 1'b0;
+      jump_second <= 1'b0;
+    end else begin
+      step_second <= step & ~load;
+      jump_second <= jump & ~load;
+    end
+  end
 
   xcor_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (load | jump | step),
+    .enable      (load | jump | step | jump_second | step_second),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
 
-  // Upper state moved 256 samples ahead in closed form:
-  // phase + 256 f + 32,640 r and frequency + 256 r
-  assign jump_phase = phase_high + {freq_high[23:0], 8'd0} + {rate[16:0], 15'd0} - {rate[24:0], 7'd0};
-  assign jump_freq  = freq_high + {rate[23:0], 8'd0};
+  // ==========================================================================
+  // Shared adders
+  // ==========================================================================
+
+  // The jump moves the upper state 256 samples ahead in two cycles:
+  // phase + 256 f, then + 32,640 r, with 32,640 r = (r << 15) - (r << 7)
+  // formed in the first cycle and parked in the lower frequency register.
+  // Frequency + 256 r follows in the second cycle.
+  assign phase_left  = (jump | jump_second) ? phase_high : phase_low;
+  assign phase_right = jump ? {freq_high[23:0], 8'd0} : freq_low;
+  assign phase_sum   = phase_left + phase_right;
+
+  always_comb begin
+    if (jump) begin
+      freq_left  = {rate[16:0], 15'd0};
+      freq_right = ~{rate[24:0], 7'd0};
+    end else if (jump_second) begin
+      freq_left  = freq_high;
+      freq_right = {rate[23:0], 8'd0};
+    end else begin
+      freq_left  = freq_low;
+      freq_right = rate;
+    end
+  end
+
+  assign freq_sum = freq_left + freq_right + 32'(jump);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,7 +92,8 @@ module xcor_nco (
     end
   end
 
-  // State update, load before jump before step
+  // Load clears the upper phase; the lower state is refilled by the jump
+  // that starts every block
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       phase_low  <= 32'd0;
@@ -54,16 +103,26 @@ module xcor_nco (
     end else if (load) begin
       phase_high <= 32'd0;
       freq_high  <= load_freq;
-    end else if (jump) begin
-      phase_low  <= phase_high;
-      freq_low   <= freq_high;
-      phase_high <= jump_phase;
-      freq_high  <= jump_freq;
-    end else if (step) begin
-      phase_low  <= phase_low + freq_low;
-      freq_low   <= freq_low + rate;
-      phase_high <= phase_high + freq_high;
-      freq_high  <= freq_high + rate;
+    end else begin
+      if (!jump_second) begin
+        phase_low <= phase_high;
+      end
+      phase_high <= phase_sum;
+      freq_low   <= jump ? freq_sum : freq_high;
+      if (!jump) begin
+        freq_high <= freq_sum;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(step && (step_second || jump_second)))
+        else $error("NCO step right after a step or a jump");
     end
   end
 

@@ -40,7 +40,6 @@ module xcor_rotator (
   logic [7:0]         index_d1;
   logic [31:0]        phase_low;
   logic [31:0]        phase_high;
-  logic [31:0]        phase_hold;
 
   // ==========================================================================
   // Request and burst store reads
@@ -73,8 +72,7 @@ module xcor_rotator (
   assign rot_addr  = req_pipe[1] ? {1'b1, index_d1} : {1'b0, src_index};
 
   always_ff @(posedge gclk) begin
-    index_d1   <= src_index;
-    phase_hold <= phase_high;
+    index_d1 <= src_index;
   end
 
   // ==========================================================================
@@ -131,8 +129,9 @@ module xcor_rotator (
   logic signed [15:0] cos_p3;
   logic signed [15:0] sin_p3;
 
-  // Lower phase in the request cycle, the held upper phase in the next
-  assign phase = req_pipe[1] ? phase_hold : phase_low;
+  // The NCO shows the lower phase in the request cycle and the upper one
+  // in the next
+  assign phase = phase_low;
 
   // Octant fold on the top 18 bits
   assign octant   = phase[31:29];
@@ -233,17 +232,42 @@ module xcor_rotator (
     sin_offset_p1 <= (swap ^ sin_negative) ? offset_negated : offset;
   end
 
+  // Slope times offset plus the rounding half, as radix-4 Booth rows
+  // recoded on the offset
+  function automatic logic [23:0] correction(input logic [12:0] slope_entry, input logic [9:0] offset_value);
+    logic [10:0] triplets;
+    logic [2:0]  digit;
+    logic        negative;
+    logic [14:0] magnitude;
+    logic [23:0] sum;
+    triplets = {offset_value, 1'b0};
+    sum = 24'd8192;
+    for (int k = 0; k < 5; k++) begin
+      digit = triplets[2 * k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {2'b00, slope_entry};
+        3'b011, 3'b100:                 magnitude = {1'b0, slope_entry, 1'b0};
+        default:                        magnitude = 15'd0;
+      endcase
+      negative = digit[2];
+      sum = sum + (24'({~(magnitude[14] ^ negative), magnitude ^ {15{negative}}}) << (2 * k))
+                + (24'(negative) << (2 * k))
+                - (24'd1 << (2 * k + 15));
+    end
+    return sum;
+  endfunction
+
   // Correction products
   always_ff @(posedge gclk) begin
     cos_base_p2    <= cos_base_p1;
     sin_base_p2    <= sin_base_p1;
-    cos_product_p2 <= $signed({1'b0, cos_slope_p1}) * cos_offset_p1;
-    sin_product_p2 <= $signed({1'b0, sin_slope_p1}) * sin_offset_p1;
+    cos_product_p2 <= correction(cos_slope_p1, cos_offset_p1);
+    sin_product_p2 <= correction(sin_slope_p1, sin_offset_p1);
   end
 
   // Rounded correction added to the signed base
-  assign cos_rounded = (cos_product_p2 + 24'sd8192) >>> 14;
-  assign sin_rounded = (sin_product_p2 + 24'sd8192) >>> 14;
+  assign cos_rounded = cos_product_p2 >>> 14;
+  assign sin_rounded = sin_product_p2 >>> 14;
 
   // A samples go through with a unit phasor, so the result is exact
   always_ff @(posedge gclk) begin
@@ -260,24 +284,96 @@ module xcor_rotator (
   // Complex multiply by the conjugate phasor, two stages
   // ==========================================================================
 
+  localparam int PRODUCT_ROWS = 13;
+
+  // Radix-4 Booth rows of one 16 x 12 product, recoded on the sample. Each
+  // row carries an inverted sign bit in place of its sign extension; the
+  // constant row takes the offsets, the negation carries and the rounding.
+  function automatic logic [5:0][29:0] booth_rows(input logic [15:0] multiplicand,
+                                                  input logic [11:0] multiplier,
+                                                  input logic        negate);
+    logic [12:0]      triplets;
+    logic [2:0]       digit;
+    logic             negative;
+    logic [16:0]      magnitude;
+    logic [17:0]      row;
+    logic [5:0][29:0] rows;
+    triplets = {multiplier, 1'b0};
+    for (int k = 0; k < 6; k++) begin
+      digit = triplets[2 * k +: 3];
+      case (digit)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[15], multiplicand};
+        3'b011, 3'b100:                 magnitude = {multiplicand, 1'b0};
+        default:                        magnitude = 17'd0;
+      endcase
+      negative = digit[2] ^ negate;
+      row      = {~(magnitude[16] ^ negative), magnitude ^ {17{negative}}};
+      rows[k]  = 30'(row) << (2 * k);
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [29:0] booth_constant(input logic [11:0] first_multiplier,
+                                                 input logic        first_negate,
+                                                 input logic [11:0] second_multiplier,
+                                                 input logic        second_negate);
+    logic [12:0] first_triplets;
+    logic [12:0] second_triplets;
+    logic [29:0] constant;
+    first_triplets  = {first_multiplier, 1'b0};
+    second_triplets = {second_multiplier, 1'b0};
+    constant = 30'd8192;
+    for (int k = 0; k < 6; k++) begin
+      constant = constant + (30'(first_triplets[2 * k + 2] ^ first_negate) << (2 * k))
+                          + (30'(second_triplets[2 * k + 2] ^ second_negate) << (2 * k))
+                          - (30'd2 << (2 * k + 17));
+    end
+    return constant;
+  endfunction
+
+  // Three-to-two reduction down to a sum and a carry row
+  function automatic logic [1:0][29:0] compress(input logic [PRODUCT_ROWS-1:0][29:0] rows);
+    logic [PRODUCT_ROWS-1:0][29:0] work;
+    logic [29:0] a;
+    logic [29:0] b;
+    logic [29:0] c;
+    int          count;
+    int          next;
+    work  = rows;
+    count = PRODUCT_ROWS;
+    for (int level = 0; level < 6; level++) begin
+      if (count > 2) begin
+        next = 0;
+        for (int r = 0; r < PRODUCT_ROWS; r += 3) begin
+          if (r + 2 < count) begin
+            a = work[r];
+            b = work[r + 1];
+            c = work[r + 2];
+            work[next]     = a ^ b ^ c;
+            work[next + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            next += 2;
+          end else if (r < count) begin
+            work[next] = work[r];
+            if (r + 1 < count) begin
+              work[next + 1] = work[r + 1];
+            end
+            next += count - r;
+          end
+        end
+        count = next;
+      end
+    end
+    return work[1:0];
+  endfunction
+
   logic [63:0]        word;
   logic [31:0]        sample;
-  logic signed [11:0] sample_i;
-  logic signed [11:0] sample_q;
-  logic signed [8:0]  cos_low;
-  logic signed [8:0]  sin_low;
-  logic signed [7:0]  cos_high;
-  logic signed [7:0]  sin_high;
-  logic signed [20:0] ic_low_m1;
-  logic signed [20:0] qs_low_m1;
-  logic signed [20:0] qc_low_m1;
-  logic signed [20:0] is_low_m1;
-  logic signed [19:0] ic_high_m1;
-  logic signed [19:0] qs_high_m1;
-  logic signed [19:0] qc_high_m1;
-  logic signed [19:0] is_high_m1;
-  logic signed [29:0] i_sum;
-  logic signed [29:0] q_sum;
+  logic [11:0]        sample_i;
+  logic [11:0]        sample_q;
+  logic [1:0][29:0]   partial_i;
+  logic [1:0][29:0]   partial_q;
+  logic [29:0]        i_sum;
+  logic [29:0]        q_sum;
   logic [31:0]        rotated;
   logic [31:0]        low_result;
 
@@ -286,27 +382,19 @@ module xcor_rotator (
   assign sample_i = sample[27:16];
   assign sample_q = sample[11:0];
 
-  // The phasor is split into bytes, so the first stage holds eight 12x8
-  // products and the second stage sums them
-  assign cos_low  = $signed({1'b0, cos_p3[7:0]});
-  assign sin_low  = $signed({1'b0, sin_p3[7:0]});
-  assign cos_high = cos_p3[15:8];
-  assign sin_high = sin_p3[15:8];
-
+  // I = i*cos + q*sin and Q = q*cos - i*sin as carry-save sums, rounded half
+  // up at 2^14; the minus is taken on the Booth digits of i
   always_ff @(posedge gclk) begin
-    ic_low_m1  <= sample_i * cos_low;
-    qs_low_m1  <= sample_q * sin_low;
-    qc_low_m1  <= sample_q * cos_low;
-    is_low_m1  <= sample_i * sin_low;
-    ic_high_m1 <= sample_i * cos_high;
-    qs_high_m1 <= sample_q * sin_high;
-    qc_high_m1 <= sample_q * cos_high;
-    is_high_m1 <= sample_i * sin_high;
+    partial_i <= compress({booth_constant(sample_i, 1'b0, sample_q, 1'b0),
+                           booth_rows(sin_p3, sample_q, 1'b0),
+                           booth_rows(cos_p3, sample_i, 1'b0)});
+    partial_q <= compress({booth_constant(sample_q, 1'b0, sample_i, 1'b1),
+                           booth_rows(sin_p3, sample_i, 1'b1),
+                           booth_rows(cos_p3, sample_q, 1'b0)});
   end
 
-  // Round half up at 2^14
-  assign i_sum = ((30'(ic_high_m1) + 30'(qs_high_m1)) <<< 8) + ic_low_m1 + qs_low_m1 + 30'sd8192;
-  assign q_sum = ((30'(qc_high_m1) - 30'(is_high_m1)) <<< 8) + qc_low_m1 - is_low_m1 + 30'sd8192;
+  assign i_sum   = partial_i[0] + partial_i[1];
+  assign q_sum   = partial_q[0] + partial_q[1];
   assign rotated = {i_sum[29:14], q_sum[29:14]};
 
   always_ff @(posedge gclk) begin
@@ -326,6 +414,17 @@ module xcor_rotator (
     end else begin
       src_x0 <= 32'd0;
       src_x1 <= 32'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && req_pipe[1]))
+        else $error("source requests closer than every other cycle");
     end
   end
 

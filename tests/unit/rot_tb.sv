@@ -148,7 +148,9 @@ module rot_tb;
     pass_block <= block;
     @(posedge clk);
     pass_start <= 1'b0;
-    repeat (3) @(posedge clk);
+
+    // The engine requests two cycles after the start at the earliest
+    repeat (spacing == 0 ? 1 : 3) @(posedge clk);
     for (int n = 0; n < 256; n++) begin
       src_req   <= 1'b1;
       src_index <= n[7:0];
