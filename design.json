@@ -7,18 +7,55 @@
     "rtl/xcor_sram_sp512x64.sv",
     "rtl/xcor_sram_tp256x32.sv",
     "rtl/xcor_sram_tp512x32.sv",
+    "rtl/xcor_capture.sv",
+    "rtl/xcor_burst_store.sv",
+    "rtl/xcor_nco.sv",
+    "rtl/xcor_rotator.sv",
+    "rtl/xcor_fft_twiddle.sv",
+    "rtl/xcor_fft_butterfly.sv",
+    "rtl/xcor_fft_issue.sv",
+    "rtl/xcor_fft.sv",
+    "rtl/xcor_combiner.sv",
+    "rtl/xcor_detector.sv",
+    "rtl/xcor_sequencer.sv",
+    "rtl/xcor_regs.sv",
+    "rtl/xcor_ahb_bridge.sv",
     "rtl/xcor.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "clk_smp", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "clk_smp",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_smp_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rst_smp_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/spec.rst",
@@ -29,7 +66,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/xcor_func.sdc"]},
-  "goal": {"figure": "bench_hypothesis_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/xcor_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hypothesis_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

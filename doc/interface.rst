@@ -82,11 +82,16 @@ burst and no search
 ``rst_smp_n`` during a capture    the burst ends, the burst store is empty,
                                   ``CAPTURE_LOST`` is set, no word older
                                   than the reset is written afterwards
+``rst_smp_n`` outside a capture   owner and burst store unchanged
 ``rst_core_n`` during a capture   the burst is lost, the burst store is empty
                                   after the core reset
+``smp_start`` reaching the core   the search starts, the burst is dropped and
+in the cycle of an accepted       ``OVERRUN`` is set
+``CTRL.START``
 Samples in the first two          ignored; the third and later cycles are
 ``clk_smp`` cycles after          accepted
-``rst_smp_n`` rises
+``rst_smp_n`` or ``rst_core_n``
+rises
 ================================  ============================================
 
 3 AHB-Lite slave
@@ -99,11 +104,13 @@ The slave accepts single 32-bit transfers (``hsize`` = 2) at word-aligned
 addresses. ``hburst`` and ``hprot`` are ignored, so bursts are taken as
 single transfers. IDLE and BUSY transfers get a zero-wait OKAY response.
 Every register access crosses into ``clk_core``, so a NONSEQ or SEQ
-transfer is answered after a number of wait states that depends on the
-clock phases, typically 4 to 7 ``hclk`` cycles. Read data is valid in the
-last cycle of the data phase.
+transfer is answered after 5 to 7 wait states, depending on the clock
+phases. Read data is valid in the last cycle of the data phase.
 
 The following transfers get a two-cycle ERROR response and have no effect.
+Transfers refused for their size, their alignment or a core in reset get it
+at once, and those refused for their address or for a configuration write
+while busy get it after the same wait states as an accepted transfer.
 
 - ``hsize`` other than 2, or ``haddr[1:0]`` not zero
 - an address outside the register map
@@ -176,7 +183,8 @@ Offset   Name               Type  Reset         Fields
                                                 current or last burst
 0x040    ``BEST_INDEX``     RO    0             [5:0] best hypothesis
 0x044    ``BEST_MANT``      RO    0             normalized peak power mantissa
-0x048    ``BEST_EXP``       RO    0             signed peak power exponent
+0x048    ``BEST_EXP``       RO    0             [15:0] signed peak power exponent,
+                                                sign-extended to 32 bits
 0x04C    ``BEST_LAG``       RO    0             [8:0] peak lag, [24:16] leading
                                                 edge lag
 0x050    ``BEST_CODE``      RO    0             [7:0] peak code

@@ -170,9 +170,12 @@ module xcor_combiner (
   logic [31:0] bin_value;
   logic [8:0]  delay_index [1:3];
   logic [31:0] delay_value [1:3];
+  logic [1:0]  block_in;
+  logic [1:0]  delay_block [1:3];
 
   always_ff @(posedge gclk) begin
     if (take) begin
+      block_in <= pass_block;
       k0_in <= snk_k0;
       k1_in <= snk_k1;
       x0_in <= snk_x0;
@@ -184,15 +187,18 @@ module xcor_combiner (
   assign bin_value = second ? x1_in : x0_in;
 
   assign comb_rd    = bin_valid;
-  assign comb_block = pass_block;
+  assign comb_block = block_in;
   assign comb_addr  = bin_index;
 
   // B bin waits three cycles for its A bin
   always_ff @(posedge gclk) begin
+    delay_block[1] <= block_in;
     delay_index[1] <= bin_index;
     delay_value[1] <= bin_value;
+    delay_block[2] <= delay_block[1];
     delay_index[2] <= delay_index[1];
     delay_value[2] <= delay_value[1];
+    delay_block[3] <= delay_block[2];
     delay_index[3] <= delay_index[2];
     delay_value[3] <= delay_value[2];
   end
@@ -296,7 +302,9 @@ module xcor_combiner (
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  assign a_word = bs_rdata[pass_block];
+  // The next B pass can start while this one drains, so the A word follows
+  // the block of its own request
+  assign a_word = bs_rdata[delay_block[3]];
   assign a_bin  = a_word[63:32];
   assign a_i    = a_bin[31:16];
   assign a_q    = a_bin[15:0];
