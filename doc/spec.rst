@@ -33,11 +33,11 @@ Sample clock ``clk_smp``   40 MHz
 AHB clock ``hclk``         50 MHz, all three clocks mutually asynchronous
 Burst                      2,048 sample pairs of 12-bit I/Q per channel
 Transform                  512 points, radix 2, block-scaled 16-bit I/Q
-Hypothesis                 at most 16,000 ``clk_core`` cycles
-32-point grid              within 5 ms
-Standard cells             about 32,000
+Hypothesis                 13,911 ``clk_core`` cycles at ``WINDOW`` 40,
+                           limit 16,000
+32-point grid              3.87 ms at ``WINDOW`` 40, limit 5 ms
 SRAM macros                eight, 1.094 mm2
-Core                       about 2,150 x 1,433 um (estimate, section 10)
+Core                       2,189 x 1,459 um in run 05 (section 10)
 Timing corners             slow 1.08 V 125 C with 5% OCV, hold also fast
 =========================  ================================================
 
@@ -79,6 +79,10 @@ on the start flag, sign-extends each component to 16 bits and writes sample n
 of the burst to row n[8:0] of burst store macro n[10:9]. Framing and its
 conflicts are specified in the Sinope-XCOR interface, section 2.
 
+The FIFO drops a word when it is full. This cannot happen at the specified
+clocks, because the core side takes one word per ``clk_core`` cycle and
+118 MHz is well above the 40 MHz of the writes.
+
 2.2 Burst store
 ---------------
 
@@ -117,11 +121,12 @@ of each B pass the lower state takes the upper one and the upper one jumps
 
    \varphi' = \varphi + 256 f + 32640 \, r, \qquad f' = f + 256 r
 
-The constant 32,640 is 256 x 255 / 2. The phasor is read from a table
-addressed by the top bits of the phase. The table size, phasor width and
-rounding are fixed bit for bit by the reference model. They must keep every
-rotated component below 2^13 in magnitude for 12-bit inputs, because the
-first transform stage applies no scaling.
+The constant 32,640 is 256 x 255 / 2. The two states share one phase adder
+and one frequency adder, which is possible because the sources are paced at
+half rate. The phasor and the rotation are defined in section 4.2. For 12-bit
+inputs every rotated component stays at or below 5,793 in magnitude, below
+the 2^13 that the unscaled first transform stage requires. In the A pass the
+same source path delivers channel A without rotation.
 
 2.4 FFT engine
 --------------
@@ -132,7 +137,8 @@ cycle in place in two two-port 256x32 macros. The inverse uses the conjugate
 twiddles and no 1/512 factor, since the exponent carries the scale. The
 twiddle and multiplier operand width is the parameter ``FFT_WIDTH``, 16 by
 default and set between 14 and 18 after trial synthesis. The memory word
-stays 16-bit I/Q at every setting, so throughput does not depend on it.
+stays 16-bit I/Q at every setting, so throughput does not depend on it. The
+arithmetic of a stage is defined in section 4.1.
 
 Stage 1 is fused with the source and stage 9 with the sink, so neither the
 input nor the output of a pass takes an extra trip through the FFT memory.
@@ -151,44 +157,68 @@ Inverse    both accumulators through the           detector and FFT memory, full
            normalizer, two bins per cycle          rate
 =========  ======================================  =================================
 
-Each cycle the issue stage forms the next butterfly's read addresses, bank
-swap, twiddle index and stage, checks them against the writes in flight, and
-issues or holds. A hold stops every issue-side register in the same cycle:
-the butterfly and stage counters, the twiddle address, the pass state and the
-valid bit entering the pipeline. Butterflies already issued always drain.
-The macros may be read while held, because the valid bit and not the read
-enable carries the decision. A butterfly is held for any of these terms:
+A butterfly passes through eight pipeline cycles from issue to write, listed
+below. This is the read-to-write latency of 8. A stage 1 butterfly spends
+four more cycles waiting for its source data, which arrive six cycles after
+the request.
 
-- a write that it depends on is in flight. The first butterfly of a stage
-  depends on every write of the stage before, because its block exponent is
-  set by all of them.
-- the half-rate pacing of a fused stage.
-- ``comb_busy``, before the first inverse butterfly, until the last
-  accumulator write and the maximum of the sums are done.
+=====  =========  ==========================================================
+Cycle  Step       Work
+=====  =========  ==========================================================
+0      issue      addresses, bank swap and twiddle index formed, issue or
+                  hold decided
+1      address    read address and enable registered at the macro port A
+2      macro      read access, DOUT captured by the flops at the pins
+3      pre-add    input scaling, sum and difference
+4      multiply   first half of the twiddle product
+5      multiply   second half and rounding constant
+6      round      output rounding and bypass select
+7      write      write on port B or sink output
+=====  =========  ==========================================================
+
+Butterflies within a stage never depend on each other, so the engine holds
+only at stage boundaries. The first butterfly of a stage depends on every
+write of the stage before, because its shift is set by all of them, so it
+waits until the last of those writes has landed. A hold stops every
+issue-side register in the same cycle: the butterfly and stage counters, the
+twiddle address, the pass state and the valid bit entering the pipeline.
+Butterflies already issued always drain. The macros may be read while held,
+because the valid bit and not the read enable carries the decision. The hold
+is the OR of four registered terms:
+
+- the wait after the last butterfly of a stage, 10 cycles after stage 1 and
+  6 cycles after stages 2 to 8.
+- the pacing of the fused stages of the A and B passes, which holds the
+  cycle after every issue.
+- ``comb_busy`` as registered in the cycle before, for the first inverse
+  butterfly only. It keeps the inverse pass from reading the accumulators
+  before the last accumulator write and the bit length of the sums are
+  done.
 - ``seq_stop`` from the sequencer, raised by an abort and in revision B by
   early exit.
 
-The accumulator read enables are the one exception to reading while held.
-They are gated by the hold, so no read meets a write on port B.
+Source requests are sent only for a butterfly that issues, so no source is
+read for a held one and no accumulator read meets a write on port B.
 
-The read-to-write latency is at most 8 cycles without contention: issue,
-address to the macro, macro access and capture, twiddle multiply in two
-stages, add and scale, and write. Each added cycle costs one bubble at each of
-the 40 stage boundaries of a hypothesis. The reference model is
-cycle-accurate for issue and hold, and the issue and hold trace of the RTL
-must match it cycle for cycle across the full regression, including the
-two-hypothesis workload.
+The reference model is cycle-accurate for issue and hold, and the issue and
+hold trace of the RTL must match it cycle for cycle across the full
+regression, including the two-hypothesis workload. Every cycle added to the
+read-to-write latency costs one bubble at each of the 40 stage boundaries of
+a hypothesis.
 
 2.5 Combiner
 ------------
 
 For each stage-9 butterfly of a B pass the combiner reads the two A bins of
 the same index from the burst store, multiplies each B bin by the conjugate
-of its A bin into 33-bit real and imaginary products, aligns them (section 4)
-and adds them by read-modify-write into the 32-bit sums of ``u_acc_re`` and
-``u_acc_im``, one bin per cycle. Block 0 starts a new sum. During block 3 the
-combiner keeps the largest component magnitude of the sums it writes, which
-sets the normalization of the inverse pass.
+of its A bin into 33-bit real and imaginary products, aligns them (section
+4.3) and adds them by read-modify-write into the 32-bit sums of ``u_acc_re``
+and ``u_acc_im``, one bin per cycle. Block 0 starts a new sum. During block 3
+the combiner keeps the bit length of the largest component magnitude of the
+sums it writes, which sets the normalization of the inverse pass. The OR of
+the magnitudes serves for this, since it has the same bit length as their
+maximum. The combiner stays busy (``comb_busy``) until its last write of a
+pass and this bit length are done, 12 cycles after the last sink output.
 
 2.6 Inverse transform and detector
 ----------------------------------
@@ -196,26 +226,30 @@ sets the normalization of the inverse pass.
 The inverse pass reads bins n and n+256 of both accumulators in one cycle,
 normalizes them below 2^13 and transforms them at full rate. The detector
 takes both outputs of every stage-9 butterfly, forms the power I^2 + Q^2 and
-keeps the peak and its lag. Only a strictly greater power replaces the peak,
-so the first in delivery order wins a tie. The peak is reported as a
-mantissa with its MSB at bit 31 and a signed exponent (section 4), so that
-hypotheses scaled differently compare correctly. The detector also forms an
-8-bit floating peak code, monotonic in the peak power, from the exponent with
-an offset and the top bits of the mantissa. Revision B compares this code
-with the early-exit threshold. The offset and the split between exponent and
-mantissa bits are fixed by the reference model.
+keeps the peak and its lag. The outputs arrive in butterfly order, m = 0 to
+255, with the output at lag bitrev9(2m) before the one at bitrev9(2m) + 256.
+Only a strictly greater power replaces the peak, so the first in this order
+wins a tie. The peak is reported as a mantissa with its MSB at bit 31 and a
+signed exponent, so that hypotheses scaled differently compare correctly. The
+detector also forms an 8-bit peak code, monotonic in the peak power, which
+revision B compares with the early-exit threshold. Both are defined in
+section 4.4.
 
 The leading-edge rule follows the UWB localization dissertation, section
 9.3, which sets the threshold at a fraction of the peak and takes the leading
 edge as the earliest sample before the peak that reaches it. The threshold is
 (P x ``FRACTION``) >> 8, where P is the peak power as the detector holds it.
-The edge is the earliest sample, in time order, of the ``WINDOW`` samples
-before the peak (circular modulo 512) whose power reaches the threshold, or
-the peak itself if none does. Note that the dissertation's threshold of a
-quarter of the peak magnitude is ``FRACTION`` = 16 here, because the detector
-compares power. The search reads two time samples per cycle from the FFT
-memory and takes a fixed number of cycles for a given window, at most
-``WINDOW``/2 + 12, whatever the data.
+The edge is the earliest sample, in time order, from the peak lag minus
+``WINDOW`` up to the peak lag (circular modulo 512) whose power is at least
+the threshold.
+The peak itself always qualifies. Note that the dissertation's threshold of
+a quarter of the peak magnitude is ``FRACTION`` = 16 here, because the
+detector compares power.
+
+The search reads two time samples per cycle from the FFT memory while no
+pass runs. It takes (``WINDOW`` + 1) / 2 + 10 cycles, rounded down, from
+``det_search_start`` to ``det_search_done`` whatever the data, which is
+at most 138 cycles.
 
 2.7 Sequencer and Doppler grid
 ------------------------------
@@ -233,12 +267,24 @@ uses
 
 both formed by accumulation. For each hypothesis the sequencer loads the NCO,
 runs the B passes of blocks 0 to 3, the inverse pass and the leading-edge
-search, then loads the ``LAST_*`` registers and sets ``HYP_DONE``. The
+search, then loads the ``LAST_*`` registers and sets ``HYP_DONE``. Every step
+starts one cycle after the event that ends the step before, and the cycle
+relations are given in the Sinope-XCOR microarchitecture, section 5. The
 hypothesis replaces ``BEST_*`` when its exponent, compared as a signed
 number, is larger, or when the exponents are equal and its mantissa is
 larger. A tie keeps the earlier hypothesis. ``SEARCH_DONE`` is set after the
-last hypothesis. An abort raises ``seq_stop``, lets the butterflies in flight
-drain and ends the search with ``ABORTED`` and ``SEARCH_DONE``.
+last hypothesis.
+
+An abort sets the stop flop in the next cycle, and the flop drives
+``seq_stop``. Issue stops at once, the butterflies in flight drain, and a
+pass that is still issuing ends 11 cycles after the first cycle of
+``seq_stop``. Every pass start, NCO load or search start that would follow
+the stop is dropped, and the sequencer ends the search with ``ABORTED`` and
+``SEARCH_DONE``. A
+hypothesis whose leading-edge search ends after the stop is not recorded in
+``LAST_*`` or ``BEST_*`` and does not set ``HYP_DONE``. When an abort cuts
+the A passes short, ``A_EXPONENT`` of the blocks that were not transformed is
+not defined.
 
 3 Memories
 ==========
@@ -274,15 +320,119 @@ small mux (section 12).
 
 Every scaled quantity is a mantissa times a power of two. A right shift by s
 adds s to the exponent. Right shifts are arithmetic and round toward minus
-infinity unless stated otherwise.
+infinity. Where a result is rounded, half of its last kept bit is added
+before the shift, which rounds half up. The rules below are bit-exact, and
+the reference model follows them.
 
-Each transform stage s = 2 to 9 shifts its inputs right by shift[s]. The
-shift is 0 when M < 2^13, 1 when M < 2^14 and 2 otherwise, where M is the
-largest output component magnitude written by stage s-1. Stage 1 applies
-no shift, because every source delivers components below 2^13. The pass
-exponent is the sum of shift[2..9] and lies between 0 and 16. The butterfly
-rounding and the twiddle quantization at each ``FFT_WIDTH`` are fixed bit for
-bit by the reference model.
+4.1 Transform stage
+-------------------
+
+Each stage s = 2 to 9 scales its inputs by shift[s]. The shift is 0 when
+M < 2^13, 1 when M < 2^14 and 2 otherwise, where M is the largest output
+component magnitude written by stage s-1 (a component of -8192 counts as
+8192). Stage 1 uses shift 0, because every source delivers components below
+2^13. The pass exponent is the sum of shift[2..9] and lies between 0 and 16.
+
+Butterfly b (0 to 255) of stage s pairs the memory indices i0 and
+i0 + 2^(9-s), where i0 is b with a zero inserted at bit 9-s. Its twiddle
+index is k = (b mod 2^(9-s)) x 2^(s-1), taken modulo 256. After stage 9,
+memory index i holds bin bitrev9(i), the 9-bit reversal of i.
+
+The butterfly computes its two outputs as listed below, with W =
+``FFT_WIDTH``. Each step applies to the I and Q components alike, and the
+products are complex.
+
+===================  ========================================================
+Step                 Operation
+===================  ========================================================
+Input scaling        a = x0 << (2 - shift), b = x1 << (2 - shift), 18 bits
+Pre-add              sum = a + b, diff = a - b, 18 bits
+Upper output         y0 = (sum + 2) >> 2
+Multiplier input     d = diff >> (18 - W)
+Product, forward     P = d x (cos - j sin), so P_I = d_I cos + d_Q sin and
+                     P_Q = d_Q cos - d_I sin
+Product, inverse     P = d x (cos + j sin), so P_I = d_I cos - d_Q sin and
+                     P_Q = d_Q cos + d_I sin
+Lower output         y1 = (P + 2^(2W-18)) >> (2W - 17)
+Twiddle index 0      y1 = (diff + 2) >> 2, bypassing the multiplier
+===================  ========================================================
+
+The outputs are 16-bit, and the shift rule keeps them in range. The twiddles
+come from an 18-bit quarter wave with 129 entries,
+
+.. math::
+
+   T_{18}[k] = \lfloor 2^{17} \cos(2 \pi k / 512) + 1/2 \rfloor, \qquad k = 0 \ldots 128
+
+which is rounded to W bits and clamped:
+
+.. math::
+
+   T[k] = \min\left( (T_{18}[k] + 2^{17-W}) \gg (18 - W), \; 2^{W-1} - 1 \right)
+
+At W = 18 the rounding step is left out. The clamp only affects k = 0, which
+reaches the multiplier as the sine of index 128. Twiddle index k gives
+(cos, sin) = (T[k], T[128-k]) for k up to 128 and (-T[256-k], T[k-128])
+above.
+
+4.2 Phasor and rotation
+-----------------------
+
+The phasor of a phase word is formed from its top 18 bits p = phase[31:14],
+taken at the middle of the last bit. The octant is o = p[17:15] and the
+position is u = p[14:0], replaced by its ones' complement in the odd
+octants. Because of the half-bit offset this folds the angle into the first
+octant without error. The row i = u[14:9] addresses a 64-row table, and the
+fine bits u[8:0] give the odd offset d = 2 u[8:0] - 511 from the centre of
+the row. The columns of the table are listed below, with the row centre
+a_i = (i + 0.5) pi / 256.
+
+======  =============================================  =======================
+Column  Entry i                                        Use
+======  =============================================  =======================
+C       round(32767 cos a_i)                           base value
+S       round(32767 sin a_i)                           base value
+C'      round(32767 x 16 x (pi / 256) x cos a_i)       slope
+S'      round(32767 x 16 x (pi / 256) x sin a_i)       slope
+======  =============================================  =======================
+
+Each output is its base value B with the octant sign plus a rounded
+first-order correction from the slope term M:
+
+.. math::
+
+   \cos = \sigma_c B_c + ((\sigma_c M_c d + 2^{13}) \gg 14), \qquad
+   \sin = \sigma_s B_s + ((\sigma_s M_s d + 2^{13}) \gg 14)
+
+The sign is applied to the offset, which is exact because d is odd, and not
+to the rounded sum. The selection by octant is listed below.
+
+=======  ======  =======  ======  =======  ==========  ==========
+Octant   B_c     M_c      B_s     M_s      sigma_c     sigma_s
+=======  ======  =======  ======  =======  ==========  ==========
+0        C[i]    -S'[i]   S[i]    C'[i]    +1          +1
+1        S[i]    C'[i]    C[i]    -S'[i]   +1          +1
+2        S[i]    C'[i]    C[i]    -S'[i]   -1          +1
+3        C[i]    -S'[i]   S[i]    C'[i]    -1          +1
+4        C[i]    -S'[i]   S[i]    C'[i]    -1          -1
+5        S[i]    C'[i]    C[i]    -S'[i]   -1          -1
+6        S[i]    C'[i]    C[i]    -S'[i]   +1          -1
+7        C[i]    -S'[i]   S[i]    C'[i]    +1          -1
+=======  ======  =======  ======  =======  ==========  ==========
+
+The worst phasor error is -85 dB against the amplitude of 32767, and the
+spurs stay at or below -94 dBc.
+
+The rotator forms B times the conjugate phasor and rounds after a shift by
+14, a gain of 2:
+
+.. math::
+
+   I' = (I \cos + Q \sin + 2^{13}) \gg 14, \qquad
+   Q' = (Q \cos - I \sin + 2^{13}) \gg 14
+
+4.3 Exponents along the path
+----------------------------
 
 The exponent of a result is the sum of every shift along the path. The steps
 are listed below, with e_A[b] and e_B[b] the pass exponents of the A and B
@@ -300,8 +450,8 @@ Alignment         block 0 is written as it is. Later blocks shift  E = e_0 after
                   the smaller exponent, right to the larger one,
                   by at most 31
 Normalization     shift by L - 13, where L is the bit length of    E_n = E + L - 13
-                  the largest sum component (negative means a
-                  left shift)
+                  the largest sum component magnitude (negative
+                  means a left shift)
 Inverse pass      block scaling                                    E_t = E_n + e_I
 Peak power        I^2 + Q^2 with its MSB at bit p, mantissa        ``EXP`` = 2 E_t + p
                   shifted up to bit 31
@@ -309,47 +459,92 @@ Peak power        I^2 + Q^2 with its MSB at bit p, mantissa        ``EXP`` = 2 E
 
 The guard shift is needed because the corner bin (-32768, -32768) gives a
 product component of 2^31 and four coherent full-scale blocks reach 2^33.
-After the shift four such blocks stay at 2^30. The peak power is
-``MANT`` x 2^(``EXP`` - 31). A zero power reports ``MANT`` = 0 and the most
-negative exponent.
+After the shift four such blocks stay within 2^30, so a sum never wraps. A
+normalized component of -8192 is raised to -8191, so every inverse input
+stays below 2^13 in magnitude. When every sum is zero, L is 0.
+
+4.4 Peak and peak code
+----------------------
+
+The peak power is ``MANT`` x 2^(``EXP`` - 31). A zero peak power reports
+``MANT`` = 0 and ``EXP`` = -32768 (0x8000). The 8-bit peak code holds six
+exponent bits above an offset of 32 and the two mantissa bits after the
+leading one:
+
+.. math::
+
+   \mathrm{CODE} = 4 \, (\mathrm{EXP} - 32) + \mathrm{MANT}[30:29]
+
+The code is 0 for a zero peak power and for ``EXP`` below 32, and 255 for
+``EXP`` above 95.
 
 5 Schedule and cycle budget
 ===========================
 
-The engine runs one pass at a time. The cycles of each pass, estimated at a
-read-to-write latency of 8, are listed below.
+The engine runs one pass at a time, and the sequencer starts each step one
+cycle after the step before has ended. The cycles of an unhindered pass,
+counted from its ``pass_start``, are listed below. The A and B passes have
+the same timing.
 
-======================  ====================  =============================
-Pass                    Runs                  Cycles
-======================  ====================  =============================
-A transform             per block, once per   about 2,900
-                        burst
-B transform             per block, 4 per      about 2,880
-                        hypothesis
-Inverse transform       once per hypothesis   about 2,410
-Leading-edge search     once per hypothesis   at most ``WINDOW``/2 + 12
-Hypothesis              4 B blocks, inverse,  about 14,170, limit 16,000
-                        search and control
-======================  ====================  =============================
+============================  ==========  ==========
+Event                         A or B      Inverse
+============================  ==========  ==========
+First stage 1 issue           1           1
+Last stage 1 issue            511         256
+First stage 2 issue           522         267
+First stage 9 issue           2,356       2,101
+Last stage 9 issue            2,866       2,356
+``pass_done``                 2,875       2,365
+Next step starts              2,876       2,366
+============================  ==========  ==========
 
-A B pass issues 9 x 256 butterflies. Its two fused stages run at half rate
-and take 512 cycles each, the seven inner stages take 1,792 cycles, and each
-of the eight stage boundaries costs one read-to-write latency, which gives
-512 + 1,792 + 512 + 64 = 2,880 cycles. The inverse pass runs both fused
-stages at full rate, which gives 256 + 1,792 + 256 + 64 = 2,368 cycles, and
-waits for the combiner drain before its first butterfly. The A pass adds the
-burst store read latency to the B figure. Four B passes and the inverse pass
-take about 13,930 cycles, and the leading-edge search and the control
-between passes make up the rest of the hypothesis estimate.
+The fused stages of the A and B passes issue every other cycle and span 511
+cycles each, and the seven inner stages take 256 cycles each. The stage
+gaps of section 2.4 (11 cycles from the last issue of stage 1 to the first
+of stage 2, 7 between later stages) and the 9 cycles from the last issue to
+``pass_done`` make up the rest.
 
-A 32-point grid then takes 4 x 2,900 + 32 x 14,170 = 465,000 cycles, or
-3.9 ms at 118 MHz, against 5 ms (590,000 cycles). At the hypothesis limit the
-same grid takes 523,600 cycles (4.4 ms). These are estimates until the
-workload run of the testbench measures them. That run captures one burst,
-searches a grid of two hypotheses and prints ``FIGURE hypothesis_cycles``
-(the largest cycles of one hypothesis) and ``FIGURE reference_cycles`` (from
-the search start to the first hypothesis start). Sign-off requires
-reference_cycles + 32 x hypothesis_cycles to stay within 590,000.
+In a hypothesis the first inverse butterfly also waits for the combiner. The
+last sink output of block 3 comes 2,873 cycles after its ``pass_start``, and
+``comb_busy`` falls 12 cycles later. The first inverse issue is therefore the
+10th cycle of the inverse pass instead of the first, and the pass takes 2,374
+cycles. The steps of one hypothesis are listed below.
+
+======================================  ==============================
+Step                                    Cycles
+======================================  ==============================
+``hyp_load`` to first ``pass_start``    1
+Four B passes                           4 x 2,876 = 11,504
+Inverse pass to ``pass_done``           2,374
+To ``det_search_start``                 1
+Leading-edge search                     (``WINDOW`` + 1) / 2 + 10,
+                                        30 at ``WINDOW`` 40
+To ``hyp_done``                         1
+Hypothesis                              13,911 at ``WINDOW`` 40,
+                                        14,019 at ``WINDOW`` 255
+======================================  ==============================
+
+A hypothesis is counted from its ``hyp_load`` cycle to its ``hyp_done``
+cycle (``CYCLES_HYP``). A search from samples is accepted in cycle 0, runs
+its four A passes from cycle 1 and loads the first hypothesis in cycle
+1 + 4 x 2,876 = 11,505 (``CYCLES_REF``). A search from spectra loads it in
+cycle 1. A 32-point grid from samples then takes
+
+.. math::
+
+   11{,}505 + 32 \times 13{,}911 = 456{,}657 \ \text{cycles}
+
+or 3.87 ms at 118 MHz, against 5 ms (590,000 cycles). At ``WINDOW`` 255 it
+takes 460,113 cycles (3.90 ms), and at the hypothesis limit of 16,000 cycles
+523,505 cycles (4.44 ms). The reference model gives ``CYCLES_REF`` 11,505 and
+``CYCLES_HYP`` 13,911 for a two-hypothesis search at ``WINDOW`` 40, and an RTL
+trace run gave the same figures.
+
+The workload run of the testbench captures one burst, searches a grid of two
+hypotheses and prints ``FIGURE hypothesis_cycles`` (the largest cycles of
+one hypothesis) and ``FIGURE reference_cycles`` (from the search start to the
+first hypothesis start). Sign-off requires reference_cycles + 32 x
+hypothesis_cycles to stay within 590,000.
 
 6 Clocks and crossings
 ======================
@@ -423,17 +618,38 @@ effect otherwise. A burst start during a search is dropped, sets
 spectra stored and no search running replaces them and moves the owner to
 capturing.
 
+The owner becomes samples and ``CAPTURED`` is set when the write of the last
+sample is issued, two cycles before it lands in the macro. A search started
+at once reads the store later than that. An abort before the end of the A
+pass of block 3 returns the owner to empty when ``BUSY`` falls, because the
+A half of the store may then hold samples and bins mixed.
+
 8 Resets
 ========
 
 Each reset is asserted asynchronously and released through
-``xcor_reset_sync`` in its own domain. Logic that spans two domains is reset
-by either domain's reset. The bridge's handshake flops (toggles, last-seen
-and pending) are reset by ``hresetn`` or ``rst_core_n``, and the capture FIFO
-pointers and the core-side burst state by ``rst_smp_n`` or ``rst_core_n``. The
-bridge's holding registers are not reset. The outcome of a reset of one
-domain alone is listed below, consistent with the Sinope-XCOR interface,
-sections 2.2 and 3.2.
+``xcor_reset_sync`` in the domain that uses it. Logic that spans two domains
+is reset by either domain's reset. The bridge's holding registers are not
+reset. The six reset synchronizers are listed below.
+
+===================  ============  ===========================  ==============================
+Instance             Clock         Input                        Resets
+===================  ============  ===========================  ==============================
+``u_rst_core``       ``clk_core``  ``rst_core_n``               every core unit, registers,
+                                                                owner, ``BURST_COUNT``
+``u_rst_ahb``        ``hclk``      ``hresetn``                  bus side of the bridge
+``u_rst_smp``        ``clk_smp``   ``rst_smp_n & rst_core_n``   sample registers, FIFO write
+                                                                pointer
+``u_rst_burst``      ``clk_core``  ``rst_smp_n & rst_core_n``   FIFO read pointer, burst
+                                                                framing
+``u_rst_link_ahb``   ``hclk``      ``hresetn & rst_core_n``     bridge handshake flops, bus
+                                                                side
+``u_rst_link_core``  ``clk_core``  ``hresetn & rst_core_n``     bridge handshake flops, core
+                                                                side
+===================  ============  ===========================  ==============================
+
+The outcome of a reset of one domain alone is listed below, consistent with
+the Sinope-XCOR interface, sections 2.2 and 3.2.
 
 ==============  ==========================================  ===================================
 Reset alone     While asserted                              After release
@@ -447,8 +663,9 @@ Reset alone     While asserted                              After release
 ``rst_smp_n``   Capture accepts nothing. A burst being      Samples in the first two
                 captured ends with ``CAPTURE_LOST``, the    ``clk_smp`` cycles are ignored,
                 owner becomes empty and no word older than  the third and later are accepted
-                the reset is written afterwards. A search
-                and register accesses go on
+                the reset is written afterwards.
+                ``BURST_COUNT`` keeps the count reached. A
+                search and register accesses go on
 ``hresetn``     The core keeps running. A handshake in      ``hreadyout`` is 0 for the first
                 flight is abandoned on both sides, and a    two ``hclk`` cycles, so a transfer
                 write whose request has not reached the     presented at once is accepted when
@@ -483,9 +700,10 @@ Chains  Domain        Ports                                  Length
 
 The ``clk_smp`` and ``hclk`` chains are shorter than the core chains and do
 not set the shift time. No chain ends on the first stage of a synchronizer.
-The macros are not scanned. The scan ports are declared in the RTL with
-``scan_out`` tied low until scan insertion. A shift simulation through every
-chain checks the stitched netlist.
+The macros are not scanned. Synthesis maps every flop to a scan flop with
+asynchronous reset, 4,652 of them in run 05. The scan ports are declared in
+the RTL with ``scan_out`` tied low until scan insertion. A shift simulation
+through every chain checks the stitched netlist.
 
 10 Floorplan
 ============
@@ -505,13 +723,25 @@ Instances               Macro               Size (um)         Area (mm2)
 Total                                                         1.094
 ======================  ==================  ================  =============
 
-The standard cells after scan insertion, tie cells included, are estimated
-at 0.63 mm2. Utilization counts cells plus macros over the core, so the
-starting utilization of 56% gives a core of (1.094 + 0.63) / 0.56 =
-3.08 mm2. At 1.5:1, wider than tall, the core is 2,150 x 1,433 um. The
-cell area is an estimate until the first synthesis replaces it, and the
-core is then derived from the scan netlist's area. Clock tree, hold and
-repair cells raise the utilization later, and the final figure is reported.
+Utilization counts cells plus macros over the core. The floorplan derives
+the core from the area of the synthesized netlist, which already holds the
+scan flops and tie cells, at the starting utilization of 56% and 1.5:1, wider
+than tall, rounded up to whole rows and sites. The figures of run 05 at
+``FFT_WIDTH`` 16 are listed below. They are estimates until the routed
+design replaces them.
+
+==============================  ==========================================
+Figure                          Run 05
+==============================  ==========================================
+Cell area after synthesis       688,476 um2
+Core area                       (1.094 + 0.688) / 0.56 = 3.18 mm2
+Core                            2,188.8 x 1,459.1 um
+Cell area after placement       752,165 um2
+Utilization after placement     0.578
+==============================  ==========================================
+
+Clock tree, hold and repair cells raise the utilization further, and the
+final figure is reported.
 
 10.2 Macro placement
 --------------------
@@ -541,7 +771,7 @@ issue stage. Its rows, 300 x 702.8 um inside the halos, hold 0.137 mm2 of
 cells at 65% density, the area that a trial synthesis at ``FFT_WIDTH`` 18
 must fit. The 150 um channel holds the accumulation.
 
-The remaining 663 um between the towers holds the rotator and NCO by the
+The remaining 701 um between the towers holds the rotator and NCO by the
 mouths of the burst store channels, the combiner multiply by the accumulator
 channel and the detector between them. The band above the towers holds the
 capture at its west end next to the sample pins, and the sequencer,
@@ -613,13 +843,13 @@ AHB inputs and outputs          20 - 11 - 0.6 = 8.4 ns, registered at the
                                 pin side
 Hypothesis                      16,000 cycles
 Static IR drop                  3% per rail
-Cells                           about 32,000 plus about 3,000 tie, clock and
-                                hold cells, sign-off ceiling 64,000
+Cells                           sign-off ceiling 64,000
 ==============================  =============================================
 
-The issue hold loop is the worst path of the design. Each cycle the hold is
-formed and must reach every issue-side enable in the same cycle. The 0.5 ns
-of slack is kept for the stop term of revision B.
+Each cycle the issue hold must reach every issue-side enable in the same
+cycle. The hold is the OR of four flops, so it settles one gate level after
+the clock and leaves the rest of the cycle to its fanout. The 0.5 ns of
+slack is kept for the stop term of revision B.
 
 The macro outputs are late. Their slow-corner clock-to-output is 5.25 to
 5.39 ns (256x32), 6.42 to 6.56 ns (512x64) and 6.56 to 6.70 ns (512x32). The
