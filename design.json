@@ -67,7 +67,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
       "constraints/xcor_func.sdc"
     ]

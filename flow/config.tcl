@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# config.tcl  Flow settings by stage
+# ----------------------------------------------------------------------------
+
+set design_top    xcor
+set build_dir     $::env(FLOW_BUILD)
+set report_dir    $build_dir/reports
+set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set kit_ref       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_script     $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set macro_lefs      {}
+set macro_libs_slow {}
+foreach master $macro_masters {
+  lappend macro_lefs      $kit_ref/sg13g2_sram/lef/$master.lef
+  lappend macro_libs_slow $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Clock gates come only from the RTL wrapper, delay cells only from hold repair
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1
+}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set fft_width         [expr {[info exists ::env(FFT_WIDTH)] ? $::env(FFT_WIDTH) : 16}]
+set abc_period_ps     8474
+set adder_map         +/choices/kogge-stone.v
+set abc_driver        sg13g2_buf_4
+set abc_load_ff       6.0
+set tie_high          {sg13g2_tiehi L_HI}
+set tie_low           {sg13g2_tielo L_LO}
+set scan_enable_port  scan_en
+
+# Plain flops that synthesis may use, and their scan twins
+set scan_flop_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization  0.56
+set core_aspect       1.5
+set core_margin       11.34
+set site_width        0.48
+set row_height        3.78
+
+# Macro roles in tower order, south to north, and their faces
+set macro_halo        10.0
+set macro_back_gap    5.04
+set bs_channel        130.0
+set fft_channel       320.0
+set acc_channel       150.0
+set west_tower {
+  bs0    *u_bs0*    RM_IHPSG13_1P_512x64_c2_bm_bist  MX
+  bs1    *u_bs1*    RM_IHPSG13_1P_512x64_c2_bm_bist  R0
+  bs2    *u_bs2*    RM_IHPSG13_1P_512x64_c2_bm_bist  MX
+  bs3    *u_bs3*    RM_IHPSG13_1P_512x64_c2_bm_bist  R0
+}
+set east_tower {
+  fft0   *u_fft0*   RM_IHPSG13_2P_256x32_c2_bm_bist  MX
+  fft1   *u_fft1*   RM_IHPSG13_2P_256x32_c2_bm_bist  R0
+  acc_re *u_acc_re* RM_IHPSG13_2P_512x32_c2_bm_bist  MX
+  acc_im *u_acc_im* RM_IHPSG13_2P_512x32_c2_bm_bist  R0
+}
+
+# Channel mouths face the middle column
+set mouth_depth       60.0
+set mouth_density     70
+
+# Pins by edge
+set pins_west         {clk_smp rst_smp_n smp_*}
+set pins_north        {clk_core rst_core_n hclk hresetn h* irq}
+set pins_south        {scan_en test_mode scan_in* scan_out*}
+set pin_layer_hor     Metal3
+set pin_layer_ver     Metal4
+
+# Signal layers and tracks
+set signal_layers     Metal1-Metal5
+set track_x_pitch     0.48
+set track_y_pitch     0.42
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# One chain group per clock domain, so no chain needs a lockup latch
+set scan_chains {
+  0 clk_core
+  1 clk_core
+  2 clk_core
+  3 clk_core
+  4 clk_core
+  5 clk_core
+  6 clk_smp
+  7 hclk
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Metal5 straps sit 5.5 rows up, mid-row and clear of the rails, because a
+# strap over a rail blocks the rail's via stack to TopMetal1.
+set rail_width        0.44
+set core_m5_width     2.2
+set core_m5_pitch     75.6
+set core_m5_offset    20.79
+set core_tm1_width    5.0
+set core_tm1_pitch    75.6
+set core_tm1_offset   18.9
+set macro_m5_width    2.2
+set macro_m5_pitch    40.0
+set macro_m5_offset   10.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.70
+set place_pad         1
