@@ -25,6 +25,7 @@ export FFT_WIDTH
 LOGS         := $(BUILD_DIR)/logs
 
 .PHONY: flow synth floorplan pdn place check-sdc check-floorplan early image clean-flow FORCE
+.PHONY: ci bench mutants trace unit
 
 # ============================================================================
 # Content stamps
@@ -106,3 +107,47 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+SIGNOFF_OUT  ?= build/signoff
+
+# Testbench on the RTL, judged by the sign-off command
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+# Issue and hold trace of every bench run against the cycle model
+trace:
+	python3 scripts/trace_compare.py --config design.json --work build/trace
+
+# Unit benches against the model
+unit:
+	python3 tests/unit/fft_run.py --work build/unit/fft
+	python3 tests/unit/rot_check.py --build build/unit/rot
+	python3 tests/unit/comb_check.py --build build/unit/comb
+	python3 tests/unit/det_check.py --build build/unit/det
+	python3 tests/unit/top_smoke.py --out build/unit/top
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+
+CI_STEPS     ?= bench trace flow early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -57,7 +57,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "xcor_tb",
+    "files": [
+      "tb/xcor_tb_if.sv",
+      "tb/xcor_ahb_master.sv",
+      "tb/xcor_sample_driver.sv",
+      "tb/xcor_tb_pkg.sv",
+      "tb/xcor_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=exponent_order",
+      "+test=full_scale",
+      "+test=registers",
+      "+test=core_reset_bus",
+      "+test=bus_reset",
+      "+test=smp_reset_capture",
+      "+test=core_reset_capture"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/xcor_model.py",
   "macros": [
