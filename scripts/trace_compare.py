@@ -83,6 +83,7 @@ START = re.compile(r"XTRACE start grid=(\d+) window=(\d+) apass=(\d)")
 LINE = re.compile(r"XTRACE (\d+) (issue|hold) (\d+) (\d+)")
 ABORT = re.compile(r"XTRACE abort (\d+)")
 DONE = re.compile(r"XTRACE done (\d+) ref=(\d+) hyp=(\d+)")
+RESET = re.compile(r"XTRACE reset (\d+)")
 
 
 def searches(text):
@@ -91,7 +92,8 @@ def searches(text):
         match = START.search(line)
         if match:
             found.append({"grid": int(match.group(1)), "window": int(match.group(2)),
-                          "apass": match.group(3) == "1", "trace": [], "abort": None, "done": None})
+                          "apass": match.group(3) == "1", "trace": [], "abort": None, "done": None,
+                          "reset": None})
             continue
         if not found:
             continue
@@ -107,6 +109,10 @@ def searches(text):
         match = DONE.search(line)
         if match:
             found[-1]["done"] = tuple(int(value) for value in match.groups())
+            continue
+        match = RESET.search(line)
+        if match:
+            found[-1]["reset"] = int(match.group(1))
     return found
 
 
@@ -114,12 +120,19 @@ def compare(search):
     model = schedule.search(search["grid"], search["window"], search["apass"], search["abort"])
     rtl = search["trace"]
     expected = model["trace"]
+
+    # A core reset cuts the search short, so only the cycles before it compare
+    if search["reset"] is not None:
+        expected = [line for line in expected if line[0] < search["reset"]]
+        rtl = [line for line in rtl if line[0] < search["reset"]]
     for position, (got, want) in enumerate(zip(rtl, expected)):
         if got != want:
             return "line %d: rtl %s, model %s" % (position, got, want)
     if len(rtl) != len(expected):
         extra = rtl[len(expected)] if len(rtl) > len(expected) else expected[len(rtl)]
         return "rtl has %d lines, model %d, first unmatched %s" % (len(rtl), len(expected), extra)
+    if search["reset"] is not None:
+        return None
     if search["done"] is None:
         return "search did not end"
     done = (model["done_cycle"], model["ref_cycles"], model["hyp_cycles_max"])
@@ -149,17 +162,22 @@ def main():
             logs.append((substitute(plusargs), result.stdout))
 
     failures = 0
+    compared = 0
     for name, text in logs:
         found = searches(text)
         if "BENCH FAIL" in text:
             print("FAIL %s: the bench reported a failure" % name)
             failures += 1
         if not found:
-            print("FAIL %s: no trace" % name)
-            failures += 1
+            if re.search(r"^BENCH PASS$", text, re.MULTILINE):
+                print("ok   %s: no search in this run" % name)
+            else:
+                print("FAIL %s: no trace and no BENCH PASS" % name)
+                failures += 1
             continue
         for index, search in enumerate(found):
             problem = compare(search)
+            compared += 1
             label = "%s search %d (grid %d, window %d, A passes %s, abort %s, %d lines)" % (
                 name, index, search["grid"], search["window"], search["apass"],
                 search["abort"], len(search["trace"]))
@@ -169,7 +187,10 @@ def main():
             else:
                 print("ok   %s" % label)
 
-    print("trace comparison: %d run(s), %d failure(s)" % (len(logs), failures))
+    if compared == 0:
+        print("FAIL no search was traced")
+        failures += 1
+    print("trace comparison: %d run(s), %d search(es), %d failure(s)" % (len(logs), compared, failures))
     return 1 if failures else 0
 
 

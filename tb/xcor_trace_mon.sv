@@ -27,7 +27,13 @@ module xcor_trace_mon;
                `XCOR_TRACE_ROOT.u_sequencer.owner == 2'd2);
     end
 
-    if (active) begin
+    // A core reset ends the search without a done line
+    if (active && !`XCOR_TRACE_ROOT.u_sequencer.rst_n) begin
+      active <= 1'b0;
+      $display("XTRACE reset %0d", cycle - origin);
+    end
+
+    if (active && `XCOR_TRACE_ROOT.u_sequencer.rst_n) begin
       if (`XCOR_TRACE_ROOT.u_sequencer.busy && `XCOR_TRACE_ROOT.u_sequencer.search_abort
           && !`XCOR_TRACE_ROOT.u_sequencer.search_done) begin
         $display("XTRACE abort %0d", cycle - origin);
