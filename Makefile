@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DELETE_ON_ERROR:
 
-FFT_WIDTH    ?= 16
+FFT_WIDTH    ?= 14
 THREADS      ?= 6
 BUILD_DIR    ?= build/xcor
 SOURCES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

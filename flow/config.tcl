@@ -43,7 +43,7 @@ set dont_use_cells {
 # Synthesis
 # ============================================================================
 
-set fft_width         [expr {[info exists ::env(FFT_WIDTH)] ? $::env(FFT_WIDTH) : 16}]
+set fft_width         [expr {[info exists ::env(FFT_WIDTH)] ? $::env(FFT_WIDTH) : 14}]
 set abc_period_ps     8474
 set adder_map         +/choices/kogge-stone.v
 set abc_driver        sg13g2_buf_4

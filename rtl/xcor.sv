@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module xcor #(
-  parameter int FFT_WIDTH = 16
+  parameter int FFT_WIDTH = 14
 ) (
   // core clock
   input  logic        clk_core,

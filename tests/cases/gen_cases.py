@@ -93,7 +93,7 @@ def block_peak(samples, block, tone_bin):
 
 def model_search(samples_a, samples_b, config, spectra=None):
     from model.xcor_model import run_search
-    return run_search(samples_a, samples_b, config, fft_width=16, spectra=spectra)
+    return run_search(samples_a, samples_b, config, fft_width=14, spectra=spectra)
 
 
 # ---------------------------------------------------------------------------

@@ -91,7 +91,7 @@ def main():
     config = dict(grid_count=0, doppler_start=0, doppler_step=0, rate_start=0, rate_step=0,
                   fraction=96, window=40)
     samples, settings = write_files(arguments.out, channel_a, channel_b, config)
-    result = run_search(channel_a, channel_b, config)
+    result = run_search(channel_a, channel_b, config, fft_width=14)
 
     simulator = build(arguments.out)
     run = subprocess.run([simulator, f"+samples={samples}", f"+config={settings}"],
