@@ -449,24 +449,34 @@ module xcor_combiner (
   logic [31:0]       magnitude_re;
   logic [31:0]       magnitude_im;
   logic [31:0]       magnitude;
+  logic [31:0]       magnitude_next;
   logic [5:0]        bit_length;
   logic signed [6:0] nrm;
 
-  assign magnitude_re = acc_b_re[31] ? -acc_b_re : acc_b_re;
-  assign magnitude_im = acc_b_im[31] ? -acc_b_im : acc_b_im;
+  // The magnitudes of the written sums are registered before the OR, so the
+  // negation and the OR fall in two cycles; the OR and the bit length then
+  // land in the same cycle as before
+  always_ff @(posedge gclk) begin
+    if (write_valid) begin
+      magnitude_re <= acc_b_re[31] ? -acc_b_re : acc_b_re;
+      magnitude_im <= acc_b_im[31] ? -acc_b_im : acc_b_im;
+    end
+  end
+
+  assign magnitude_next = magnitude | magnitude_re | magnitude_im;
 
   always_ff @(posedge gclk) begin
     if (exponent_valid) begin
       magnitude <= 32'd0;
-    end else if (write_valid) begin
-      magnitude <= magnitude | magnitude_re | magnitude_im;
+    end else if (magnitude_valid) begin
+      magnitude <= magnitude_next;
     end
   end
 
   always_comb begin
     bit_length = 6'd0;
     for (int b = 0; b < 32; b++) begin
-      if (magnitude[b]) begin
+      if (magnitude_next[b]) begin
         bit_length = 6'(b + 1);
       end
     end
