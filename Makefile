@@ -53,7 +53,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call stamp,$(SOURCES) flow/synth.tcl $(FLOW_COMMON),FFT_WIDTH=$(FFT_WIDTH) $(SOURCES))
+	$(call stamp,$(SOURCES) flow/synth.tcl $(FLOW_COMMON),FFT_WIDTH=$(FFT_WIDTH) FLOW_TOP=$(FLOW_TOP) $(SOURCES))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; false; }

@@ -2,7 +2,7 @@
 # config.tcl  Flow settings by stage
 # ----------------------------------------------------------------------------
 
-set design_top    xcor
+set design_top    [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "xcor"}]
 set build_dir     $::env(FLOW_BUILD)
 set report_dir    $build_dir/reports
 set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
@@ -72,7 +72,10 @@ set row_height        3.78
 set macro_halo        10.0
 set macro_back_gap    5.04
 set bs_channel        130.0
-set fft_channel       320.0
+# Butterfly channel: the engine at FFT_WIDTH 18 takes 171,941 um2 of cells,
+# which at 65% density over the 702.83 um tower width needs 376 um of rows
+# plus the two 10 um halos
+set fft_channel       400.0
 set acc_channel       150.0
 set west_tower {
   bs0    *u_bs0*    RM_IHPSG13_1P_512x64_c2_bm_bist  MX

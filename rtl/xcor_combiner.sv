@@ -449,34 +449,41 @@ module xcor_combiner (
   logic [31:0]       magnitude_re;
   logic [31:0]       magnitude_im;
   logic [31:0]       magnitude;
-  logic [31:0]       magnitude_next;
   logic [5:0]        bit_length;
   logic signed [6:0] nrm;
 
-  // The magnitudes of the written sums are registered before the OR, so the
-  // negation and the OR fall in two cycles; the OR and the bit length then
-  // land in the same cycle as before
-  always_ff @(posedge gclk) begin
-    if (write_valid) begin
-      magnitude_re <= acc_b_re[31] ? -acc_b_re : acc_b_re;
-      magnitude_im <= acc_b_im[31] ? -acc_b_im : acc_b_im;
+  // Bit length of |x| without a carry chain. For negative x, ~x = |x| - 1
+  // has the same bit length unless ~x is a run of low ones (x = -2^k), and
+  // then ~x shifted up with a one below has it.
+  function automatic logic [31:0] length_equivalent(input logic [31:0] value);
+    logic [31:0] inverted;
+    logic        low_ones;
+    inverted = ~value;
+    low_ones = ~|({1'b0, inverted[31:1]} & ~inverted);
+    if (!value[31]) begin
+      return value;
+    end else if (low_ones) begin
+      return {inverted[30:0], 1'b1};
+    end else begin
+      return inverted;
     end
-  end
+  endfunction
 
-  assign magnitude_next = magnitude | magnitude_re | magnitude_im;
+  assign magnitude_re = length_equivalent(acc_b_re);
+  assign magnitude_im = length_equivalent(acc_b_im);
 
   always_ff @(posedge gclk) begin
     if (exponent_valid) begin
       magnitude <= 32'd0;
-    end else if (magnitude_valid) begin
-      magnitude <= magnitude_next;
+    end else if (write_valid) begin
+      magnitude <= magnitude | magnitude_re | magnitude_im;
     end
   end
 
   always_comb begin
     bit_length = 6'd0;
     for (int b = 0; b < 32; b++) begin
-      if (magnitude_next[b]) begin
+      if (magnitude[b]) begin
         bit_length = 6'(b + 1);
       end
     end
