@@ -119,7 +119,7 @@ bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
 
 # Issue and hold trace of every bench run against the cycle model
 trace:
@@ -137,7 +137,7 @@ unit:
 # Landing checks
 # ============================================================================
 
-CI_STEPS     ?= bench trace flow early
+CI_STEPS     ?= mutants trace unit flow early
 
 ci:
 	@passed=0; failed=0; \

@@ -166,7 +166,7 @@ module xcor_tb;
       "workload":           limit_us = 900.0;
       "exponent_order":     limit_us = 1200.0;
       "full_scale":         limit_us = 700.0;
-      "registers":          limit_us = 1200.0;
+      "registers":          limit_us = 2000.0;
       "core_reset_bus":     limit_us = 400.0;
       "bus_reset":          limit_us = 400.0;
       "smp_reset_capture":  limit_us = 1000.0;

@@ -87,22 +87,26 @@ interface xcor_ctl_if (
   input logic clk_core
 );
 
-  logic   rst_core_n;
-  logic   rst_smp_n;
-  logic   hresetn;
-  longint core_cycle;
-  real    period_ns;
-  bit     monitor_on;
+  logic    rst_core_n;
+  logic    rst_smp_n;
+  logic    hresetn;
+  longint  core_cycle;
+  realtime core_edge_time;
+  real     period_ns;
+  bit      monitor_on;
 
   initial begin
-    rst_core_n = 1'b0;
-    rst_smp_n  = 1'b0;
-    hresetn    = 1'b0;
-    core_cycle = 0;
-    monitor_on = 0;
+    rst_core_n     = 1'b0;
+    rst_smp_n      = 1'b0;
+    hresetn        = 1'b0;
+    core_cycle     = 0;
+    core_edge_time = 0.0;
+    monitor_on     = 0;
   end
 
-  always @(posedge clk_core)
-    core_cycle <= core_cycle + 1;
+  always @(posedge clk_core) begin
+    core_cycle     <= core_cycle + 1;
+    core_edge_time = $realtime;
+  end
 
 endinterface

@@ -68,8 +68,10 @@ package xcor_tb_pkg;
 
     string       test_name;
     logic [31:0] expect_words [0:127];
+    logic [31:0] abort_words [0:7];
     logic [31:0] irq_mask;
     longint      irq_cycle;
+    realtime     irq_time;
     longint      start_cycle;
     longint      spectra_cycle;
     longint      hyp_irq_cycle [0:63];
@@ -200,6 +202,7 @@ package xcor_tb_pkg;
           fail($sformatf("no interrupt for %0s within %0d core cycles", what, limit_cycles));
       end while (!ahb.vif.seen_irq);
       irq_cycle = ctl.core_cycle;
+      irq_time  = $realtime;
     endtask
 
     // irq must show the new level all through the first hclk cycle after the
@@ -716,6 +719,128 @@ package xcor_tb_pkg;
 
       configure(1);
       run_search(1, START | ABORT, 0);
+
+      check_abort_timing();
+    endtask
+
+    // -----------------------------------------------------------------------
+    // SEARCH_DONE timing after an abort in a pass
+    // -----------------------------------------------------------------------
+
+    // Whole core periods from the last core edge to a time, or -1 when the
+    // time lies within 50 ps of a core edge
+    function longint core_edges_to(input realtime when);
+      real    position;
+      longint whole;
+
+      position = (when - ctl.core_edge_time) / ctl.period_ns;
+      whole    = longint'($floor(position));
+      if ((position - real'(whole)) * ctl.period_ns < 0.05 || (real'(whole + 1) - position) * ctl.period_ns < 0.05)
+        return -1;
+      return whole;
+    endfunction
+
+    // A write reaches the core a fixed number of cycles after the first core
+    // edge that follows one of the hclk edges of its transfer. If the START
+    // and ABORT edges, and each of the seven edges after them, are the same
+    // number of core edges apart, the abort lands exactly that many cycles
+    // after the start, whatever the bridge latency.
+    function bit abort_lands_exactly(input realtime start_edge, input realtime abort_edge, input longint cycles);
+      longint first;
+      longint second;
+
+      for (int offset = 0; offset < 8; offset++) begin
+        first  = core_edges_to(start_edge + offset * HCLK_PERIOD);
+        second = core_edges_to(abort_edge + offset * HCLK_PERIOD);
+        if (first < 0 || second < 0 || second - first != cycles)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // 10,000 core cycles are exactly 4,237 hclk cycles, so events that far
+    // apart reach irq with the same synchronizer delay. The abort is placed so
+    // that SEARCH_DONE, 13 cycles after it, comes 10,000 cycles after the
+    // HYP_DONE of hypothesis 1, and the two irq edges must be exactly that far
+    // apart.
+    task check_abort_timing();
+      logic [31:0] status;
+      realtime     start_edge;
+      realtime     abort_edge;
+      realtime     hyp_irq_time;
+      realtime     gap;
+      realtime     expected_gap;
+      longint      abort_cycle;
+      longint      hclk_cycles;
+      longint      done_after_hyp;
+      int          tries;
+
+      for (int n = 0; n < 8; n++)
+        abort_words[n] = 32'hdead_beef;
+      $readmemh("tests/cases/abort_expect.hex", abort_words);
+      if (abort_words[6] === 32'hdead_beef)
+        fail("no expected cycles in tests/cases/abort_expect.hex");
+      abort_cycle    = longint'(abort_words[4]);
+      hclk_cycles    = longint'(abort_words[5]);
+      done_after_hyp = longint'(abort_words[6]) - longint'(abort_words[3]);
+      if (done_after_hyp % 10000 != 0)
+        fail($sformatf("SEARCH_DONE is %0d cycles after HYP_DONE, not a multiple of 10000", done_after_hyp));
+      if (ctl.period_ns * 10000.0 - HCLK_PERIOD * 4237.0 > 0.001 || HCLK_PERIOD * 4237.0 - ctl.period_ns * 10000.0 > 0.001)
+        fail($sformatf("abort timing needs a clk_core period of 8.474 ns, not %0.4f ns", ctl.period_ns));
+
+      // burst from samples, three hypotheses
+      write_enable(CAPTURED, 1'b0);
+      capture("tests/cases/burst_capture.hex");
+      write_reg(GRID_COUNT, abort_words[0]);
+      write_reg(DETECT, abort_words[1]);
+      write_enable(HYP_DONE | SEARCH_DONE, 1'b0);
+
+      // START on an hclk edge from which the ABORT edge lands exactly
+      tries      = 0;
+      start_edge = $realtime - 1.0 + HCLK_PERIOD;
+      while (!abort_lands_exactly(start_edge, start_edge + hclk_cycles * HCLK_PERIOD, abort_cycle)) begin
+        tries++;
+        if (tries > 100)
+          fail("no hclk edge places the abort on a known core cycle");
+        ahb.step();
+        start_edge = $realtime - 1.0 + HCLK_PERIOD;
+      end
+      write_reg(CTRL, START);
+      if (ahb.accept_time - start_edge > 0.001 || start_edge - ahb.accept_time > 0.001)
+        fail($sformatf("START taken at %0.3f ns, planned for %0.3f ns", ahb.accept_time, start_edge));
+      abort_edge = start_edge + hclk_cycles * HCLK_PERIOD;
+
+      // hypotheses 0 and 1 complete
+      for (int hypothesis = 0; hypothesis < 2; hypothesis++) begin
+        wait_irq(40000, $sformatf("HYP_DONE of hypothesis %0d", hypothesis));
+        hyp_irq_time = irq_time;
+        expect_reg(IRQ_STATUS, HYP_DONE, $sformatf("hypothesis %0d of the abort timing search", hypothesis));
+        clear_irq(HYP_DONE);
+      end
+
+      // ABORT in a B pass of hypothesis 2, with irq watched during the write
+      while ($realtime + HCLK_PERIOD - 1.0 < abort_edge - 0.5)
+        ahb.step();
+      if ($realtime + HCLK_PERIOD - 1.0 - abort_edge > 0.001)
+        fail($sformatf("bus busy at the planned ABORT edge %0.3f ns", abort_edge));
+      fork
+        write_reg(CTRL, ABORT);
+        wait_irq(2000, "SEARCH_DONE after ABORT");
+      join
+      if (ahb.accept_time - abort_edge > 0.001 || abort_edge - ahb.accept_time > 0.001)
+        fail($sformatf("ABORT taken at %0.3f ns, planned for %0.3f ns", ahb.accept_time, abort_edge));
+
+      gap          = irq_time - hyp_irq_time;
+      expected_gap = real'(done_after_hyp) * ctl.period_ns;
+      if (gap - expected_gap > 0.001 || expected_gap - gap > 0.001)
+        fail($sformatf("irq of SEARCH_DONE after an abort at cycle %0d rose %0.3f ns after that of HYP_DONE, expected %0.3f ns",
+                       abort_cycle, gap, expected_gap));
+
+      expect_reg(IRQ_STATUS, SEARCH_DONE, "abort in hypothesis 2");
+      read_status(status);
+      if (status[0] !== 1'b0 || status[3] !== 1'b1 || status[2:1] !== OWNER_SPECTRA)
+        fail($sformatf("STATUS 0x%08h after abort in hypothesis 2, expected idle, aborted, spectra", status));
+      clear_irq(SEARCH_DONE);
     endtask
 
     // -----------------------------------------------------------------------

@@ -17,6 +17,10 @@ BURST = 2048
 BLOCK = 512
 TURN = 1 << 32
 
+# Bench clock periods in ns. 10,000 core cycles are exactly 4,237 hclk cycles.
+CORE_PERIOD = 8.474
+HCLK_PERIOD = 20.0
+
 # Words per search in an expected-results file
 WORDS = 32
 
@@ -266,9 +270,56 @@ def capture_case():
     write_expect("capture", [search_words(config, 0, first), search_words(config, 0, second)])
 
 
+def abort_case():
+    """Abort in the third hypothesis of a search from samples, placed so that
+    SEARCH_DONE comes exactly 10,000 cycles after the HYP_DONE of hypothesis 1.
+    Both interrupts then cross into hclk at the same phase. The window is the
+    one whose abort cycle lies closest to a whole number of hclk periods after
+    the start, so that the abort write reaches the core at a known cycle."""
+    from model.schedule import STOP_TAIL, search, search_cycles
+
+    # seq_stop follows the abort by one cycle and SEARCH_DONE the pass end by one
+    chosen = None
+    for window in range(256):
+        plain = search(3, window, True)
+        hyp_done = [load + length for load, length in plain["spans"]]
+        search_done = hyp_done[1] + 10000
+        abort = search_done - STOP_TAIL - 2
+        hclk_cycles = round(abort * CORE_PERIOD / HCLK_PERIOD)
+        drift = abort * CORE_PERIOD - hclk_cycles * HCLK_PERIOD
+        if chosen is None or abs(drift) < abs(chosen[-1]) - 1e-9:
+            chosen = (window, hyp_done, abort, search_done, hclk_cycles, drift)
+
+    window, hyp_done, abort, search_done, hclk_cycles, drift = chosen
+    timing = search(3, window, True, abort)
+    check(timing["done_cycle"] == search_done and len(timing["spans"]) == 2,
+          "the abort at cycle %d does not end the search at cycle %d" % (abort, search_done))
+    check(abs(drift) < 0.5, "abort cycle %d is %.3f ns from an hclk edge" % (abort, drift))
+    print("abort      window %d, HYP_DONE at %s, abort at %d (%d hclk cycles, %.3f ns off), "
+          "SEARCH_DONE at %d, leading-edge search %d cycles"
+          % (window, hyp_done[:2], abort, hclk_cycles, drift, search_done, search_cycles(window)))
+
+    words = [
+        (3, "GRID_COUNT"),
+        (64 | (window << 8), "DETECT"),
+        (hyp_done[0], "HYP_DONE cycle of hypothesis 0"),
+        (hyp_done[1], "HYP_DONE cycle of hypothesis 1"),
+        (abort, "abort cycle"),
+        (hclk_cycles, "hclk cycles from START to ABORT"),
+        (search_done, "SEARCH_DONE cycle"),
+    ]
+    path = os.path.join(CASES, "abort_expect.hex")
+    with open(path, "w") as out:
+        out.write(HEADER + "\n")
+        out.write("// cycles counted from the acceptance of START\n")
+        for value, label in words:
+            out.write("%08x  // %s\n" % (value, label))
+
+
 def main():
     cases = {"workload": doppler_case, "exponent": exponent_case,
-             "full_scale": full_scale_case, "capture": capture_case}
+             "full_scale": full_scale_case, "capture": capture_case,
+             "abort": abort_case}
     chosen = sys.argv[1:] or list(cases)
     for name in chosen:
         cases[name]()
