@@ -26,64 +26,70 @@ belongs to a later stage of the flow.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | Id    | Failing case                             | Severity | Fix                                | Covered by                     |
 +=======+==========================================+==========+====================================+================================+
-| DR-01 | The fused first stage takes samples n    | high     | The NCO keeps two states, for      | Bench run ``doppler``. NCO     |
-|       | and n+256 at half rate. A single NCO     |          | samples n and n+256. At each block | unit bench against the         |
-|       | stepping forward gives the phases of     |          | start the lower state takes the    | closed-form phase over a whole |
-|       | samples 512, 513, 514 where 512, 768,    |          | upper one, and the upper one jumps | burst.                         |
-|       | 513, 769 are needed, so every B sample   |          | 256 samples in closed form.        |                                |
-|       | after the first is rotated by the wrong  |          |                                    |                                |
-|       | phase and the coherent sum loses the     |          |                                    |                                |
+| DR-01 | The fused first stage takes samples n    | high     | The NCO keeps two states, for      | Bench run ``workload``, whose  |
+|       | and n+256 at half rate. A single NCO     |          | samples n and n+256. At each block | channel B carries a Doppler    |
+|       | stepping forward gives the phases of     |          | start the lower state takes the    | offset and rate, with results  |
+|       | samples 512, 513, 514 where 512, 768,    |          | upper one, and the upper one jumps | equal to the model's. Rotator  |
+|       | 513, 769 are needed, so every B sample   |          | 256 samples in closed form.        | unit bench against the         |
+|       | after the first is rotated by the wrong  |          |                                    | closed-form phase over a whole |
+|       | phase and the coherent sum loses the     |          |                                    | burst of four blocks.          |
 |       | signal.                                  |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-02 | Block scaling leaves every inverse       | high     | Every shift along the path is      | Bench run ``exponent``, in     |
-|       | output near full scale. A true           |          | summed. The peak is reported as    | which the correct hypothesis   |
-|       | hypothesis with a total shift of 22 and  |          | mantissa and exponent, and the     | has the smaller mantissa and   |
-|       | a peak of 2.0e8 loses to a wrong one     |          | best hypothesis is chosen by       | the larger exponent.           |
-|       | with a shift of 18 and a peak of 6.0e8,  |          | exponent first.                    |                                |
+| DR-02 | Block scaling leaves every inverse       | high     | Every shift along the path is      | Bench run ``exponent_order``,  |
+|       | output near full scale. A true           |          | summed. The peak is reported as    | in which the correct           |
+|       | hypothesis with a total shift of 22 and  |          | mantissa and exponent, and the     | hypothesis has the smaller     |
+|       | a peak of 2.0e8 loses to a wrong one     |          | best hypothesis is chosen by       | mantissa and the larger        |
+|       | with a shift of 18 and a peak of 6.0e8,  |          | exponent first.                    | exponent and must win.         |
 |       | although it is 85 times stronger.        |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-03 | Spectra with peaks of 25,000 to 30,000   | high     | Aligned products are shifted right | Bench run ``fullscale`` with   |
+| DR-03 | Spectra with peaks of 25,000 to 30,000   | high     | Aligned products are shifted right | Bench run ``full_scale`` with  |
 |       | at the matched Doppler add 6.25e8 to     |          | by 3 more before accumulation, and | identical full-scale channels  |
-|       | 9.0e8 per block, so four blocks pass     |          | the exponent carries the shift.    | at zero Doppler. Assertion in  |
-|       | 2^31 and the peak bin wraps negative.    |          |                                    | the combiner that no sum       |
-|       | The corner bin (-32768, -32768)          |          |                                    | wraps.                         |
-|       | overflows in a single block.             |          |                                    |                                |
+|       | 9.0e8 per block, so four blocks pass     |          | the exponent carries the shift.    | at zero Doppler, and the       |
+|       | 2^31 and the peak bin wraps negative.    |          |                                    | combiner assertion that no sum |
+|       | The corner bin (-32768, -32768)          |          |                                    | wraps. Block scaling caps a    |
+|       | overflows in a single block.             |          |                                    | bin near 23,170, so this run   |
+|       |                                          |          |                                    | reaches 0.96 times 2^31 and    |
+|       |                                          |          |                                    | would not wrap without the     |
+|       |                                          |          |                                    | extra shift either. The        |
+|       |                                          |          |                                    | finding rests on the assertion |
+|       |                                          |          |                                    | and on the model bound.        |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-04 | The last block's final accumulator       | medium   | Combiner drain hold term           | Issue and hold trace of every  |
-|       | writes land about 16 cycles after its    |          | (``comb_busy``). The accumulator   | bench run compared with the    |
-|       | last issue, but the first inverse reads  |          | read enables are gated by the      | model. Assertion in the        |
-|       | use port B from about 9 cycles after it, |          | hold.                              | combiner that no accumulator   |
-|       | and the normalization needs the maximum  |          |                                    | port reads and writes in one   |
-|       | of all 512 sums. A final write is lost   |          |                                    | cycle.                         |
-|       | or a read returns the old value.         |          |                                    |                                |
+|       | writes land about 16 cycles after its    |          | (``comb_busy``). An accumulator    | bench run compared with the    |
+|       | last issue, but the first inverse reads  |          | read is requested only for a       | model (``make trace``).        |
+|       | use port B from about 9 cycles after it, |          | butterfly that issues, and the     | Combiner assertions that no    |
+|       | and the normalization needs the maximum  |          | inverse load is held while the     | accumulator port reads and     |
+|       | of all 512 sums. A final write is lost   |          | drain runs.                        | writes in one cycle and that   |
+|       | or a read returns the old value.         |          |                                    | no inverse load meets the      |
+|       |                                          |          |                                    | drain.                         |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-05 | The write that clears the done cause     | low      | A write to ``IRQ_STATUS`` or       | Bench run ``irq_clear``, which |
+| DR-05 | The write that clears the done cause     | low      | A write to ``IRQ_STATUS`` or       | Bench run ``registers``, which |
 |       | completes at cycle N, but ``irq`` falls  |          | ``IRQ_ENABLE`` completes only when | checks ``irq`` in the first    |
 |       | at N+1 or N+2 through separate           |          | ``irq`` already shows the          | ``hclk`` cycle after the data  |
 |       | synchronizers, so a level-sensitive      |          | resulting level.                   | phase.                         |
 |       | controller takes a second interrupt.     |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-06 | ``hresetn`` asserted after the request   | high     | The handshake flops are reset by   | Bench run ``reset_bus``, with  |
-|       | toggle flipped and before the            |          | either domain's reset in both      | each reset at each handshake   |
-|       | acknowledge returned makes the core see  |          | domains. The core reset state      | phase and an access in the     |
-|       | a new request and repeat the write. With |          | reaches ``hclk`` asserted          | first cycle after release.     |
-|       | ``rst_core_n`` alone the bridge accepts  |          | asynchronously, so ERROR is        |                                |
+| DR-06 | ``hresetn`` asserted after the request   | high     | The handshake flops are reset by   | Bench runs ``core_reset_bus``  |
+|       | toggle flipped and before the            |          | either domain's reset in both      | and ``bus_reset``, each reset  |
+|       | acknowledge returned makes the core see  |          | domains. The core reset state      | at 52 handshake phases and an  |
+|       | a new request and repeat the write. With |          | reaches ``hclk`` asserted          | access in the first cycle      |
+|       | ``rst_core_n`` alone the bridge accepts  |          | asynchronously, so ERROR is        | after release.                 |
 |       | a transfer for two ``hclk`` cycles,      |          | answered from the first cycle.     |                                |
 |       | answers ERROR, and the core executes it  |          |                                    |                                |
 |       | later.                                   |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-07 | ``rst_smp_n`` alone in mid-burst clears  | high     | The FIFO pointers and the          | Bench run ``reset_capture``,   |
-|       | the Gray write pointer by three bits at  |          | core-side burst state are reset by | with each reset alone in       |
-|       | once into a running synchronizer, and    |          | either reset. ``rst_smp_n``        | mid-burst and the next burst   |
-|       | the core writes eleven stale words into  |          | reaches ``clk_core`` asserted      | checked by a full search.      |
-|       | the burst store. ``rst_core_n`` alone    |          | asynchronously and ends the burst  |                                |
-|       | lets the sample side keep writing after  |          | with ``CAPTURE_LOST``.             |                                |
+| DR-07 | ``rst_smp_n`` alone in mid-burst clears  | high     | The FIFO pointers and the          | Bench runs                     |
+|       | the Gray write pointer by three bits at  |          | core-side burst state are reset by | ``smp_reset_capture`` and      |
+|       | once into a running synchronizer, and    |          | either reset. ``rst_smp_n``        | ``core_reset_capture``, each   |
+|       | the core writes eleven stale words into  |          | reaches ``clk_core`` asserted      | reset alone in mid-burst and   |
+|       | the burst store. ``rst_core_n`` alone    |          | asynchronously and ends the burst  | the next burst checked by a    |
+|       | lets the sample side keep writing after  |          | with ``CAPTURE_LOST``.             | full search.                   |
 |       | the read pointer was cleared.            |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-08 | A burst start during hypothesis 5 of 32  | high     | Burst store owner state (empty,    | Bench run ``ownership``, with  |
-|       | lets capture overwrite A spectra and B   |          | capturing, samples, spectra). A    | a burst start in mid-search    |
-|       | samples, and hypotheses 6 to 31 are      |          | burst start during a search is     | and a second search on the     |
-|       | wrong with no flag. A restart on the     |          | dropped with ``OVERRUN``, and a    | same burst.                    |
+| DR-08 | A burst start during hypothesis 5 of 32  | high     | Burst store owner state (empty,    | Bench run ``exponent_order``,  |
+|       | lets capture overwrite A spectra and B   |          | capturing, samples, spectra). A    | with a burst start in          |
+|       | samples, and hypotheses 6 to 31 are      |          | burst start during a search is     | mid-search and a second search |
+|       | wrong with no flag. A restart on the     |          | dropped with ``OVERRUN``, and a    | on the same burst.             |
 |       | same burst transforms the stored spectra |          | start in the spectra state skips   |                                |
 |       | again.                                   |          | the A passes.                      |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
@@ -101,18 +107,22 @@ belongs to a later stage of the flow.
 |       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | fast corners.                  |
 |       | 770 delay cells.                         |          | about 1.6 ns.                      |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-11 | A 220 um butterfly channel holds 140,600 | medium   | The channel is sized from a trial  | Placement run of the CI flow,  |
-|       | um2 of rows. The butterfly and issue     |          | synthesis at ``FFT_WIDTH`` 18 for  | with the density of the        |
-|       | stage fill about 87% of it at            |          | no more than 65% density, about    | channel and the floorplan      |
-|       | ``FFT_WIDTH`` 16 and overflow it at 18.  |          | 320 um.                            | check.                         |
+| DR-11 | A 220 um butterfly channel holds 140,600 | medium   | The channel is sized from the      | Run 08 (width trial) and the   |
+|       | um2 of rows. The butterfly and issue     |          | engine's trial synthesis at        | placement run of the CI flow   |
+|       | stage fill about 87% of it at            |          | ``FFT_WIDTH`` 18 for no more than  | with the floorplan check.      |
+|       | ``FFT_WIDTH`` 16 and overflow it at 18.  |          | 65% density. The engine then takes |                                |
+|       |                                          |          | 171,941 um2, so the channel is 400 |                                |
+|       |                                          |          | um.                                |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-12 | With one chain group per domain the      | low      | The balance target applies to the  | Shift simulation through every |
 |       | ``hclk`` chain has about 90 flops and    |          | six ``clk_core`` chains. The other | chain (planned with scan       |
 |       | the core chains 580 or more, so eight    |          | two are shorter.                   | insertion), and the floorplan  |
 |       | chains cannot be balanced within 10%.    |          |                                    | and scan check.                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| DR-13 | About 1,590 tied macro inputs and about  | low      | The estimate is raised to 0.63 mm2 | Record of the first synthesis  |
-|       | 700 clock buffers and hold cells are     |          | with ties. The core is derived     | and placement run.             |
-|       | missing from the estimates of 32,000     |          | from the scan netlist's area, and  |                                |
-|       | cells and 0.60 mm2.                      |          | the final utilization is reported. |                                |
+| DR-13 | About 1,590 tied macro inputs and about  | low      | The core is derived from the scan  | Synthesis and placement        |
+|       | 700 clock buffers and hold cells are     |          | netlist's area, and the final      | records in the run log (run    |
+|       | missing from the estimates of 32,000     |          | utilization is reported. The first | 07: 0.73 mm2 of cells at 56%   |
+|       | cells and 0.60 mm2.                      |          | synthesis gave 0.73 mm2 of cells   | starting utilization).         |
+|       |                                          |          | against the 0.63 mm2 estimate.     |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+
