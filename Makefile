@@ -100,8 +100,10 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CFG) --early $< --out $(BUILD_DIR)/early
 
+# Placed layout, and the small copy that the README shows
 image: $(BUILD_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; false; }
+	convert $(BUILD_DIR)/reports/place.png -resize 480x -colors 16 doc/layout.png
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -10,7 +10,7 @@ Sinope-XCOR runs
 ======
 
 Every run below went through synthesis, floorplan, power grid and
-placement at ``FFT_WIDTH`` 16, timed at the slow corner (1.08 V, 125 C)
+placement, at ``FFT_WIDTH`` 16 up to run 07 and 14 from run 08, timed at the slow corner (1.08 V, 125 C)
 with 5% derates, 3% setup uncertainty and ideal clocks. Hold is measured
 before the clock tree, so it shows the macro input hold that the early
 macro clock is to remove. No run has been routed. Runs 05 to 07 were given
@@ -30,11 +30,15 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 05     prefix adders          placement  -0.407    -5.449    -0.635    0 (trial)   n/a    752,165    0.578
 06     density 0.70           placement  -0.364    -2.023    -0.640    0 (trial)   n/a    734,562    0.573
 07     integrated top         placement  0.239     0.000     -0.641    0 (trial)   n/a    733,870    0.572
+08     FFT_WIDTH 14           placement  -0.307    -0.307    -0.641    not routed  n/a    717,717    0.573
+09     negation registered    placement  -0.658    -2.095    -0.642    not routed  n/a    725,941    0.573
+10     carry-free magnitude   placement  -0.142    -0.426    -0.642    not routed  n/a    711,640    0.571
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
-recorded. Run 07 is the current RTL with the settings of run 06, and its
-worst path is the first product stage of ``xcor_combiner`` at 0.239 ns.
+recorded. Run 07 is the integrated RTL with the settings of run 06. Run 10
+is the current design, with a 400 um butterfly channel, and its worst path
+is the first stage of the detector's power units at -0.142 ns.
 
 2 Records
 =========
@@ -48,7 +52,11 @@ The runs that decided something have a record of their own:
 - ``r03_scan_enable_budget.rst``: no clk_core budget on the test controls
   during placement (run 04 is its result).
 - ``r05_prefix_adders.rst``: Kogge-Stone carry chains in synthesis.
+- ``r08_fft_width.rst``: cell counts at ``FFT_WIDTH`` 14, 16 and 18, the
+  choice of 14 and the butterfly channel of 400 um.
+- ``r10_magnitude_and_channel.rst``: the combiner magnitude path, runs 08 to
+  10.
 - ``r06_place_density.rst``: global placement at a target density of 0.70.
 
-The placed layout of run 07 is shown in ``r07_place.png``.
+The placed layout of run 10 is shown in ``r10_place.png``.
 
