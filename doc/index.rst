@@ -20,4 +20,6 @@ Document                                                     Content
 `Sinope-XCOR design review <design_review.html>`_            review findings and the tests that cover them
 `Sinope-XCOR integration notes <integration.html>`_          pins, clocks, resets, supplies and views for
                                                              the chip team
+`Sinope-XCOR verification <verification.html>`_              testbench runs, own checks, mutants and known
+                                                             weaknesses
 ===========================================================  ===============================================
