@@ -227,3 +227,10 @@ hypothesis replaces ``BEST_*`` when its exponent is larger, or equal with a
 larger mantissa; a tie keeps the earlier one. The peak power is
 ``MANT / 2^31 * 2^EXP``. The lags are circular sample offsets of channel B
 against channel A within a 512-sample block.
+
+All ``LAST_*`` and ``BEST_*`` registers change in one core cycle, so a read
+returns either the values before or after that cycle. Reads during a search
+are always answered OKAY, and a set of ``LAST_*`` registers read after
+``HYP_DONE`` belongs to one hypothesis as long as the reads end before the
+next hypothesis ends, at least 13,800 core cycles later. ``IRQ_ENABLE`` and
+``IRQ_STATUS`` may be written during a search.
