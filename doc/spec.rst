@@ -135,8 +135,9 @@ One engine performs every transform. It is a 512-point radix-2 FFT with
 decimation in frequency and nine stages, and it computes one butterfly per
 cycle in place in two two-port 256x32 macros. The inverse uses the conjugate
 twiddles and no 1/512 factor, since the exponent carries the scale. The
-twiddle and multiplier operand width is the parameter ``FFT_WIDTH``, 16 by
-default and set between 14 and 18 after trial synthesis. The memory word
+twiddle and multiplier operand width is the parameter ``FFT_WIDTH``, which
+is 14. Trial synthesis at 14, 16 and 18 gave 41,282, 42,966 and 45,390 logic
+cells (run 08), and 14 comes nearest the planned count. The memory word
 stays 16-bit I/Q at every setting, so throughput does not depend on it. The
 arithmetic of a stage is defined in section 4.1.
 
@@ -726,18 +727,18 @@ Total                                                         1.094
 Utilization counts cells plus macros over the core. The floorplan derives
 the core from the area of the synthesized netlist, which already holds the
 scan flops and tie cells, at the starting utilization of 56% and 1.5:1, wider
-than tall, rounded up to whole rows and sites. The figures of run 05 at
-``FFT_WIDTH`` 16 are listed below. They are estimates until the routed
+than tall, rounded up to whole rows and sites. The figures of run 10 at
+``FFT_WIDTH`` 14 are listed below. They are estimates until the routed
 design replaces them.
 
 ==============================  ==========================================
-Figure                          Run 05
+Figure                          Run 10
 ==============================  ==========================================
-Cell area after synthesis       688,476 um2
-Core area                       (1.094 + 0.688) / 0.56 = 3.18 mm2
-Core                            2,188.8 x 1,459.1 um
-Cell area after placement       752,165 um2
-Utilization after placement     0.578
+Cell area after synthesis       670,758 um2
+Core area                       (1.094 + 0.671) / 0.56 = 3.15 mm2
+Core                            2,177.3 x 1,451.5 um
+Cell area after placement       711,640 um2
+Utilization after placement     0.571
 ==============================  ==========================================
 
 Clock tree, hold and repair cells raise the utilization further, and the
@@ -760,18 +761,19 @@ Tower       Stack from south                    Size
 West        BS0 (MX), 130 um channel, BS1       784.5 um wide,
             (R0), BS2 (MX), 130 um channel,     4 x 191.3 + 2 x 130 = 1,025 um high
             BS3 (R0)
-East        FFT0 (MX), 320 um channel, FFT1     702.8 um wide,
-            (R0), ACC_RE (MX), 150 um channel,  2 x 137.0 + 2 x 219.8 + 320 + 150
-            ACC_IM (R0)                         = 1,184 um high
+East        FFT0 (MX), 400 um channel, FFT1     702.8 um wide,
+            (R0), ACC_RE (MX), 150 um channel,  2 x 137.0 + 2 x 219.8 + 400 + 150
+            ACC_IM (R0)                         = 1,264 um high
 ==========  ==================================  ===================================
 
 Each west channel holds the capture flops and write muxes of the two macros
 that face it. The east 320 um channel holds the butterfly datapath and the
-issue stage. Its rows, 300 x 702.8 um inside the halos, hold 0.137 mm2 of
-cells at 65% density, the area that a trial synthesis at ``FFT_WIDTH`` 18
-must fit. The 150 um channel holds the accumulation.
+issue stage. The engine alone at ``FFT_WIDTH`` 18 takes 0.172 mm2 of cells
+(run 08), which at 65% density needs 376 um of rows over the tower width,
+so with the two 10 um halos the channel is 400 um. At the chosen width of 14
+the engine fills 49% of those rows. The 150 um channel holds the accumulation.
 
-The remaining 701 um between the towers holds the rotator and NCO by the
+The remaining 690 um between the towers holds the rotator and NCO by the
 mouths of the burst store channels, the combiner multiply by the accumulator
 channel and the detector between them. The band above the towers holds the
 capture at its west end next to the sample pins, and the sequencer,
