@@ -80,11 +80,14 @@ Floorplan and scan targets  ``scripts/check_floorplan.py``   a macro turned R180
 Constraints read cleanly    ``flow/check_sdc.tcl``           a misspelled port, a missing clock
 ==========================  ===============================  ===========================================
 
-4 Coverage and mutants
-======================
+4 Gate level, coverage and mutants
+==================================
 
-All runs together reach 99.1% of the RTL's lines and 96.6% of its branches
-(``signoff run signoff/xcor.toml --only coverage`` on commit ``63feef0``).
+Every run passes on the synthesized netlist and on the placed netlist of
+run 10, from three random starts and from all ones (``signoff run
+signoff/xcor.toml --only gatesim``, 16 of 16 items). All runs together reach
+99.1% of the RTL's lines and 96.6% of its branches (``--only coverage`` on
+commit ``63feef0``).
 
 The sign-off command's mutant check passes its bars: 29 of 30 mutants are
 caught over all modules (bar 26) and 16 of 20 in control logic (bar 14).
@@ -135,4 +138,3 @@ The following gaps are known and not yet closed.
   the four-state reset check still has to be made.
 - The abort timing check of the ``registers`` run relies on the exact periods
   of 8.474 ns and 20 ns.
-- Gate-level runs of the testbench were made only on an earlier netlist.

@@ -42,12 +42,13 @@ clock of the clock tree stage is to remove.
 ## Closed and open
 
 Closed: specification and review table (`doc/`), reference model (`model/`),
-full RTL with every unit, the self-checking testbench (eight runs, all pass),
-mutant bars (29 of 30 overall, 16 of 20 in control logic), coverage of 99.1% of
-lines and 96.6% of branches, issue and hold
-trace equal to the model in every bench run, constraints for the `func` and
-`shift` modes, and the flow through placement with the floorplan check and the
-early sign-off run.
+full RTL with every unit, the self-checking testbench (eight runs, all pass on
+the RTL and on the synthesized and placed netlists), mutant bars (29 of 30
+overall, 16 of 20 in control logic), coverage of 99.1% of lines and 96.6% of
+branches, issue and hold trace equal to the model in every bench run,
+constraints for the `func` and `shift` modes, and the flow through placement
+with the floorplan check and the early sign-off run. `doc/verification.rst`
+lists the checks, the surviving mutants and the known weaknesses.
 
 Open: the cell count (listed in `signoff/pending`), scan stitching, clock tree,
 routing, GDS, the full sign-off run in both modes, and revision B.
