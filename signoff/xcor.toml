@@ -130,3 +130,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are mapped in synthesis with the enable on scan_en, and the chains are stitched after placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hburst", "hprot"]
+reason = "AHB-Lite: htrans[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and bursts and protection are ignored by this slave"
