@@ -24,8 +24,8 @@ export FFT_WIDTH
 
 LOGS         := $(BUILD_DIR)/logs
 
-.PHONY: flow synth floorplan pdn place check-sdc check-floorplan early image clean-flow FORCE
-.PHONY: ci bench mutants trace unit
+.PHONY: flow synth floorplan pdn place cts grt route final check-sdc check-floorplan early image clean-flow FORCE
+.PHONY: ci bench mutants coverage verify trace unit
 
 # ============================================================================
 # Content stamps
@@ -39,10 +39,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON  := flow/config.tcl
+# Each stage's stamp holds only the settings of its own sections
+settings = $(shell python3 scripts/flow_settings.py $(1) | sha256sum | cut -c1-16)
 
 # ============================================================================
-# Flow through placement
+# Flow
 # ============================================================================
 
 flow: place check-sdc check-floorplan
@@ -51,33 +52,65 @@ synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/8_final.odb
 
 $(BUILD_DIR)/synth.stamp: FORCE
-	$(call stamp,$(SOURCES) flow/synth.tcl $(FLOW_COMMON),FFT_WIDTH=$(FFT_WIDTH) FLOW_TOP=$(FLOW_TOP) $(SOURCES))
+	$(call stamp,$(SOURCES) flow/synth.tcl,FFT_WIDTH=$(FFT_WIDTH) FLOW_TOP=$(FLOW_TOP) $(SOURCES) $(call settings,Synthesis))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; false; }
 	@cat $(BUILD_DIR)/reports/synth_stat_logic.txt | grep -E "cells$$|Chip area" || true
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/floorplan.tcl,$(call settings,Floorplan))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; false; }
 	@cat $(BUILD_DIR)/reports/floorplan.txt
 
 $(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/pdn.tcl,$(call settings,Floorplan "Power grid"))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; false; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl $(FUNC_SDC) $(FLOW_COMMON))
+	$(call stamp,$< flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(call settings,Floorplan Scan Placement))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; false; }
 	@cat $(BUILD_DIR)/reports/place_summary.txt
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(FUNC_SDC),$(call settings,Floorplan "Clock tree" "Timing repair"))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
+	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; false; }
+	@cat $(BUILD_DIR)/reports/cts_summary.txt
+
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/grt.stamp
+	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/grt.tcl > $(LOGS)/6_grt.log 2>&1 || { tail -20 $(LOGS)/6_grt.log; false; }
+	@cat $(BUILD_DIR)/reports/grt_summary.txt
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_grt.odb FORCE
+	$(call stamp,$< flow/route.tcl,$(call settings,Floorplan Routing))
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
+	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; false; }
+	@cat $(BUILD_DIR)/reports/route_summary.txt
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(FUNC_SDC),$(call settings,Floorplan Routing))
+
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/final.stamp
+	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; false; }
+	@cat $(BUILD_DIR)/reports/final_summary.txt
 
 # ============================================================================
 # Checks
@@ -86,7 +119,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 check-sdc: $(BUILD_DIR)/check_sdc.done
 
 $(BUILD_DIR)/check_sdc.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/check_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON))
+	$(call stamp,$< flow/check_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC),$(call settings,Floorplan))
 
 $(BUILD_DIR)/check_sdc.done: $(BUILD_DIR)/check_sdc.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/check_sdc.tcl > $(LOGS)/check_sdc_func.log 2>&1 || { tail -20 $(LOGS)/check_sdc_func.log; false; }
@@ -111,6 +144,58 @@ clean-flow:
 FORCE:
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: gds views clock-report feed-points
+
+FINAL_ODB    ?= $(BUILD_DIR)/8_final.odb
+CLOCK_ODB    ?= $(FINAL_ODB)
+PYTHON_EXE   ?= python3
+VIEW_CORNERS := slow typ fast
+VIEW_DIR     := $(BUILD_DIR)/views
+
+gds: $(BUILD_DIR)/8_final.gds
+
+$(BUILD_DIR)/gds.stamp: $(FINAL_ODB) FORCE
+	$(call stamp,$< flow/gds.tcl flow/gds.py,FINAL_ODB=$(FINAL_ODB) $(call settings))
+
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/gds.stamp
+	FLOW_ODB=$(FINAL_ODB) $(OPENROAD) flow/gds.tcl > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/gds/8_final.def $@ 2>&1 | tee -a $(LOGS)/gds.log
+
+# Timing views one corner a session, then all of them read back
+views: $(VIEW_DIR)/views.done
+
+$(BUILD_DIR)/views.stamp: $(FINAL_ODB) FORCE
+	$(call stamp,$< flow/views.tcl flow/views_check.tcl $(FUNC_SDC) $(SHIFT_SDC),FINAL_ODB=$(FINAL_ODB) $(call settings,Floorplan Routing))
+
+$(VIEW_DIR)/views.done: $(BUILD_DIR)/views.stamp
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_CORNER=$$corner FLOW_ODB=$(FINAL_ODB) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FUNC_SDC) $(VIEW_DIR)/xcor_func.sdc
+	cp $(SHIFT_SDC) $(VIEW_DIR)/xcor_shift.sdc
+	FLOW_ODB=$(FINAL_ODB) $(OPENROAD) flow/views_check.tcl 2>&1 | tee $(LOGS)/views_check.log
+	@touch $@
+
+# Clock arrivals at registers and macros, one session a corner
+clock-report: $(CLOCK_ODB)
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	rm -f $(BUILD_DIR)/reports/clock_*.txt
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_CORNER=$$corner FLOW_ODB=$(CLOCK_ODB) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/clock_report.tcl \
+	    > $(LOGS)/clock_$$corner.log 2>&1 || { tail -20 $(LOGS)/clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_report.py $(BUILD_DIR)/reports
+
+# Feed points of the IR-drop run, from the block's TopMetal1 straps
+feed-points: $(FINAL_ODB)
+	openroad -python -exit scripts/feed_points.py $(FINAL_ODB) signoff/xcor_power.toml
+
+# ============================================================================
 # Verification
 # ============================================================================
 
@@ -123,9 +208,32 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
 
+coverage:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
+
+# Landing check of the testbench: bench, coverage and mutants in one run
+verify:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/verify
+
 # Issue and hold trace of every bench run against the cycle model
 trace:
 	python3 scripts/trace_compare.py --config design.json --work build/trace
+
+# Four-state reset check of the RTL under Icarus
+RESET_WORK   ?= build/reset
+
+.PHONY: reset-check scan-sim
+
+reset-check:
+	python3 scripts/reset_check.py --work $(RESET_WORK)
+
+# Shift through every scan chain of a stitched netlist
+SCAN_NETLIST ?= $(BUILD_DIR)/8_final.v
+SCAN_CHAINS  ?= $(BUILD_DIR)/reports/scan_chains.tsv
+SCAN_WORK    ?= build/scan
+
+scan-sim:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK)
 
 # Unit benches against the model
 unit:
@@ -139,7 +247,7 @@ unit:
 # Landing checks
 # ============================================================================
 
-CI_STEPS     ?= mutants trace unit flow early
+CI_STEPS     ?= verify trace unit flow early
 
 ci:
 	@passed=0; failed=0; \
@@ -152,4 +260,30 @@ ci:
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The sign-off command on the final layout, then the project's own checks.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS ?= signoff-run scan-sim reset-check clock-report trace
+
+.PHONY: signoff signoff-run
+
+signoff-run: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
+	signoff run $(SIGNOFF_CFG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/xcor
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: running $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -55,7 +55,9 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X $smp_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $ahb_inputs
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_core clk_smp hclk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_core_n rst_smp_n hresetn}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports scan_in*]
 set_load 0.030 $ahb_outputs
+set_load 0.030 [get_ports scan_out*]
 
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -77,6 +79,34 @@ set_input_delay  {*}$ahb_clock -max 11.0 $ahb_inputs
 set_input_delay  {*}$ahb_clock -min 0.0  $ahb_inputs
 set_output_delay {*}$ahb_clock -max 11.0 $ahb_outputs
 set_output_delay {*}$ahb_clock -min 0.0  $ahb_outputs
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# The chain ports keep the tester's budgets of the shift mode, scaled to the
+# functional clocks, so that a chain stays timed whichever mode is loaded.
+set core_clock     [at_mean_arrival clk_core]
+set core_chain_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay  {*}$core_clock -max 2.0 $core_chain_in
+set_input_delay  {*}$core_clock -min 0.0 $core_chain_in
+set_output_delay {*}$core_clock -max 2.0 $core_chain_out
+set_output_delay {*}$core_clock -min 0.0 $core_chain_out
+
+set_input_delay  {*}$smp_clock -max 2.0 [get_ports {scan_in[6]}]
+set_input_delay  {*}$smp_clock -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$smp_clock -max 2.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$smp_clock -min 0.0 [get_ports {scan_out[6]}]
+
+set_input_delay  {*}$ahb_clock -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ahb_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ahb_clock -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ahb_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# The chain outputs carry a functional flop's output in this mode, and the
+# tester reads them only while shifting, so they have no budget here.
+set_false_path -to [get_ports scan_out*]
 
 # ============================================================================
 # Resets

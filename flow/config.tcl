@@ -15,7 +15,9 @@ set kit_ref       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib_slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script     $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set macro_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -24,9 +26,11 @@ set macro_masters {
 }
 set macro_lefs      {}
 set macro_libs_slow {}
+set macro_libs_fast {}
 foreach master $macro_masters {
   lappend macro_lefs      $kit_ref/sg13g2_sram/lef/$master.lef
   lappend macro_libs_slow $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend macro_libs_fast $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # Clock gates come only from the RTL wrapper, delay cells only from hold repair
@@ -71,12 +75,12 @@ set row_height        3.78
 # Macro roles in tower order, south to north, and their faces
 set macro_halo        10.0
 set macro_back_gap    5.04
-set bs_channel        130.0
+set bs_channel        180.0
 # Butterfly channel: the engine at FFT_WIDTH 18 takes 171,941 um2 of cells,
 # which at 65% density over the 702.83 um tower width needs 376 um of rows
 # plus the two 10 um halos
 set fft_channel       400.0
-set acc_channel       150.0
+set acc_channel       200.0
 set west_tower {
   bs0    *u_bs0*    RM_IHPSG13_1P_512x64_c2_bm_bist  MX
   bs1    *u_bs1*    RM_IHPSG13_1P_512x64_c2_bm_bist  R0
@@ -122,6 +126,9 @@ set scan_chains {
   7 hclk
 }
 
+# Serpentine band height for the chain order
+set scan_band         40.0
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -145,3 +152,52 @@ set macro_m5_offset   10.0
 
 set place_density     0.70
 set place_pad         1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Liberty's fanout limit of 8 binds the clock nets too
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  120
+
+# Macro clock pins hang on an early branch of clk_core, about 0.7 ns ahead
+# of the registers at the slow corner, each behind a buffer of its own
+set macro_clock_pins     {A_CLK B_CLK}
+set macro_clock_buffer   sg13g2_buf_8
+set macro_clock_lead     0.7
+set macro_clock_window   0.15
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set setup_margin         0.05
+set hold_margin          0.08
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Metal1 carries the rails and cell pins only
+set route_layers         Metal2-Metal5
+set route_bottom_layer   Metal2
+set route_top_layer      Metal5
+
+# Crowding Metal2 slows detailed routing most, so it keeps the most room.
+# The channel mouths between the macro pairs are the narrowest passages,
+# and larger cuts overflowed there.
+set route_adjustments {
+  Metal2 0.40
+  Metal3 0.30
+  Metal4 0.10
+  Metal5 0.10
+}
+set antenna_iterations   5
+set antenna_margin       10
+
+# Decap cells break Metal1 rules beside some cells, so fill only
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

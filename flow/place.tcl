@@ -25,11 +25,23 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
 # ============================================================================
-# Placement
+# Global placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density \
+global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad -pad_right $place_pad
+
+# ============================================================================
+# Scan chains and port buffers
+# ============================================================================
+
+source [file join [file dirname [info script]] scan.tcl]
+
+buffer_ports -inputs -outputs
+
+# ============================================================================
+# Electrical repair and legalization
+# ============================================================================
 
 estimate_parasitics -placement
 repair_design

@@ -172,7 +172,7 @@ module xcor_sequencer (
         end
 
         A_START: begin
-          state <= stop ? FINISH : A_WAIT;
+          state <= state_t'(stop ? FINISH : A_WAIT);
         end
 
         A_WAIT: begin
@@ -194,11 +194,11 @@ module xcor_sequencer (
         end
 
         HYP_LOAD: begin
-          state <= stop ? FINISH : B_START;
+          state <= state_t'(stop ? FINISH : B_START);
         end
 
         B_START: begin
-          state <= stop ? FINISH : B_WAIT;
+          state <= state_t'(stop ? FINISH : B_WAIT);
         end
 
         B_WAIT: begin
@@ -218,17 +218,17 @@ module xcor_sequencer (
         end
 
         I_START: begin
-          state <= stop ? FINISH : I_WAIT;
+          state <= state_t'(stop ? FINISH : I_WAIT);
         end
 
         I_WAIT: begin
           if (pass_done) begin
-            state <= stop ? FINISH : S_START;
+            state <= state_t'(stop ? FINISH : S_START);
           end
         end
 
         S_START: begin
-          state <= stop ? FINISH : S_WAIT;
+          state <= state_t'(stop ? FINISH : S_WAIT);
         end
 
         S_WAIT: begin

@@ -281,10 +281,11 @@ ports = {term.getName() for term in placed.getBTerms()}
 needed = {"scan_en", "test_mode"} | {f"scan_in[{index}]" for index in range(8)} | {f"scan_out[{index}]" for index in range(8)}
 check("scan ports", needed <= ports, f"missing {sorted(needed - ports) or 'none'}")
 
-scan_masters = set(tcl.evalTclString("dict values $scan_flop_map").split())
+# Resizing may give a scan flop a stronger twin of the same kind
+scan_kinds = {name.rsplit("_", 1)[0] for name in tcl.evalTclString("dict values $scan_flop_map").split()}
 flops = [inst for inst in cells if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
-plain = [inst.getName() for inst in flops if inst.getMaster().getName() not in scan_masters]
-loose = [inst.getName() for inst in flops if inst.getMaster().getName() in scan_masters
+plain = [inst.getName() for inst in flops if inst.getMaster().getName().rsplit("_", 1)[0] not in scan_kinds]
+loose = [inst.getName() for inst in flops if inst.getMaster().getName().rsplit("_", 1)[0] in scan_kinds
          and (inst.findITerm("SCE").getNet() is None)]
 check("scan flops", flops and not plain and not loose,
       f"{len(flops)} flops, {len(plain)} without scan, {len(loose)} with a floating scan enable")

@@ -2,7 +2,7 @@
 # xcor.toml  Sinope-XCOR block sign-off configuration
 # ------------------------------------------------------------------
 
-include  = "signoff/xcor.limits.toml"
+include  = ["signoff/xcor.limits.toml", "signoff/xcor_power.toml"]
 design   = "design.json"
 patience = 3
 
@@ -11,7 +11,8 @@ build = "build/xcor"
 
 [files]
 synth = "$build/1_synth.v"
-odb   = "$build/4_place.odb"
+odb   = "$build/8_final.odb"
+gds   = "$build/8_final.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -59,6 +60,15 @@ name      = ["h*", "irq"]
 modes     = ["shift"]
 input_ns  = [0.0, 11.0]
 output_ns = [0.0, 11.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 30.0
+
+# Chain ports in the functional mode, where they shift nothing
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 30.0
 

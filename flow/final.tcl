@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# final.tcl  Final database, netlist, DEF and routed timing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach lib [concat $cell_lib_slow $macro_libs_slow] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $cell_lib_fast $macro_libs_fast] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/7_route.odb
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/final_grid_$net.rpt
+}
+check_antennas -report_file $report_dir/final_antennas.rpt
+
+write_db  $build_dir/8_final.odb
+write_def $build_dir/8_final.def
+write_verilog -remove_cells $fill_cells $build_dir/8_final.v
+
+# ============================================================================
+# Routed timing
+# ============================================================================
+
+# Nominal extraction rules, so these figures lie between sign-off's corners
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/8_final.spef
+read_spef $build_dir/8_final.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+set handle [open $report_dir/final_summary.txt w]
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    puts $handle [format "%-22s %10s" "$corner $delay slack ns" $slack]
+  }
+}
+puts $handle [format "%-22s %10.3f" "tns ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $handle
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+  -format full_clock_expanded -digits 3 > $report_dir/final_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 \
+  -format full_clock_expanded > $report_dir/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt

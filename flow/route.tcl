@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Detailed routing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+read_db $build_dir/6_grt.odb
+read_guides $build_dir/6_grt.guide
+set_routing_layers -signal $route_layers -clock $route_layers
+
+detailed_route \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer \
+  -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Diodes for what routing left, then the changed nets again
+if {[check_antennas -report_file $report_dir/route_antennas.rpt]} {
+  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
+    -output_drc $report_dir/route_drc.rpt \
+    -verbose 1
+  check_antennas -report_file $report_dir/route_antennas.rpt
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set handle [open $report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+set handle [open $report_dir/route_summary.txt w]
+puts $handle [format "%-22s %10d" "router violations" $violations]
+close $handle
+
+write_db $build_dir/7_route.odb
