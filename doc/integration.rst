@@ -123,8 +123,21 @@ the chip. The chip's horizontal TopMetal2 straps feed the block through vias
 where they cross its TopMetal1 straps.
 
 The block's static IR drop is computed with the block fed only at those
-crossings, at a TopMetal2 pitch that the chip must keep or tighten. The
-pitch assumed and the drop measured are given with the release views. The
+crossings. The chip's straps are taken as horizontal, VDD and VSS
+alternating, at a pitch of 200 um per net with each VSS strap halfway
+between two VDD straps. The first VDD strap lies 50 um and the first VSS
+strap 150 um above the lower edge of the block. A strap feeds only the
+block's straps of its own net, which gives the feed points listed below.
+
+=====  ================  ================  ===========
+Net    TopMetal1 straps  TopMetal2 straps  Feed points
+=====  ================  ================  ===========
+VDD    29                8                 232
+VSS    29                7                 203
+=====  ================  ================  ===========
+
+The chip must keep a TopMetal2 pitch of 200 um per net or finer. The points
+are written to ``signoff/xcor_power.toml`` by ``make feed-points``. The
 limit is 3% per rail. The Sinope-XCOR requirements set no split of that limit
 between the block and the chip, so the block's own drop, from its TopMetal1
 pins to the cells and macros, is reported against the full 3%. Because the
@@ -162,7 +175,7 @@ View         Content
 ===========  ===========================================================
 GDS          layout of the block
 LEF          abstract with size, pins and obstructions
-Liberty      timing model of the ports at the slow and fast corners
+Liberty      timing model of the ports at the slow, typical and fast corners
 Netlist      Verilog netlist after scan insertion
 SPEF         extracted parasitics at the slow and fast corners
 SDC          constraints of the ``func`` and ``shift`` modes

@@ -591,6 +591,30 @@ Sample reset state                      ``clk_smp``   ``clk_core``  synchronizer
 No combinational logic lies between a launching flop and the first stage of
 a synchronizer, and no two synchronizers are chained.
 
+6.1 Clock trees
+---------------
+
+Each clock gets its own tree, with the unit clock gates as branch points.
+Liberty's fanout limit of 8 also binds the clock nets, so the leaves drive
+at most 8 sinks within 60 um. The tree buffers are ``sg13g2_buf_4`` to
+``sg13g2_buf_16``.
+
+The macros block Metal1 to Metal4, so a net between two channels of one
+tower is routed round through the middle column. A unit clock gate whose
+registers lie in more than one channel is therefore cloned before the tree
+is built, one gate for each channel, placed among its registers. Each tree
+then stays in its channel and is entered through the mouth. The clones share
+the gate's enable and test enable, so the unit still has one gating
+condition.
+
+The macro clock pins are held out of the ``clk_core`` tree while it is
+built. Each macro then gets a buffer of its own beside its clock pins, fed
+from the tree net that brings its arrival nearest 0.7 ns ahead of the mean
+register arrival at the slow corner. The offset comes from the macro input
+hold derived in section 12. It is measured at every corner by ``make
+clock-report``, which holds it between 0.5 and 0.9 ns at the slow corner and
+above 0.27 ns at the fast corner.
+
 7 Burst store ownership
 =======================
 
@@ -702,9 +726,23 @@ Chains  Domain        Ports                                  Length
 The ``clk_smp`` and ``hclk`` chains are shorter than the core chains and do
 not set the shift time. No chain ends on the first stage of a synchronizer.
 The macros are not scanned. Synthesis maps every flop to a scan flop with
-asynchronous reset, 4,652 of them in run 05. The scan ports are declared in
-the RTL with ``scan_out`` tied low until scan insertion. A shift simulation
-through every chain checks the stitched netlist.
+asynchronous reset and its scan enable on ``scan_en``. The scan ports are
+declared in the RTL with ``scan_out`` tied low, and the chains are stitched
+after global placement. Each domain's flops are ordered along a serpentine
+over horizontal bands of 40 um and cut into equal parts, so that neighbours
+in a chain are neighbours on the die. The chain lengths are listed below.
+
+======  ============  ======  ================================
+Chain   Domain        Flops   Shift cycles at 25 MHz
+======  ============  ======  ================================
+0 to 5  ``clk_core``  680     681 (27.2 us)
+        or 681
+6       ``clk_smp``   459     459
+7       ``hclk``      91      91
+======  ============  ======  ================================
+
+Each chain output leaves through a port buffer. A shift simulation through
+every chain checks the stitched netlist.
 
 10 Floorplan
 ============

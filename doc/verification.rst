@@ -78,7 +78,34 @@ bridge                      others                           irq from the curren
 Floorplan and scan targets  ``scripts/check_floorplan.py``   a macro turned R180, a sample pin moved
                                                              south, a cell inside a halo (7 failures)
 Constraints read cleanly    ``flow/check_sdc.tcl``           a misspelled port, a missing clock
+Four-state reset            ``make reset-check``             ``hrdata`` left without reset (147 cycles
+                                                             with an unknown output), the sequencer
+                                                             without enum casts, no Icarus 13
+Scan shift                  ``make scan-sim``                two flops of chain 5 swapped in the chain
+                                                             table, a changed chain length, a flop on
+                                                             the wrong clock, a chain ending on a
+                                                             synchronizer's first stage
+Clock tree and utilization  ``make clock-report``            one macro clock pin moved onto a gated
+                                                             register leaf (lead -0.217 ns), a stock
+                                                             tree, a corner or macro missing
+Stream-out                  ``make gds``                     a macro GDS swapped for another, Via2
+                                                             removed
+Hand-off views              ``make views``                   a fast view that was the slow one, a
+                                                             sample pin on the north edge, a missing
+                                                             SDC
 ==========================  ===============================  ===========================================
+
+The four-state reset check runs the RTL under Icarus with every flop
+unknown at time 0. It asserts the three resets together, then each alone in
+mid-traffic (``rst_smp_n`` in mid-burst, ``hresetn`` with a transfer in
+flight, ``rst_core_n`` during a search), and requires every output port to
+be known at every ``hclk`` cycle and every register to read its reset value.
+It looks at the outputs once per ``hclk`` cycle, not at every change.
+
+The scan shift simulation runs the stitched netlist under Icarus with the
+kit's cell models, in the ``shift`` mode, and compares every flop with a
+model of its chain on every cycle. It checks order and connectivity, not
+shift timing, which sign-off times in the ``shift`` mode.
 
 4 Gate level, coverage and mutants
 ==================================
@@ -134,7 +161,5 @@ The following gaps are known and not yet closed.
   own.
 - Every access showed 5 wait states in simulation, which has no
   metastability model, so 6 and 7 are not exercised.
-- Icarus does not compile ``xcor_sequencer`` without explicit enum casts, so
-  the four-state reset check still has to be made.
 - The abort timing check of the ``registers`` run relies on the exact periods
   of 8.474 ns and 20 ns.

@@ -163,6 +163,7 @@ set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  120
+set clock_gate_cell      sg13g2_slgcp_1
 
 # Macro clock pins hang on an early branch of clk_core, about 0.7 ns ahead
 # of the registers at the slow corner, each behind a buffer of its own
@@ -184,8 +185,6 @@ set hold_margin          0.08
 
 # Metal1 carries the rails and cell pins only
 set route_layers         Metal2-Metal5
-set route_bottom_layer   Metal2
-set route_top_layer      Metal5
 
 # Crowding Metal2 slows detailed routing most, so it keeps the most room.
 # The channel mouths between the macro pairs are the narrowest passages,

@@ -45,6 +45,103 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_iterms] macro clock pins held back"
 
 # ============================================================================
+# Gate clones by channel
+# ============================================================================
+
+# The macros block Metal1 to Metal4, so a tree whose sinks lie in two
+# channels of one tower is routed round through the middle column, and its
+# arrivals part by up to 3 ns. A unit gate with sinks in several channels is
+# therefore cloned, one gate per channel, placed among its sinks, so that
+# each tree stays inside its channel and enters it through the mouth.
+proc macro_box {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  error "cts: no macro matches $pattern"
+}
+
+set channels {}
+foreach {lower upper} {bs0 bs1 bs2 bs3 fft0 fft1 acc_re acc_im} {
+  set towers [concat $west_tower $east_tower]
+  set lower_box [macro_box [lindex $towers [expr {[lsearch -exact $towers $lower] + 1}]]]
+  set upper_box [macro_box [lindex $towers [expr {[lsearch -exact $towers $upper] + 1}]]]
+  lappend channels "${lower}_$upper" [list [$lower_box xMin] [$lower_box yMax] [$lower_box xMax] [$upper_box yMin]]
+}
+
+proc sink_region {iterm channels} {
+  lassign [[$iterm getInst] getLocation] x y
+  foreach {name box} $channels {
+    lassign $box lx ly ux uy
+    if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+      return $name
+    }
+  }
+  return open
+}
+
+proc sink_centre {sinks} {
+  set xs 0
+  set ys 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  return [list [expr {$xs / [llength $sinks]}] [expr {$ys / [llength $sinks]}]]
+}
+
+set gate_clones 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {[$master getName] ne $clock_gate_cell} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set regions [dict create]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend regions [sink_region $iterm $channels] $iterm
+    }
+  }
+  if {[dict size $regions] < 2} {
+    continue
+  }
+
+  # The region with the most sinks keeps the original gate
+  set keep ""
+  foreach region [dict keys $regions] {
+    if {$keep eq "" || [llength [dict get $regions $region]] > [llength [dict get $regions $keep]]} {
+      set keep $region
+    }
+  }
+  foreach region [dict keys $regions] {
+    set sinks [dict get $regions $region]
+    if {$region eq $keep} {
+      lassign [sink_centre $sinks] x y
+      $gate setLocation $x $y
+      continue
+    }
+    set clone [odb::dbInst_create $block $master "[$gate getName]_$region"]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_$region"]
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[sink_centre $sinks]
+    $clone setPlacementStatus PLACED
+    incr gate_clones
+    puts "cts: [$gate getName] cloned for [llength $sinks] sinks in $region"
+  }
+}
+detailed_placement
+
+# ============================================================================
 # Register trees
 # ============================================================================
 
@@ -57,6 +154,9 @@ clock_tree_synthesis \
   -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 
+# Tree buffers are legalized before anything is timed, so that repair sees
+# the tree as it stays
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -169,6 +269,7 @@ foreach name [lsort [dict keys $macro_insts]] {
   [$buffer findITerm A] connect $best_net
   lappend branch_report [list $name [$best_net getName] $best_error]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================

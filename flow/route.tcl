@@ -10,8 +10,6 @@ read_guides $build_dir/6_grt.guide
 set_routing_layers -signal $route_layers -clock $route_layers
 
 detailed_route \
-  -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
@@ -20,8 +18,6 @@ detailed_route \
 if {[check_antennas -report_file $report_dir/route_antennas.rpt]} {
   repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
   detailed_route \
-    -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer \
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1
   check_antennas -report_file $report_dir/route_antennas.rpt

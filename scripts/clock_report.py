@@ -18,6 +18,9 @@ CLOCKS = ("clk_core", "clk_smp", "hclk")
 # corner, in ns, against the macro input hold of 1.05 ns
 MACRO_LEAD_SLOW_NS = (0.5, 0.9)
 
+# At the fast corner the lead must cover 0.41 - 0.19 + 0.05 ns of macro hold
+MACRO_LEAD_FAST_NS = 0.27
+
 # The requirements set no skew target. Skew is reported here, and sign-off
 # judges it where it counts, in slack and at the port registers.
 
@@ -152,6 +155,9 @@ def judge(path, problems):
                 if corner == "slow" and lead is not None:
                     low, high = MACRO_LEAD_SLOW_NS
                     checked.append((f"{role}/{pin} lead slow", lead, f"{low} to {high}", low <= lead <= high))
+                if corner == "fast" and lead is not None:
+                    checked.append((f"{role}/{pin} lead fast", lead, f">= {MACRO_LEAD_FAST_NS}",
+                                    lead >= MACRO_LEAD_FAST_NS))
 
     misses = 0
     for name, figure, target, passed in checked:
