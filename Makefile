@@ -24,7 +24,7 @@ export FFT_WIDTH
 
 LOGS         := $(BUILD_DIR)/logs
 
-.PHONY: flow synth floorplan pdn place cts grt route final check-sdc check-floorplan early image clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts grt route fix final check-sdc check-floorplan early image clean-flow FORCE
 .PHONY: ci bench mutants coverage verify trace unit
 
 # ============================================================================
@@ -55,6 +55,7 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 grt: $(BUILD_DIR)/6_grt.odb
 route: $(BUILD_DIR)/7_route.odb
+fix: $(BUILD_DIR)/7_fix.odb
 final: $(BUILD_DIR)/8_final.odb
 
 $(BUILD_DIR)/synth.stamp: FORCE
@@ -105,7 +106,14 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; false; }
 	@cat $(BUILD_DIR)/reports/route_summary.txt
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
+$(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
+	$(call stamp,$< flow/fix.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+
+$(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
+	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }
+	@cat $(BUILD_DIR)/reports/fix_summary.txt
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_fix.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FUNC_SDC),$(call settings,Floorplan Routing))
 
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/final.stamp
@@ -247,7 +255,7 @@ unit:
 # Landing checks
 # ============================================================================
 
-CI_STEPS     ?= verify trace unit flow early
+CI_STEPS     ?= verify reset-check trace unit flow early
 
 ci:
 	@passed=0; failed=0; \

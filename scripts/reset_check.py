@@ -71,6 +71,7 @@ def main():
         return fail(str(error))
 
     # Build
+    arguments.work = os.path.abspath(arguments.work)
     os.makedirs(arguments.work, exist_ok=True)
     binary = os.path.join(arguments.work, "xcor_reset_tb.vvp")
     if os.path.exists(binary):

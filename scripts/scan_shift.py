@@ -269,6 +269,7 @@ def main():
         print(f"table   {sum(len(entry['flops']) for entry in chains.values())} flops in "
               f"{len(chains)} chains, {len(netlist_flops)} scan flops in the netlist")
 
+        arguments.work = os.path.abspath(arguments.work)
         os.makedirs(arguments.work, exist_ok=True)
         write_bench_files(arguments.work, chains, netlist_text, netlist_flops)
         output = simulate(arguments.work)
