@@ -106,6 +106,8 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; false; }
 	@cat $(BUILD_DIR)/reports/route_summary.txt
 
+# Timing ECO on the routed database. It is not yet part of the chain: its
+# reroute of run 13 did not converge (runs/r13_routed.rst).
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$< flow/fix.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
 
@@ -113,7 +115,7 @@ $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }
 	@cat $(BUILD_DIR)/reports/fix_summary.txt
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_fix.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FUNC_SDC),$(call settings,Floorplan Routing))
 
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/final.stamp
@@ -141,10 +143,10 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 early: $(BUILD_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CFG) --early $< --out $(BUILD_DIR)/early
 
-# Placed layout, and the small copy that the README shows
-image: $(BUILD_DIR)/4_place.odb
+# Final layout, and the small copy that the README shows
+image: $(BUILD_DIR)/8_final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; false; }
-	convert $(BUILD_DIR)/reports/place.png -resize 480x -colors 16 doc/layout.png
+	convert $(BUILD_DIR)/reports/final.png -resize 480x -colors 16 doc/layout.png
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

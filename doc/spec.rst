@@ -766,21 +766,24 @@ Utilization counts cells plus macros over the core. The floorplan derives
 the core from the area of the synthesized netlist, which already holds the
 scan flops and tie cells, at the starting utilization of 56% and 1.5:1, wider
 than tall, rounded up to whole rows and sites. The figures of run 10 at
-``FFT_WIDTH`` 14 are listed below. They are estimates until the routed
-design replaces them.
+``FFT_WIDTH`` 14, and those of run 13, the first routed design, are listed
+below.
 
-==============================  ==========================================
-Figure                          Run 10
-==============================  ==========================================
-Cell area after synthesis       670,758 um2
-Core area                       (1.094 + 0.671) / 0.56 = 3.15 mm2
-Core                            2,177.3 x 1,451.5 um
-Cell area after placement       711,640 um2
-Utilization after placement     0.571
-==============================  ==========================================
+==============================  ======================  ======================
+Figure                          Run 10                  Run 13
+==============================  ======================  ======================
+Cell area after synthesis       670,758 um2             670,758 um2
+Core area                       (1.094 + 0.671) / 0.56  3.160 mm2
+                                = 3.15 mm2
+Core                            2,177.3 x 1,451.5 um    2,177.3 x 1,451.5 um
+Die                             2,200.3 x 1,474.2 um    2,200.3 x 1,474.2 um
+Cell area after placement       711,640 um2             716,029 um2
+Cell area routed                n/a                     782,377 um2
+Utilization                     0.571 (placed)          0.594 (routed)
+==============================  ======================  ======================
 
-Clock tree, hold and repair cells raise the utilization further, and the
-final figure is reported.
+The routed cell area holds the clock trees, the clock gate clones, the hold
+and repair buffers and the antenna diodes, but no fill.
 
 10.2 Macro placement
 --------------------
@@ -796,20 +799,23 @@ measured between macro edges.
 ==========  ==================================  ===================================
 Tower       Stack from south                    Size
 ==========  ==================================  ===================================
-West        BS0 (MX), 130 um channel, BS1       784.5 um wide,
-            (R0), BS2 (MX), 130 um channel,     4 x 191.3 + 2 x 130 = 1,025 um high
+West        BS0 (MX), 180 um channel, BS1       784.5 um wide,
+            (R0), BS2 (MX), 180 um channel,     4 x 191.3 + 2 x 180 = 1,125 um high
             BS3 (R0)
 East        FFT0 (MX), 400 um channel, FFT1     702.8 um wide,
-            (R0), ACC_RE (MX), 150 um channel,  2 x 137.0 + 2 x 219.8 + 400 + 150
-            ACC_IM (R0)                         = 1,264 um high
+            (R0), ACC_RE (MX), 200 um channel,  2 x 137.0 + 2 x 219.8 + 400 + 200
+            ACC_IM (R0)                         = 1,314 um high
 ==========  ==================================  ===================================
 
 Each west channel holds the capture flops and write muxes of the two macros
-that face it. The east 320 um channel holds the butterfly datapath and the
+that face it. Its nets can leave only through its mouth, on Metal3 and
+Metal5, and at 130 um the mouths overflowed in global routing (run 11), so
+the channels are 180 um. The accumulator channel was widened from 150 to
+200 um for the same reason. The east 400 um channel holds the butterfly datapath and the
 issue stage. The engine alone at ``FFT_WIDTH`` 18 takes 0.172 mm2 of cells
 (run 08), which at 65% density needs 376 um of rows over the tower width,
 so with the two 10 um halos the channel is 400 um. At the chosen width of 14
-the engine fills 49% of those rows. The 150 um channel holds the accumulation.
+the engine fills 49% of those rows. The 200 um channel holds the accumulation.
 
 The remaining 690 um between the towers holds the rotator and NCO by the
 mouths of the burst store channels, the combiner multiply by the accumulator

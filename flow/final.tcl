@@ -12,7 +12,7 @@ foreach lib [concat $cell_lib_slow $macro_libs_slow] {
 foreach lib [concat $cell_lib_fast $macro_libs_fast] {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/7_fix.odb
+read_db $build_dir/7_route.odb
 
 global_connect
 foreach net {VDD VSS} {

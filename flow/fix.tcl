@@ -46,6 +46,23 @@ proc slack_line {label} {
 set before [slack_line "before"]
 puts "fix: $before"
 
+# A clean routed design passes through unchanged
+set worst 0.0
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+}
+if {$worst >= 0.0} {
+  set handle [open $report_dir/fix_summary.txt w]
+  puts $handle $before
+  puts $handle "no violations, nothing repaired"
+  close $handle
+  write_db $build_dir/7_fix.odb
+  exit
+}
+
 # Pins and places of every net, so that the nets this stage touches lose
 # their old wires
 proc net_shapes {block} {
@@ -70,8 +87,18 @@ set shapes_before [net_shapes $block]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+
+# Weak gates on long routed nets first, then the paths. The rebuffering of
+# repair_timing can stop on a net whose global route it cannot rebuild
+# (RSZ-0074), and what it repaired until then is kept.
+repair_design
+set repair_notes {}
+foreach {kind margin} [list setup $setup_margin hold $hold_margin] {
+  if {[catch {repair_timing -$kind -${kind}_margin $margin -skip_last_gasp} message]} {
+    lappend repair_notes "$kind repair stopped: $message"
+    puts "fix: $kind repair stopped: $message"
+  }
+}
 detailed_placement
 check_placement -verbose
 
@@ -83,6 +110,20 @@ dict for {name pins} [net_shapes $block] {
       odb::dbWire_destroy [$net getWire]
     }
     incr touched
+  }
+}
+# The router cannot read back some of its own off-grid accesses to macro
+# pins (DRT-1010), so every net on a macro pin is routed again as well
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
   }
 }
 puts "fix: $touched nets rerouted"
@@ -97,7 +138,7 @@ detailed_route \
   -verbose 1
 
 if {[check_antennas -report_file $report_dir/fix_antennas.rpt]} {
-  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_antennas -ratio_margin $antenna_margin
   detailed_route \
     -output_drc $report_dir/fix_drc.rpt \
     -verbose 1
@@ -125,6 +166,9 @@ set handle [open $report_dir/fix_summary.txt w]
 puts $handle $before
 puts $handle [slack_line "after "]
 puts $handle [format "%-22s %10d" "nets rerouted" $touched]
+foreach note $repair_notes {
+  puts $handle $note
+}
 puts $handle [format "%-22s %10d" "router violations" $violations]
 close $handle
 

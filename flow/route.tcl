@@ -14,12 +14,18 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# Diodes for what routing left, then the changed nets again
+write_db $build_dir/7_route_first.odb
+
+# Diodes for what routing left, then the changed nets again. The fill cells
+# make way for the diodes and return afterwards.
 if {[check_antennas -report_file $report_dir/route_antennas.rpt]} {
+  remove_fillers
   repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1
+  filler_placement $fill_cells
+  global_connect
   check_antennas -report_file $report_dir/route_antennas.rpt
 }
 

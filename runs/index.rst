@@ -9,13 +9,16 @@ Sinope-XCOR runs
 1 Runs
 ======
 
-Every run below went through synthesis, floorplan, power grid and
-placement, at ``FFT_WIDTH`` 16 up to run 07 and 14 from run 08, timed at the slow corner (1.08 V, 125 C)
-with 5% derates, 3% setup uncertainty and ideal clocks. Hold is measured
-before the clock tree, so it shows the macro input hold that the early
-macro clock is to remove. No run has been routed. Runs 05 to 07 were given
-a trial global route without timing, whose overflow is shown, and router
-violations are not available. Cell area excludes the macros (1,094,243 um2).
+Runs 01 to 10 went through synthesis, floorplan, power grid and placement,
+at ``FFT_WIDTH`` 16 up to run 07 and 14 from run 08, timed at the slow
+corner (1.08 V, 125 C) with 5% derates, 3% setup uncertainty and ideal
+clocks. Their hold figure is measured before the clock tree, so it shows the
+macro input hold that the early macro clock removes. Runs 05 to 07 were given
+a trial global route without timing, whose overflow is shown. From run 11 the
+chains are stitched and the clock tree is built, and slack is given at the
+last stage reached, setup at the slow corner and hold at the fast corner,
+with placement parasitics after the tree and global-route parasitics after
+global routing. Cell area excludes the macros (1,094,243 um2).
 
 The table gives the stage that each run reached and its figures there.
 
@@ -33,10 +36,16 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 08     FFT_WIDTH 14           placement  -0.307    -0.307    -0.641    not routed  n/a    717,717    0.573
 09     negation registered    placement  -0.658    -2.095    -0.642    not routed  n/a    725,941    0.573
 10     carry-free magnitude   placement  -0.142    -0.426    -0.642    not routed  n/a    711,640    0.571
+11     scan, clock tree       glob. rt.  -0.020    -0.020    -0.100    not conv.   n/a    n/a        n/a
+12     wider channels         glob. rt.  -3.602    -442.7    n/a       0           n/a    716,029    0.573
+13     gate clones            routed     see 2     see 2     see 2     0           see 2  see 2      see 2
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
-recorded. Run 07 is the integrated RTL with the settings of run 06. Run 10
+recorded. Run 11 shows its figures after the tree, since its global route was
+stopped with overflow. Run 12 shows the first repair pass at global route,
+with the tree that crossed the burst store pair. Cell area of runs 11 to 13
+is at placement. Run 07 is the integrated RTL with the settings of run 06. Run 10
 is the current design, with a 400 um butterfly channel, and its worst path
 is the first stage of the detector's power units at -0.142 ns.
 
@@ -57,6 +66,10 @@ The runs that decided something have a record of their own:
 - ``r10_magnitude_and_channel.rst``: the combiner magnitude path, runs 08 to
   10.
 - ``r06_place_density.rst``: global placement at a target density of 0.70.
+- ``r11_scan_tree_congestion.rst``: scan stitching, the early macro branch,
+  and the global route that overflowed at the channel mouths.
+- ``r12_gate_clones.rst``: wider channels, and unit clock gates cloned per
+  channel after the tree crossed the burst store pair (runs 12 and 13).
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 

@@ -9,49 +9,65 @@ transforms back and reports the correlation peak and its leading edge. It is a
 flat block in IHP SG13G2 at 118 MHz with eight SRAM macros, controlled through
 an AHB-Lite slave with one interrupt.
 
-![Placed layout, run 10](doc/layout.png)
+![Routed layout, run 13](doc/layout.png)
 
-The picture is the placed layout of run 10 (made by `make image`): the burst
+The picture is the routed layout of run 13 (made by `make image`): the burst
 store tower on the west edge, the FFT and accumulator tower on the east edge,
-and the logic between them.
+and the logic between them. Fill cells and the supply grid are hidden.
 
 ## Targets and results
 
-The design is not signed off. It has been taken through placement; clock
-tree, routing and the full sign-off run come next. Figures are from commit
-`cc624c6` unless stated, at the slow corner (1.08 V, 125 C) with 5% OCV and
-3% setup uncertainty, and use ideal clocks before the clock tree.
+The design is not signed off. Run 13 is routed to GDS, and the sign-off
+command was run on it in both modes. It misses setup at the slow corner and
+the slew and capacitance limits on long nets, and its register comparison
+with the RTL is open. Every miss stands in `signoff/pending` with its figure.
+Figures are from run 13 (commit `6713e4b` and the flow of this commit) and the
+sign-off run on it, at the slow corner (1.08 V, 125 C) with 5% OCV unless
+stated.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) | placed WNS -0.142 ns, TNS -0.426 ns | run 10 |
+| Core clock, setup | 118 MHz (8.474 ns) | WNS -1.984 ns, 216 of 9,929 endpoints (open) | sign-off `slack` |
+| Hold, slow and fast | met | met in both modes at every corner | sign-off `slack` |
+| Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | sign-off `sdc`, `clocks` |
 | Hypothesis | at most 16,000 cycles | 13,904 cycles | bench run `workload` |
 | 32-point grid | 590,000 cycles (5 ms) | 11,515 + 32 x 13,904 = 456,443 cycles (3.87 ms) | bench run `workload` |
-| Standard cells | about 32,000 | 41,282 logic cells at `FFT_WIDTH` 14 (open) | run 08 |
-| Starting utilization | 56%, 1.5:1, wider than tall | 55.8%, 2,177 x 1,452 um core | run 10 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by `scripts/check_floorplan.py` | run 10 |
-| Hold, fast corner | met | not yet measured (needs the clock tree) | open |
-| Static IR drop | 3% per rail | not yet measured | open |
-| Full scan, 25 MHz shift | eight chains | scan flops mapped, chains not stitched | open |
-| DRC, LVS, antennas | clean | not yet run | open |
+| Standard cells | about 32,000 | 41,136 logic cells at `FFT_WIDTH` 14 (open) | synthesis |
+| Starting utilization | 56%, 1.5:1, wider than tall | 55.8% at synthesis, 2,177.3 x 1,451.5 um core; 59.4% routed | run 13 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations | sign-off `routing` |
+| Macro clock lead | about 0.7 ns at the slow corner | 0.62 to 0.81 ns, `u_acc_im` 1.07 ns (open) | `make clock-report` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | passes | sign-off `ir` |
+| Slew, capacitance, fanout | Liberty limits | 105 pins over slew, 92 over capacitance at the slow corner (open) | sign-off `electrical` |
+| Full scan, 25 MHz shift | eight chains | 6 x 680 or 681, 459 and 91 flops, shift simulation passes | `make scan-sim` |
+| DRC, LVS, antennas | clean | LVS and antennas clean, DRC see `signoff/pending` | sign-off `decks` |
 | Early exit (revision B) | ECO of at most 200 cells | not started | open |
 
-Hold at placement reads -0.642 ns, all at macro inputs, which the early macro
-clock of the clock tree stage is to remove.
+## RTL freeze
+
+The RTL is frozen at commit `740e53d`, the last change to `rtl/`. It has
+41,136 logic cells after synthesis (85,593 with buffers and ties) and
+4,632 scan flops, at `FFT_WIDTH` 14. At the 56% starting utilization and
+1.5:1, that gives a core of 2,177.3 x 1,451.5 um and a die of
+2,200.3 x 1,474.2 um. Later RTL changes need a reason from a report, a review
+finding or a failing test.
 
 ## Closed and open
 
 Closed: specification and review table (`doc/`), reference model (`model/`),
-full RTL with every unit, the self-checking testbench (eight runs, all pass on
-the RTL and on the synthesized and placed netlists), mutant bars (29 of 30
-overall, 16 of 20 in control logic), coverage of 99.1% of lines and 96.6% of
-branches, issue and hold trace equal to the model in every bench run,
-constraints for the `func` and `shift` modes, and the flow through placement
-with the floorplan check and the early sign-off run. `doc/verification.rst`
-lists the checks, the surviving mutants and the known weaknesses.
+full RTL, the self-checking testbench (eight runs, all pass on the RTL and on
+the synthesized and routed netlists), coverage of 99.1% of lines and 96.6% of
+branches, mutant bars, the issue and hold trace equal to the model in every
+bench run, constraints for the `func` and `shift` modes, the flow from
+synthesis to GDS with scan stitching, clock trees with the early macro branch,
+two-corner repair, routing, antenna repair and fill, the hand-off views, and
+the project's own checks. `doc/verification.rst` lists the checks, the
+surviving mutants and the known weaknesses.
 
-Open: the cell count (listed in `signoff/pending`), scan stitching, clock tree,
-routing, GDS, the full sign-off run in both modes, and revision B.
+Open, with figures in `signoff/pending`: setup at the slow corner, slew and
+capacitance on long nets, the register comparison with the RTL, the lead of
+`u_acc_im`'s clock, the cell count, and revision B. The timing ECO stage
+(`make fix`) does not yet converge and is left out of the chain
+(`runs/r13_routed.rst`).
 
 ## Test
 
@@ -61,13 +77,25 @@ The landing checks run with
 make ci
 ```
 
-which runs the mutant check with the testbench (`make mutants`), the trace
-comparison (`make trace`), the unit benches (`make unit`), the flow through
-placement with its checks (`make flow`) and the early sign-off run
-(`make early`), and ends with a line `ci: N passed, N failed`. `.ci/run` calls
-it. The flow alone is `make synth floorplan pdn place`; each stage keeps its
-database in `build/xcor/` and is redone only when the content of its inputs
-changes.
+which runs the testbench, coverage and mutant checks (`make verify`), the
+four-state reset check (`make reset-check`), the trace comparison
+(`make trace`), the unit benches (`make unit`), the flow through placement
+with its checks (`make flow`) and the early sign-off run (`make early`), and
+ends with a line `ci: N passed, N failed`. `.ci/run` calls it.
+
+The full run is
+
+```
+make signoff
+```
+
+which builds every stage from synthesis to GDS (`synth floorplan pdn place
+cts grt route final gds`), runs `signoff run signoff/xcor.toml` on it, and
+then the project's own checks: the scan shift simulation, the four-state
+reset check, the clock tree report at every corner and the trace comparison.
+It takes about three hours on 14 threads. Each stage keeps its database in
+`build/xcor/` and is redone only when the content of its inputs or of its
+own settings changes.
 
 ## Tools
 
@@ -75,11 +103,13 @@ changes.
 |---|---|
 | `signoff` (1.6) | the project's sign-off command; only its SIGNOFF PASS signs the design off |
 | Yosys 0.69 with `read_slang` | synthesis |
-| OpenROAD 26Q2 | floorplan, power grid, placement, timing |
+| OpenROAD 26Q2 | floorplan, power grid, placement, scan stitching, clock tree, routing, views |
+| KLayout 0.30 (Python module in `$PYTHON_EXE`) | GDS stream-out |
 | Verilator 5.046 | testbench, unit benches, trace |
-| Icarus Verilog 13 | unit benches |
+| Icarus Verilog 13 | unit benches, four-state reset check, scan shift simulation |
 | Python 3.11 with NumPy | reference model, case generator, scripts |
 | IHP SG13G2 PDK 0.3.0 in `$PDK_ROOT` | cells, SRAM macros, technology |
+| OpenROAD flow scripts in `$FLOW_HOME` | the platform's RC settings and extraction rules, read where they lie |
 | ImageMagick `convert` | the README picture (`make image` only) |
 
 ## Layout of the repository
@@ -90,10 +120,10 @@ changes.
 | `model/` | Python reference model, bit-accurate, cycle-accurate for FFT issue and hold |
 | `tb/` | top-level testbench and the trace monitor |
 | `tests/cases/` | generated stimulus and expected results, with `gen_cases.py` |
-| `tests/unit/` | unit benches against the model |
+| `tests/unit/`, `tests/reset/`, `tests/scan/` | unit benches, the four-state reset bench, the scan shift bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `scripts/` | floorplan and scan check, trace comparison |
+| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
+| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points |
 | `doc/` | specification, interface, microarchitecture, review table, integration notes |
 | `runs/` | run table and records |
