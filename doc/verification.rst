@@ -110,11 +110,23 @@ shift timing, which sign-off times in the ``shift`` mode.
 4 Gate level, coverage and mutants
 ==================================
 
-Every run passes on the synthesized netlist and on the placed netlist of
-run 10, from three random starts and from all ones (``signoff run
-signoff/xcor.toml --only gatesim``, 16 of 16 items). All runs together reach
-99.1% of the RTL's lines and 96.6% of its branches (``--only coverage`` on
-commit ``63feef0``).
+Every run passes on the synthesized netlist and on the routed netlist of
+run 13, from three random starts and from all ones (``signoff run
+signoff/xcor.toml``, ``gatesim``, 16 of 16 items). All runs together reach
+99.1% of the RTL's lines and 96.6% of its branches, against a bar of 90%
+(``coverage``, 3 of 3 items). Coverage and mutants run in ``make ci`` from
+the RTL freeze on.
+
+The register comparison of the routed netlist with the RTL (``rtl``) fails
+on 42 of 4,783 registers, among them bit 8 of each burst store address
+and the upper bits of the rotator's phasor products. The same report lists
+13 registers that exist only in the RTL, which synthesis removed (for example
+``u_rotator.partial_i[0]`` and ``u_detector.k1_p1[8]``). The likely cause is
+that the registers that differ are fed by these, so that a comparison from
+an arbitrary start state differs, but this has not been shown register by
+register. The equivalence of the routed netlist with the synthesized one
+(``equiv``) passes, and so does every testbench run on the routed netlist.
+The item is listed in ``signoff/pending``.
 
 The sign-off command's mutant check passes its bars: 29 of 30 mutants are
 caught over all modules (bar 26) and 16 of 20 in control logic (bar 14).

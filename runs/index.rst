@@ -38,16 +38,18 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 10     carry-free magnitude   placement  -0.142    -0.426    -0.642    not routed  n/a    711,640    0.571
 11     scan, clock tree       glob. rt.  -0.020    -0.020    -0.100    not conv.   n/a    n/a        n/a
 12     wider channels         glob. rt.  -3.602    -442.7    n/a       0           n/a    716,029    0.573
-13     gate clones            routed     see 2     see 2     see 2     0           see 2  see 2      see 2
+13     gate clones            routed     -1.984    -176.5    met       0           0 (r)  782,377    0.594
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
 recorded. Run 11 shows its figures after the tree, since its global route was
 stopped with overflow. Run 12 shows the first repair pass at global route,
-with the tree that crossed the burst store pair. Cell area of runs 11 to 13
-is at placement. Run 07 is the integrated RTL with the settings of run 06. Run 10
-is the current design, with a 400 um butterfly channel, and its worst path
-is the first stage of the detector's power units at -0.142 ns.
+with the tree that crossed the burst store pair. Cell area of runs 11 and 12
+is at placement, and that of run 13 routed, with the tree, hold buffers and
+diodes. Run 13's slack is the sign-off command's, with its own extraction,
+and its DRC count is the router's (r); the KLayout deck's result is in
+``r13_routed.rst``. Run 07 is the integrated RTL with the settings of
+run 06. Run 13 is the current design.
 
 2 Records
 =========
@@ -70,6 +72,9 @@ The runs that decided something have a record of their own:
   and the global route that overflowed at the channel mouths.
 - ``r12_gate_clones.rst``: wider channels, and unit clock gates cloned per
   channel after the tree crossed the burst store pair (runs 12 and 13).
+- ``r13_routed.rst``: the first routed design, its timing misses, the timing
+  ECO that did not converge, and the sign-off run. Its layout is shown in
+  ``r13_final.png``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 
