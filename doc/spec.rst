@@ -613,7 +613,9 @@ from the tree net that brings its arrival nearest 0.7 ns ahead of the mean
 register arrival at the slow corner. The offset comes from the macro input
 hold derived in section 12. It is measured at every corner by ``make
 clock-report``, which holds it between 0.5 and 0.9 ns at the slow corner and
-above 0.27 ns at the fast corner.
+above 0.27 ns at the fast corner. In run 13 the leads were 0.62 to 0.81 ns at
+the slow corner and 0.29 to 0.47 ns at the fast corner, except for
+``u_acc_im`` at 1.07 ns (slow), which is still open.
 
 7 Burst store ownership
 =======================

@@ -66,7 +66,34 @@ violations after the first pass, and the run was stopped. The stage is
 therefore left out of the chain, and the sign-off run used the routed
 database of section 1.
 
-4 Next
+4 Sign-off run
+==============
+
+The sign-off command ran on the routed database and its GDS in both modes
+(``r13_signoff.txt``). Of 34 checks, 26 passed, among them the testbench on
+the routed netlist (16 of 16), equivalence with the synthesized netlist,
+crossings (11 of 11), hold at every corner, antennas, routing, IR drop, LVS
+and DRC with the kit's main and extra rules (68 minutes). Four failed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -1.9842 ns (at least 0), u_combiner.delay_block[0][6]$_DFF_P_/Q
+           to u_combiner.partial_re[17]$_DFF_P_/D; 216 of 9929 endpoints miss, by 176.5 ns in all
+   FAIL  rtl          5 of 6 items passed
+   ERROR record       0 of 1 items passed
+   figures: power_mw=35.042 setup_slack_ns=-1.9842 hold_slack_ns=0.047398
+
+``record`` had no figures to compare against yet, and a run with ``--record``
+then wrote the first five (``runs/signoff.csv``). The static drop was 0.06%
+(0.73 mV) with the feed points of the integration notes. The project's own
+checks passed on the same database: the scan shift simulation through all
+eight chains, the four-state reset check and the trace comparison (25
+searches). The clock report failed on ``u_acc_im``, whose clock pins lead the
+registers by 1.065 ns at the slow corner.
+
+5 Next
 ======
 
 The delay registers and the other combiner registers that placement

@@ -21,9 +21,11 @@ The design is not signed off. Run 13 is routed to GDS, and the sign-off
 command was run on it in both modes. It misses setup at the slow corner and
 the slew and capacitance limits on long nets, and its register comparison
 with the RTL is open. Every miss stands in `signoff/pending` with its figure.
-Figures are from run 13 (commit `6713e4b` and the flow of this commit) and the
-sign-off run on it, at the slow corner (1.08 V, 125 C) with 5% OCV unless
-stated.
+Figures are from run 13, built with the flow of this commit, and the
+sign-off run on it (`runs/r13_signoff.txt`), at the slow corner (1.08 V,
+125 C) with 5% OCV unless stated. Of its 34 checks, 26 pass, 4 are not
+applicable, and `slack`, `electrical`, `rtl` and `record` fail. `record`
+has since been given its first figures (`runs/signoff.csv`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,10 +38,10 @@ stated.
 | Starting utilization | 56%, 1.5:1, wider than tall | 55.8% at synthesis, 2,177.3 x 1,451.5 um core; 59.4% routed | run 13 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations | sign-off `routing` |
 | Macro clock lead | about 0.7 ns at the slow corner | 0.62 to 0.81 ns, `u_acc_im` 1.07 ns (open) | `make clock-report` |
-| Static IR drop | 3% per rail, fed at TopMetal2 crossings | passes | sign-off `ir` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.06% (0.73 mV) at 35.0 mW of the workload run | sign-off `power`, `ir` |
 | Slew, capacitance, fanout | Liberty limits | 105 pins over slew, 92 over capacitance at the slow corner (open) | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 680 or 681, 459 and 91 flops, shift simulation passes | `make scan-sim` |
-| DRC, LVS, antennas | clean | LVS and antennas clean, DRC see `signoff/pending` | sign-off `decks` |
+| DRC, LVS, antennas | clean | clean, with the kit's main and extra DRC rules | sign-off `drc`, `lvs`, `antenna` |
 | Early exit (revision B) | ECO of at most 200 cells | not started | open |
 
 ## RTL freeze
@@ -93,7 +95,9 @@ which builds every stage from synthesis to GDS (`synth floorplan pdn place
 cts grt route final gds`), runs `signoff run signoff/xcor.toml` on it, and
 then the project's own checks: the scan shift simulation, the four-state
 reset check, the clock tree report at every corner and the trace comparison.
-It takes about three hours on 14 threads. Each stage keeps its database in
+Run 13 took about 25 minutes from synthesis to the clock tree, 20 minutes
+of global routing and repair, 40 minutes of detailed routing and 70 minutes
+of sign-off (most of it the DRC deck), on 8 to 14 threads. Each stage keeps its database in
 `build/xcor/` and is redone only when the content of its inputs or of its
 own settings changes.
 
