@@ -91,7 +91,8 @@ then wrote the first five (``runs/signoff.csv``). The static drop was 0.06%
 checks passed on the same database: the scan shift simulation through all
 eight chains, the four-state reset check and the trace comparison (25
 searches). The clock report failed on ``u_acc_im``, whose clock pins lead the
-registers by 1.065 ns at the slow corner.
+registers by 1.065 ns at the slow corner. The hand-off views (``make
+views``) were built from the routed database and read back.
 
 5 Next
 ======
