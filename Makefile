@@ -237,6 +237,14 @@ RESET_WORK   ?= build/reset
 reset-check:
 	python3 scripts/reset_check.py --work $(RESET_WORK)
 
+# Asynchronous reset of every flop against its clock domain
+RESET_NETLIST ?= $(BUILD_DIR)/1_synth.v
+
+.PHONY: reset-domains
+
+reset-domains: $(RESET_NETLIST)
+	python3 scripts/reset_domains.py --netlist $(RESET_NETLIST)
+
 # Shift through every scan chain of a stitched netlist
 SCAN_NETLIST ?= $(BUILD_DIR)/8_final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/reports/scan_chains.tsv
@@ -257,7 +265,7 @@ unit:
 # Landing checks
 # ============================================================================
 
-CI_STEPS     ?= verify reset-check trace unit flow early
+CI_STEPS     ?= verify reset-check reset-domains trace unit flow early
 
 ci:
 	@passed=0; failed=0; \
@@ -278,7 +286,7 @@ ci:
 
 # The sign-off command on the final layout, then the project's own checks.
 # Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS ?= signoff-run scan-sim reset-check clock-report trace
+SIGNOFF_STEPS ?= signoff-run scan-sim reset-check reset-domains clock-report trace
 
 .PHONY: signoff signoff-run
 

@@ -3,6 +3,7 @@
   "files": [
     "rtl/xcor_sync.sv",
     "rtl/xcor_reset_sync.sv",
+    "rtl/xcor_reset_flag.sv",
     "rtl/xcor_clock_gate.sv",
     "rtl/xcor_sram_sp512x64.sv",
     "rtl/xcor_sram_tp256x32.sv",
@@ -80,7 +81,8 @@
       "+test=core_reset_bus",
       "+test=bus_reset",
       "+test=smp_reset_capture",
-      "+test=core_reset_capture"
+      "+test=core_reset_capture",
+      "+test=burst_owner"
     ]
   },
   "spec": "doc/spec.rst",

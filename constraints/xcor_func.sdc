@@ -112,11 +112,25 @@ set_false_path -to [get_ports scan_out*]
 # Resets
 # ============================================================================
 
-# The resets are asserted asynchronously and released through a synchronizer
-# in each domain. Their path to any register is bounded by one clk_core
-# period, the shortest destination period, and has no removal check.
-set_max_delay 8.474 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# rst_core_n and rst_smp_n are asserted asynchronously and released through a
+# synchronizer in their own domain. Other domains see them only through a
+# catch and a two-stage synchronizer. Their path to any register is bounded
+# by one clk_core period, the shortest destination period, and has no
+# removal check.
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_smp_n}]
+
+# The fabric releases hresetn on an hclk edge, and the bus-facing flops take
+# it directly, so it is timed like the other AHB inputs, recovery and
+# removal included.
+set_input_delay {*}$ahb_clock -max 11.0 [get_ports hresetn]
+set_input_delay {*}$ahb_clock -min 0.0  [get_ports hresetn]
+
+# In clk_core hresetn only sets the catch of its reset flag, which is
+# synchronized before it is used. That path is bounded by one clk_core period
+# after the latest arrival at the port and has no removal check.
+set_max_delay 19.474 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 
 # ============================================================================
 # Clock domain crossings

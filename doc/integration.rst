@@ -36,8 +36,10 @@ AHB-Lite inputs               north   ``hclk``     input valid at most 11 ns aft
                                                    stronger
 ``hreadyout``, ``hresp``,     north   ``hclk``     from flops, leaving 11 ns to the
 ``hrdata``, ``irq``                                fabric, 30 fF load
-``hclk``, ``hresetn``,        north   none         clocks and asynchronous resets
-``clk_core``, ``rst_core_n``
+``hresetn``                   north   ``hclk``     asserted at any time, released at most
+                                                   11 ns after an ``hclk`` edge
+``hclk``, ``clk_core``,       north   none         clocks and asynchronous reset
+``rst_core_n``
 ``scan_en``, ``test_mode``,   south   none         test only (section 8)
 ``scan_in``, ``scan_out``
 ``VDD``, ``VSS``              top     none         TopMetal1 straps (section 7)
@@ -73,31 +75,37 @@ the rate of valid samples. No clock is divided or forwarded.
 4 Resets
 ========
 
-The three resets are active low. Each is asserted asynchronously, so it acts
-without its clock running, and each is released through a two-stage
-synchronizer in its own domain. No order between them is required, and
-each domain may be reset alone. The outcome of a reset of one domain is
-given in the Sinope-XCOR specification, section 8. The delays after release
-are listed below.
+The three resets are active low and asserted asynchronously, so each acts
+without its clock running. ``rst_core_n`` and ``rst_smp_n`` are released
+through a two-stage synchronizer in their own domain. ``hresetn`` must be
+released on an ``hclk`` edge, as the AHB fabric does, because the bridge's
+bus-facing flops take it directly. Each reset must be held low for at least
+100 ns, so that the other domains see it before it ends. No order between
+the resets is required, and each domain may be reset alone. The outcome of a
+reset of one domain is given in the Sinope-XCOR specification, section 8.
+The delays after release are listed below.
 
 ==============  ==================================================================
 Reset           After release
 ==============  ==================================================================
 ``rst_core_n``  transfers get ERROR until the bridge sees the core out of reset,
-                at most 5 ``hclk`` cycles, then OKAY
+                at most 5 ``hclk`` cycles, then OKAY; samples in the first 4
+                ``clk_smp`` cycles are ignored
 ``rst_smp_n``   samples in the first two ``clk_smp`` cycles are ignored
-``hresetn``     ``hreadyout`` is 0 for the first two ``hclk`` cycles
+``hresetn``     a transfer in the first ``hclk`` cycle is accepted and waits at
+                most 3 cycles more than usual
 ==============  ==================================================================
 
 5 Interrupt
 ===========
 
 ``irq`` is an active-high level from a flop on ``hclk``. It is the OR of the
-enabled causes (``SEARCH_DONE``, ``HYP_DONE``, ``CAPTURED``, ``OVERRUN`` and
-``CAPTURE_LOST``) and is meant for a level-sensitive interrupt input. A
-write that clears a cause or an enable completes only when ``irq`` already
-shows the resulting level, so an interrupt handler can return right after the
-write without a second read. ``irq`` is 0 while ``hresetn`` is asserted.
+enabled causes (``SEARCH_DONE``, ``HYP_DONE``, ``CAPTURED``, ``OVERRUN``,
+``CAPTURE_LOST`` and ``START_REJECTED``) and is meant for a level-sensitive
+interrupt input. A write that clears a cause or an enable completes only
+when ``irq`` already shows the resulting level, so an interrupt handler can
+return right after the write without a second read. ``irq`` is 0 while
+``hresetn`` is asserted.
 
 6 AHB-Lite slave
 ================
@@ -107,7 +115,7 @@ transfers at word-aligned addresses. ``hburst`` and ``hprot`` are ignored,
 so a burst is taken as a sequence of single transfers. IDLE and BUSY
 transfers get a zero-wait OKAY. Every register access crosses into
 ``clk_core``, so a NONSEQ or SEQ transfer is answered after a number of wait
-states that depends on the clock phases, typically 4 to 7 ``hclk`` cycles.
+states that depends on the clock phases, 6 to 8 ``hclk`` cycles.
 A wrong size or alignment, an unmapped address, a configuration write during
 a search and any transfer while the core is in reset get a two-cycle ERROR
 response and have no effect. The register map is given in the Sinope-XCOR

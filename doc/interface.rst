@@ -68,7 +68,11 @@ ignored.
 2.2 Conflicts
 -------------
 
-The outcome of each conflict on the sample interface is fixed.
+The outcome of each conflict on the sample interface is fixed. A burst
+whose capture has completed but which has not been searched (owner samples)
+is kept until a search starts or ``CTRL.RELEASE`` is written. Once a search
+has started on it (owner spectra), the burst store is free for the next
+burst.
 
 ================================  ============================================
 Case                              Outcome
@@ -77,21 +81,34 @@ Case                              Outcome
                                   sample
 ``smp_start`` during a search     the burst is dropped, ``OVERRUN`` is set,
                                   the burst store is untouched
-``smp_start`` with a stored       the old burst or its spectra are replaced
-burst and no search
-``rst_smp_n`` during a capture    the burst ends, the burst store is empty,
-                                  ``CAPTURE_LOST`` is set, no word older
-                                  than the reset is written afterwards
-``rst_smp_n`` outside a capture   owner and burst store unchanged
-``rst_core_n`` during a capture   the burst is lost, the burst store is empty
-                                  after the core reset
+``smp_start`` with owner samples  the burst is dropped, ``OVERRUN`` is set,
+and no search                     the stored burst is kept
+``smp_start`` with owner spectra  the spectra are replaced, the owner becomes
+and no search                     capturing
 ``smp_start`` reaching the core   the search starts, the burst is dropped and
 in the cycle of an accepted       ``OVERRUN`` is set
 ``CTRL.START``
-Samples in the first two          ignored; the third and later cycles are
-``clk_smp`` cycles after          accepted
-``rst_smp_n`` or ``rst_core_n``
-rises
+``smp_start`` reaching the core   the burst is dropped, ``OVERRUN`` is set and
+in the cycle of a                 the owner becomes empty
+``CTRL.RELEASE`` with owner
+samples
+``rst_smp_n`` during a capture    the core sees the reset within 3
+                                  ``clk_core`` cycles; words that reached the
+                                  core before that may still be written; the
+                                  burst then ends, the owner becomes empty and
+                                  ``CAPTURE_LOST`` is set; no later word is
+                                  written
+``rst_smp_n`` outside a capture   owner and burst store unchanged
+``rst_core_n`` during a capture   the burst is lost, the burst store is empty
+                                  after the core reset; the sample side sees
+                                  the reset within 3 ``clk_smp`` cycles and
+                                  takes no sample until it sees it end
+Samples after ``rst_smp_n``       ignored in the first 2 ``clk_smp`` cycles
+rises                             after the rising edge, accepted from the
+                                  third
+Samples after ``rst_core_n``      ignored in the first 4 ``clk_smp`` cycles
+rises                             after the rising edge, accepted from the
+                                  fifth
 ================================  ============================================
 
 3 AHB-Lite slave
@@ -104,7 +121,7 @@ The slave accepts single 32-bit transfers (``hsize`` = 2) at word-aligned
 addresses. ``hburst`` and ``hprot`` are ignored, so bursts are taken as
 single transfers. IDLE and BUSY transfers get a zero-wait OKAY response.
 Every register access crosses into ``clk_core``, so a NONSEQ or SEQ
-transfer is answered after 5 to 7 wait states, depending on the clock
+transfer is answered after 6 to 8 wait states, depending on the clock
 phases. Read data is valid in the last cycle of the data phase.
 
 The following transfers get a two-cycle ERROR response and have no effect.
@@ -115,30 +132,43 @@ while busy get it after the same wait states as an accepted transfer.
 - ``hsize`` other than 2, or ``haddr[1:0]`` not zero
 - an address outside the register map
 - a write to ``GRID_COUNT`` to ``DETECT`` while ``STATUS.BUSY`` is 1
-- any transfer while the core is in reset, as seen by ``hclk``
+- any transfer while the core is in reset, as seen by ``hclk`` (3.2)
 
 3.2 Resets
 ----------
 
-The behaviour around each reset is given below.
+The behaviour around each reset is given below. Each reset must be held low
+for at least 100 ns, four ``clk_smp`` periods, so that every other domain
+sees it before it ends. A reset of one domain clears the state that other
+domains share with it only on their own clock edges, after a two-stage
+synchronizer, so the domains that keep running never see an asynchronous
+change.
 
 ================================  ============================================
 Case                              Outcome
 ================================  ============================================
-``rst_core_n`` low                every NONSEQ or SEQ transfer gets ERROR from
-                                  the first ``hclk`` cycle of the reset, and
-                                  a transfer in its data phase ends with
-                                  ERROR; the core registers take their reset
+``rst_core_n`` low                the bridge sees the reset within 3 ``hclk``
+                                  cycles; from then on every NONSEQ or SEQ
+                                  transfer gets ERROR, and a transfer in its
+                                  data phase ends with ERROR and has no
+                                  effect; the core registers take their reset
                                   values
 ``rst_core_n`` rises              transfers get ERROR until the bridge sees
                                   the core out of reset, at most 5 ``hclk``
                                   cycles later, and OKAY after that
-``hresetn`` low                   the core keeps running; a register write
-                                  whose request has not reached the core is
-                                  dropped and is never executed later
-``hresetn`` rises                 ``hreadyout`` is 0 for the first two
-                                  ``hclk`` cycles, so a transfer presented at
-                                  once is accepted when it rises
+``hresetn`` low                   the core keeps running; ``hreadyout`` is 1,
+                                  ``hresp`` OKAY and ``hrdata`` 0 from the
+                                  first cycle of the reset; a register access
+                                  whose request reached the core before the
+                                  core saw the reset (within 3 ``clk_core``
+                                  cycles) is performed in full, and any other
+                                  is dropped and never executed later; no
+                                  register is ever partly written
+``hresetn`` rises                 a transfer presented in the first ``hclk``
+                                  cycle after the rising edge is accepted; its
+                                  data phase waits for the handshake to leave
+                                  reset, at most 3 more wait states than
+                                  usual, and then completes as usual
 ================================  ============================================
 
 3.3 Interrupt
@@ -160,13 +190,14 @@ Reset values apply after ``rst_core_n``.
 Offset   Name               Type  Reset         Fields
 =======  =================  ====  ============  ===================================
 0x000    ``ID``             RO    0x58430001    block identifier and revision
-0x004    ``CTRL``           WO    n/a           [0] START, [1] ABORT; reads 0
+0x004    ``CTRL``           WO    n/a           [0] START, [1] ABORT, [2] RELEASE;
+                                                reads 0
 0x008    ``STATUS``         RO    0             [0] BUSY, [2:1] OWNER, [3] ABORTED,
                                                 [4] EARLY_EXIT (revision B),
                                                 [21:16] HYP_INDEX
 0x00C    ``IRQ_STATUS``     W1C   0             [0] SEARCH_DONE, [1] HYP_DONE,
                                                 [2] CAPTURED, [3] OVERRUN,
-                                                [4] CAPTURE_LOST
+                                                [4] CAPTURE_LOST, [5] START_REJECTED
 0x010    ``IRQ_ENABLE``     RW    0             same bits as ``IRQ_STATUS``
 0x014    ``GRID_COUNT``     RW    0             [5:0] hypotheses, 0 runs one
 0x018    ``DOPPLER_START``  RW    0             frequency word of hypothesis 0
@@ -210,14 +241,21 @@ Writes to read-only registers are ignored and answered OKAY.
 ------------------
 
 Writing ``CTRL.START`` starts a search when ``BUSY`` is 0 and the owner is
-samples or spectra; otherwise the write has no effect. From samples the
-search first transforms channel A and the owner becomes spectra; from
-spectra it goes straight to the hypotheses. ``BEST_*`` is cleared at the
-start. ``CTRL.ABORT`` during a search stops the FFT issue at once, lets the
+samples or spectra. From samples the search first transforms channel A and
+the owner becomes spectra; from spectra it goes straight to the hypotheses.
+``BEST_*`` is cleared at the start. A ``CTRL.START`` write that finds
+``BUSY`` at 1 or the owner empty or capturing starts nothing and sets
+``START_REJECTED``. Writing START and ABORT together is an abort when busy,
+which sets no ``START_REJECTED``, and a START when idle.
+
+``CTRL.ABORT`` during a search stops the FFT issue at once, lets the
 butterflies in flight drain and ends the search with ``ABORTED`` and
 ``SEARCH_DONE`` set. An abort before the owner became spectra leaves the
-owner empty. Writing START and ABORT together is an abort when busy and a
-start when idle.
+owner empty.
+
+``CTRL.RELEASE`` empties the burst store when ``BUSY`` is 0 and the owner is
+samples or spectra, so that the next burst is captured. It has no effect
+while busy or capturing, or when written together with START.
 
 4.3 Results
 -----------

@@ -572,24 +572,30 @@ least two destination periods through the synchronizer.
 ======================================  ============  ============  ==========================  =========
 Signal                                  From          To            Scheme                      Bound
 ======================================  ============  ============  ==========================  =========
-Capture FIFO write pointer (Gray)       ``clk_smp``   ``clk_core``  two-stage synchronizer      8.474 ns
-Capture FIFO read pointer (Gray)        ``clk_core``  ``clk_smp``   two-stage synchronizer      25 ns
+Capture FIFO write pointer (Gray)       ``clk_smp``   ``clk_core``  three-stage synchronizer    8.474 ns
+Capture FIFO read pointer (Gray)        ``clk_core``  ``clk_smp``   three-stage synchronizer    25 ns
 Capture FIFO words                      ``clk_smp``   ``clk_core``  qualified by the            8.474 ns
                                                                     synchronized write pointer
-Bridge request toggle, address and      ``hclk``      ``clk_core``  toggle synchronizer, data   8.474 ns
-write data                                                          qualified
-Bridge acknowledge toggle, read data    ``clk_core``  ``hclk``      toggle synchronizer, data   20 ns
+Bridge request toggle, address and      ``hclk``      ``clk_core``  three-stage toggle          8.474 ns
+write data                                                          synchronizer, data
                                                                     qualified
-Interrupt level                         ``clk_core``  ``hclk``      synchronizer                20 ns
-Core reset state                        ``clk_core``  ``hclk``      synchronizer, asserted      20 ns
-                                                                    asynchronously
-Core reset state                        ``clk_core``  ``clk_smp``   synchronizer                25 ns
-Sample reset state                      ``clk_smp``   ``clk_core``  synchronizer, asserted      8.474 ns
-                                                                    asynchronously
+Bridge acknowledge toggle, read data    ``clk_core``  ``hclk``      three-stage toggle          20 ns
+                                                                    synchronizer, data
+                                                                    qualified
+Interrupt level                         ``clk_core``  ``hclk``      two-stage synchronizer      20 ns
+``rst_core_n``                          port          ``hclk``,     reset flag: catch and       8.474 ns
+                                                      ``clk_smp``   two-stage synchronizer
+``rst_smp_n``                           port          ``clk_core``  reset flag                  8.474 ns
+``hresetn``                             ``hclk``      ``clk_core``  reset flag                  19.474 ns
+                                        port                                                    from the
+                                                                                                port
 ======================================  ============  ============  ==========================  =========
 
 No combinational logic lies between a launching flop and the first stage of
-a synchronizer, and no two synchronizers are chained.
+a synchronizer, and no two synchronizers are chained. The pointers and
+toggles take one stage more than the reset flags, so that a pointer or
+toggle changed by a reset never arrives before the flag that clears the
+state it feeds (section 8).
 
 6.1 Clock trees
 ---------------
@@ -622,28 +628,36 @@ the slow corner and 0.29 to 0.47 ns at the fast corner, except for
 
 The burst store has one owner at a time, shown in ``STATUS.OWNER``. The
 states and their transitions are listed below. Capture writes only while no
-search runs.
+search runs, and a captured burst that has not been searched is never
+overwritten.
 
 ==============  =====  ===================================================
 State           Code   Entered and left
 ==============  =====  ===================================================
-empty           0      after reset, after a lost capture and after an abort
-                       before the A spectra are complete. A burst start
-                       moves it to capturing
+empty           0      after reset, after a lost capture, after an abort
+                       before the A spectra are complete and after
+                       ``CTRL.RELEASE``. A burst start moves it to
+                       capturing
 capturing       1      a burst start. The 2,048th sample moves it to
                        samples and sets ``CAPTURED``. A further burst start
                        restarts the capture at sample 0
 samples         2      a completed capture. A search start runs the A
-                       passes and moves it to spectra
+                       passes and moves it to spectra. A burst start is
+                       dropped with ``OVERRUN``. ``CTRL.RELEASE`` empties it
 spectra         3      the end of the A pass of block 3. A search start
-                       skips the A passes
+                       skips the A passes. A burst start with no search
+                       running replaces the spectra and moves it to
+                       capturing. ``CTRL.RELEASE`` empties it
 ==============  =====  ===================================================
 
-A search start is accepted only in the samples and spectra states and has no
-effect otherwise. A burst start during a search is dropped, sets
-``OVERRUN`` and leaves the store untouched. A burst start with samples or
-spectra stored and no search running replaces them and moves the owner to
-capturing.
+A search start is accepted only in the samples and spectra states with no
+search running. Any other ``CTRL.START`` sets ``START_REJECTED`` and starts
+nothing, so software always learns whether its search began. A burst start
+during a search is dropped, sets ``OVERRUN`` and leaves the store
+untouched. When a burst start reaches the core in the cycle of an accepted
+search start, the search wins and the burst is dropped with ``OVERRUN``.
+A burst start in the cycle of a release with samples stored is dropped with
+``OVERRUN``, and the store becomes empty.
 
 The owner becomes samples and ``CAPTURED`` is set when the write of the last
 sample is issued, two cycles before it lands in the macro. A search started
@@ -655,25 +669,46 @@ A half of the store may then hold samples and bins mixed.
 ========
 
 Each reset is asserted asynchronously and released through
-``xcor_reset_sync`` in the domain that uses it. Logic that spans two domains
-is reset by either domain's reset. The bridge's holding registers are not
-reset. The six reset synchronizers are listed below.
+``xcor_reset_sync`` in its own domain. The one exception is the bus side of
+the bridge, whose bus-facing flops take ``hresetn`` directly. The fabric
+releases ``hresetn`` on an ``hclk`` edge, and its recovery and removal are
+timed like any AHB input, so a transfer in the first cycle after the reset
+is recorded.
 
-===================  ============  ===========================  ==============================
-Instance             Clock         Input                        Resets
-===================  ============  ===========================  ==============================
-``u_rst_core``       ``clk_core``  ``rst_core_n``               every core unit, registers,
-                                                                owner, ``BURST_COUNT``
-``u_rst_ahb``        ``hclk``      ``hresetn``                  bus side of the bridge
-``u_rst_smp``        ``clk_smp``   ``rst_smp_n & rst_core_n``   sample registers, FIFO write
-                                                                pointer
-``u_rst_burst``      ``clk_core``  ``rst_smp_n & rst_core_n``   FIFO read pointer, burst
-                                                                framing
-``u_rst_link_ahb``   ``hclk``      ``hresetn & rst_core_n``     bridge handshake flops, bus
-                                                                side
-``u_rst_link_core``  ``clk_core``  ``hresetn & rst_core_n``     bridge handshake flops, core
-                                                                side
-===================  ============  ===========================  ==============================
+A domain that keeps running never sees another domain's reset
+asynchronously. It catches the reset in a reset flag (``xcor_reset_flag``: a
+reset synchronizer set by the foreign reset, followed by a two-stage
+synchronizer), and the flag clears the state that the two domains share on
+the running domain's own edges. The flag rises on the second or third edge
+after the foreign reset falls and stays up for two to four edges after the
+reset rises. Each reset must therefore be held low for at least 100 ns, four
+``clk_smp`` periods, so that every other domain sees it before it ends. The
+pointers and toggles that cross between the domains take three stages, one
+more than the flag, so a value changed by the reset never arrives before the
+flag that clears the state it feeds. The bridge's holding registers are not
+reset. The reset synchronizers and flags are listed below.
+
+====================  ============  ================  ====================================
+Instance              Clock         Input             Resets or clears
+====================  ============  ================  ====================================
+``u_rst_core``        ``clk_core``  ``rst_core_n``    every core unit and register, the
+                                                      core side of capture and bridge,
+                                                      owner, ``BURST_COUNT``
+``u_rst_smp``         ``clk_smp``   ``rst_smp_n``     sample registers, FIFO write side
+``u_rst_link_ahb``    ``hclk``      ``hresetn``       bridge handshake, bus side
+(none)                ``hclk``      ``hresetn``       bus-facing flops of the bridge,
+                                                      ``irq`` synchronizer
+``u_ahb_reset_core``  ``clk_core``  ``hresetn``       flag: clears the bridge handshake,
+                                                      core side
+``u_smp_reset_core``  ``clk_core``  ``rst_smp_n``     flag: clears the FIFO read side and
+                                                      the burst framing, sets
+                                                      ``CAPTURE_LOST`` during a capture
+``u_core_reset_ahb``  ``hclk``      ``rst_core_n``    flag: clears the bridge handshake,
+                                                      bus side, and turns transfers into
+                                                      ERROR
+``u_core_reset_smp``  ``clk_smp``   ``rst_core_n``    flag: clears the FIFO write side and
+                                                      drops samples
+====================  ============  ================  ====================================
 
 The outcome of a reset of one domain alone is listed below, consistent with
 the Sinope-XCOR interface, sections 2.2 and 3.2.
@@ -683,24 +718,28 @@ Reset alone     While asserted                              After release
 ==============  ==========================================  ===================================
 ``rst_core_n``  Core registers take their reset values,     ERROR until the bridge sees the
                 the owner is empty and a search or capture  core out of reset, at most 5
-                in progress is lost. Capture drops          ``hclk`` cycles, then OKAY. A new
-                samples. The bridge answers ERROR from the  burst starts with ``smp_start``
-                first ``hclk`` cycle, including a transfer
-                already in its data phase
-``rst_smp_n``   Capture accepts nothing. A burst being      Samples in the first two
-                captured ends with ``CAPTURE_LOST``, the    ``clk_smp`` cycles are ignored,
-                owner becomes empty and no word older than  the third and later are accepted
-                the reset is written afterwards.
-                ``BURST_COUNT`` keeps the count reached. A
-                search and register accesses go on
-``hresetn``     The core keeps running. A handshake in      ``hreadyout`` is 0 for the first
-                flight is abandoned on both sides, and a    two ``hclk`` cycles, so a transfer
-                write whose request has not reached the     presented at once is accepted when
-                core is never executed. ``irq`` is 0        it rises
+                in progress is lost. Capture drops samples  ``hclk`` cycles, then OKAY.
+                once ``clk_smp`` sees the flag. The bridge  Samples in the first 4 ``clk_smp``
+                answers ERROR once ``hclk`` sees the flag,  cycles are ignored, the fifth and
+                within 3 cycles, including a transfer in    later are accepted
+                its data phase, which then has no effect
+``rst_smp_n``   Capture accepts nothing. Once the core      Samples in the first two
+                sees the flag, within 3 cycles, a burst     ``clk_smp`` cycles are ignored,
+                being captured ends with ``CAPTURE_LOST``,  the third and later are accepted
+                the owner becomes empty and no later word
+                is written. ``BURST_COUNT`` keeps the
+                count reached. A search and register
+                accesses go on
+``hresetn``     The core keeps running. ``hreadyout`` is    A transfer in the first cycle is
+                1, ``hresp`` OKAY, ``hrdata`` and ``irq``   accepted and waits at most 3 more
+                0 at once. An access whose request reached  cycles than usual for the
+                the core before the core saw the flag is    handshake
+                performed in full, any other is dropped,
+                and no register is ever partly written
 ==============  ==========================================  ===================================
 
-In ``test_mode`` the reset synchronizers are bypassed, so the reset pins
-control every flop directly.
+In ``test_mode`` the reset synchronizers and flag catches are bypassed, so
+the reset pins control every flop directly.
 
 9 Test
 ======

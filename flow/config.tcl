@@ -172,6 +172,10 @@ set macro_clock_buffer   sg13g2_buf_8
 set macro_clock_lead     0.7
 set macro_clock_window   0.15
 
+# Tree nets tried for each macro buffer. Three left u_acc_im 1.07 ns ahead
+# after routing in run 13.
+set macro_clock_candidates 8
+
 # ============================================================================
 # Timing repair
 # ============================================================================

@@ -254,7 +254,7 @@ foreach name [lsort [dict keys $macro_insts]] {
   }
   set best_error 1e9
   set best_net   ""
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_candidates - 1}]] {
     set net [lindex $entry 1]
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement

@@ -48,12 +48,14 @@ module xcor #(
   // ==========================================================================
 
   logic rst_core_sync_n;
-  logic rst_burst_core_n;
-  logic rst_burst_smp_n;
-  logic rst_ahb_sync_n;
+  logic rst_smp_sync_n;
   logic rst_link_ahb_n;
-  logic rst_link_core_n;
+  logic ahb_reset_core;
+  logic smp_reset_core;
+  logic core_reset_ahb;
+  logic core_reset_smp;
 
+  // Own reset of each domain
   xcor_reset_sync u_rst_core (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
@@ -61,41 +63,55 @@ module xcor #(
     .rst_sync_n (rst_core_sync_n)
   );
 
-  xcor_reset_sync u_rst_ahb (
-    .clk        (hclk),
-    .rst_n      (hresetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_ahb_sync_n)
-  );
-
-  // Capture state spans clk_smp and clk_core and is cleared by either reset
   xcor_reset_sync u_rst_smp (
     .clk        (clk_smp),
-    .rst_n      (rst_smp_n & rst_core_n),
+    .rst_n      (rst_smp_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_burst_smp_n)
+    .rst_sync_n (rst_smp_sync_n)
   );
 
-  xcor_reset_sync u_rst_burst (
-    .clk        (clk_core),
-    .rst_n      (rst_smp_n & rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_burst_core_n)
-  );
-
-  // Bridge handshake spans hclk and clk_core and is cleared by either reset
+  // The bus-facing flops take hresetn directly, because the fabric releases
+  // it on an hclk edge. Only the bridge's handshake waits for this copy.
   xcor_reset_sync u_rst_link_ahb (
     .clk        (hclk),
-    .rst_n      (hresetn & rst_core_n),
+    .rst_n      (hresetn),
     .test_mode  (test_mode),
     .rst_sync_n (rst_link_ahb_n)
   );
 
-  xcor_reset_sync u_rst_link_core (
-    .clk        (clk_core),
-    .rst_n      (hresetn & rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_link_core_n)
+  // Foreign resets, seen synchronously by the domains that keep running.
+  // State spanning two domains is cleared by these flags on a clock edge,
+  // never asynchronously by the other domain's reset.
+  xcor_reset_flag u_ahb_reset_core (
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .foreign_rst_n (hresetn),
+    .test_mode     (test_mode),
+    .seen          (ahb_reset_core)
+  );
+
+  xcor_reset_flag u_smp_reset_core (
+    .clk           (clk_core),
+    .rst_n         (rst_core_sync_n),
+    .foreign_rst_n (rst_smp_n),
+    .test_mode     (test_mode),
+    .seen          (smp_reset_core)
+  );
+
+  xcor_reset_flag u_core_reset_ahb (
+    .clk           (hclk),
+    .rst_n         (rst_link_ahb_n),
+    .foreign_rst_n (rst_core_n),
+    .test_mode     (test_mode),
+    .seen          (core_reset_ahb)
+  );
+
+  xcor_reset_flag u_core_reset_smp (
+    .clk           (clk_smp),
+    .rst_n         (rst_smp_sync_n),
+    .foreign_rst_n (rst_core_n),
+    .test_mode     (test_mode),
+    .seen          (core_reset_smp)
   );
 
   // ==========================================================================
@@ -142,6 +158,8 @@ module xcor #(
   logic [7:0]       cfg_window;
   logic             search_start;
   logic             search_abort;
+  logic             burst_release;
+  logic             start_rejected;
   logic             busy;
   logic             spectra_valid;
   logic             hyp_done;
@@ -222,29 +240,31 @@ module xcor #(
   // ==========================================================================
 
   xcor_capture u_capture (
-    .clk_smp       (clk_smp),
-    .rst_smp_n     (rst_burst_smp_n),
-    .smp_a_i       (smp_a_i),
-    .smp_a_q       (smp_a_q),
-    .smp_b_i       (smp_b_i),
-    .smp_b_q       (smp_b_q),
-    .smp_valid     (smp_valid),
-    .smp_start     (smp_start),
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_sync_n),
-    .rst_burst_n   (rst_burst_core_n),
-    .scan_en       (scan_en),
-    .busy          (busy),
-    .search_start  (search_start),
-    .spectra_valid (spectra_valid),
-    .owner         (owner),
-    .cap_wr        (cap_wr),
-    .cap_addr      (cap_addr),
-    .cap_data      (cap_data),
-    .captured      (captured),
-    .overrun       (overrun),
-    .capture_lost  (capture_lost),
-    .burst_count   (burst_count)
+    .clk_smp        (clk_smp),
+    .rst_smp_n      (rst_smp_sync_n),
+    .core_reset_smp (core_reset_smp),
+    .smp_a_i        (smp_a_i),
+    .smp_a_q        (smp_a_q),
+    .smp_b_i        (smp_b_i),
+    .smp_b_q        (smp_b_q),
+    .smp_valid      (smp_valid),
+    .smp_start      (smp_start),
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_sync_n),
+    .smp_reset_core (smp_reset_core),
+    .scan_en        (scan_en),
+    .busy           (busy),
+    .search_start   (search_start),
+    .burst_release  (burst_release),
+    .spectra_valid  (spectra_valid),
+    .owner          (owner),
+    .cap_wr         (cap_wr),
+    .cap_addr       (cap_addr),
+    .cap_data       (cap_data),
+    .captured       (captured),
+    .overrun        (overrun),
+    .capture_lost   (capture_lost),
+    .burst_count    (burst_count)
   );
 
   xcor_burst_store u_burst_store (
@@ -393,6 +413,7 @@ module xcor #(
     .search_abort      (search_abort),
     .owner             (owner),
     .busy              (busy),
+    .start_rejected    (start_rejected),
     .spectra_valid     (spectra_valid),
     .hyp_done          (hyp_done),
     .search_done       (search_done),
@@ -451,6 +472,7 @@ module xcor #(
     .cfg_window        (cfg_window),
     .search_start      (search_start),
     .search_abort      (search_abort),
+    .burst_release     (burst_release),
     .busy              (busy),
     .owner             (owner),
     .search_aborted    (search_aborted),
@@ -460,6 +482,7 @@ module xcor #(
     .captured          (captured),
     .overrun           (overrun),
     .capture_lost      (capture_lost),
+    .start_rejected    (start_rejected),
     .irq_level         (irq_level),
     .last_index        (last_index),
     .last_peak_mant    (last_peak_mant),
@@ -481,8 +504,9 @@ module xcor #(
 
   xcor_ahb_bridge u_ahb_bridge (
     .hclk            (hclk),
-    .rst_ahb_n       (rst_ahb_sync_n),
+    .hresetn         (hresetn),
     .rst_link_ahb_n  (rst_link_ahb_n),
+    .core_reset_ahb  (core_reset_ahb),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -495,7 +519,8 @@ module xcor #(
     .hrdata          (hrdata),
     .irq             (irq),
     .clk_core        (clk_core),
-    .rst_link_core_n (rst_link_core_n),
+    .rst_core_sync_n (rst_core_sync_n),
+    .ahb_reset_core  (ahb_reset_core),
     .scan_en         (scan_en),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),

@@ -5,8 +5,9 @@
 module xcor_ahb_bridge (
   // AHB side
   input  logic        hclk,
-  input  logic        rst_ahb_n,
+  input  logic        hresetn,
   input  logic        rst_link_ahb_n,
+  input  logic        core_reset_ahb,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -21,7 +22,8 @@ module xcor_ahb_bridge (
 
   // core side
   input  logic        clk_core,
-  input  logic        rst_link_core_n,
+  input  logic        rst_core_sync_n,
+  input  logic        ahb_reset_core,
   input  logic        scan_en,
   output logic        reg_valid,
   output logic        reg_write,
@@ -42,8 +44,11 @@ module xcor_ahb_bridge (
   phase_t      phase;
   logic        accept;
   logic        malformed;
-  logic        core_ready;
+  logic        issue;
+  logic [1:0]  link_ready;
   logic        hclk_gated;
+  logic [9:0]  bus_addr;
+  logic        bus_write;
   logic [9:0]  hold_addr;
   logic        hold_write;
   logic [31:0] hold_wdata;
@@ -63,33 +68,38 @@ module xcor_ahb_bridge (
   // AHB clock domain
   // ==========================================================================
 
-  // The link reset doubles as the core reset state seen by hclk. It asserts
-  // asynchronously and refuses a transfer from the first cycle of a core
-  // reset.
-  assign core_ready = rst_link_ahb_n;
-
   assign accept    = hsel & hready & htrans[1];
   assign malformed = (hsize != 3'd2) | (haddr[1:0] != 2'd0);
-  assign ack_new   = ack_sync ^ ack_last;
+
+  // A transfer accepted while the handshake is still in reset waits in ISSUE
+  // and issues once the link is ready
+  assign issue = (phase == ISSUE) & link_ready[1] & ~core_reset_ahb;
+
+  // An acknowledge seen while the core reset flag is up comes from the core
+  // reset clearing the toggle, so it is ignored
+  assign ack_new = (ack_sync ^ ack_last) & ~core_reset_ahb;
 
   // Address phase
-  always_ff @(posedge hclk) begin
-    if (accept) begin
-      hold_addr  <= haddr[11:2];
-      hold_write <= hwrite;
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_addr  <= 10'd0;
+      bus_write <= 1'b0;
+    end else if (accept) begin
+      bus_addr  <= haddr[11:2];
+      bus_write <= hwrite;
     end
   end
 
   // Data phase
-  always_ff @(posedge hclk or negedge rst_ahb_n) begin
-    if (!rst_ahb_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       phase     <= READY;
-      hreadyout <= 1'b0;
+      hreadyout <= 1'b1;
       hresp     <= 1'b0;
     end else begin
       case (phase)
         READY: begin
-          if (accept & (malformed | ~core_ready)) begin
+          if (accept & (malformed | core_reset_ahb)) begin
             phase     <= FAULT;
             hreadyout <= 1'b0;
             hresp     <= 1'b1;
@@ -103,15 +113,15 @@ module xcor_ahb_bridge (
           end
         end
         ISSUE: begin
-          if (!core_ready) begin
+          if (core_reset_ahb) begin
             phase <= FAULT;
             hresp <= 1'b1;
-          end else begin
+          end else if (issue) begin
             phase <= WAIT;
           end
         end
         WAIT: begin
-          if (!core_ready | (ack_new & response_error)) begin
+          if (core_reset_ahb | (ack_new & response_error)) begin
             phase <= FAULT;
             hresp <= 1'b1;
           end else if (ack_new) begin
@@ -134,18 +144,38 @@ module xcor_ahb_bridge (
     .gclk        (hclk_gated)
   );
 
-  // Write data and read data
+  // Access held for the core
+  // These registers change only when a request is issued and have no reset.
+  // The core may still be taking them for a request issued just before
+  // hresetn, and an asynchronous clear would then reach a register as a
+  // partial write.
   always_ff @(posedge hclk_gated) begin
-    if (phase == ISSUE) begin
+    if (issue) begin
+      hold_addr  <= bus_addr;
+      hold_write <= bus_write;
       hold_wdata <= hwdata;
     end
   end
 
-  always_ff @(posedge hclk_gated or negedge rst_ahb_n) begin
-    if (!rst_ahb_n) begin
+  // Read data
+  always_ff @(posedge hclk_gated or negedge hresetn) begin
+    if (!hresetn) begin
       hrdata <= 32'd0;
     end else if ((phase == WAIT) & ack_new & ~hold_write) begin
       hrdata <= response_rdata;
+    end
+  end
+
+  // Link ready
+  // The core reset flag is held clear with the link and needs two cycles
+  // after rst_link_ahb_n rises to show a core that is still in reset. No
+  // request is issued before then, because the core could take it on
+  // leaving its own reset.
+  always_ff @(posedge hclk or negedge rst_link_ahb_n) begin
+    if (!rst_link_ahb_n) begin
+      link_ready <= 2'b00;
+    end else begin
+      link_ready <= {link_ready[0], 1'b1};
     end
   end
 
@@ -154,15 +184,22 @@ module xcor_ahb_bridge (
     if (!rst_link_ahb_n) begin
       request_toggle <= 1'b0;
       ack_last       <= 1'b0;
+    end else if (core_reset_ahb) begin
+      request_toggle <= 1'b0;
+      ack_last       <= 1'b0;
     end else begin
       ack_last <= ack_sync;
-      if (phase == ISSUE) begin
+      if (issue) begin
         request_toggle <= ~request_toggle;
       end
     end
   end
 
-  xcor_sync u_ack_sync (
+  // Three stages, one more than the core reset flag, so that an acknowledge
+  // toggle cleared by the core reset never arrives before the flag
+  xcor_sync #(
+    .STAGES (3)
+  ) u_ack_sync (
     .clk   (hclk),
     .rst_n (rst_link_ahb_n),
     .d     (ack_toggle),
@@ -170,11 +207,11 @@ module xcor_ahb_bridge (
   );
 
   // The interrupt level leaves the core on the same edge as the acknowledge
-  // of the access that changed it. It therefore arrives at most one cycle
-  // after the acknowledge.
+  // toggle and has one stage less to pass, so a write completes only when
+  // irq shows its result
   xcor_sync u_irq_sync (
     .clk   (hclk),
-    .rst_n (rst_ahb_n),
+    .rst_n (hresetn),
     .d     (irq_level),
     .q     (irq)
   );
@@ -183,25 +220,36 @@ module xcor_ahb_bridge (
   // Core clock domain
   // ==========================================================================
 
-  xcor_sync u_request_sync (
+  // Three stages, one more than the AHB reset flag, so that a request toggle
+  // cleared by hresetn never arrives before the flag
+  xcor_sync #(
+    .STAGES (3)
+  ) u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_link_core_n),
+    .rst_n (rst_core_sync_n),
     .d     (request_toggle),
     .q     (request_sync)
   );
 
   assign request_new = request_sync ^ request_last;
 
+  // The flag keeps the clock running so that the clear is never gated off
   xcor_clock_gate u_core_gate (
     .clk         (clk_core),
-    .enable      (request_new | reg_valid),
+    .enable      (request_new | reg_valid | ahb_reset_core),
     .test_enable (scan_en),
     .gclk        (clk_core_gated)
   );
 
   // Core side handshake
-  always_ff @(posedge clk_core_gated or negedge rst_link_core_n) begin
-    if (!rst_link_core_n) begin
+  // The AHB reset flag wins over a request arriving in the same cycle. An
+  // access already in reg_valid is completed in full.
+  always_ff @(posedge clk_core_gated or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      request_last <= 1'b0;
+      reg_valid    <= 1'b0;
+      ack_toggle   <= 1'b0;
+    end else if (ahb_reset_core) begin
       request_last <= 1'b0;
       reg_valid    <= 1'b0;
       ack_toggle   <= 1'b0;
@@ -216,7 +264,7 @@ module xcor_ahb_bridge (
 
   // Access and response holding registers
   always_ff @(posedge clk_core_gated) begin
-    if (request_new) begin
+    if (request_new & ~ahb_reset_core) begin
       reg_addr  <= hold_addr;
       reg_write <= hold_write;
       reg_wdata <= hold_wdata;

@@ -6,6 +6,7 @@ module xcor_capture (
   // sample clock side
   input  logic         clk_smp,
   input  logic         rst_smp_n,
+  input  logic         core_reset_smp,
   input  logic [11:0]  smp_a_i,
   input  logic [11:0]  smp_a_q,
   input  logic [11:0]  smp_b_i,
@@ -16,12 +17,13 @@ module xcor_capture (
   // core clock side
   input  logic         clk_core,
   input  logic         rst_core_n,
-  input  logic         rst_burst_n,
+  input  logic         smp_reset_core,
   input  logic         scan_en,
 
   // search state
   input  logic         busy,
   input  logic         search_start,
+  input  logic         burst_release,
   input  logic         spectra_valid,
   output logic [1:0]   owner,
 
@@ -62,16 +64,19 @@ module xcor_capture (
   logic        fifo_ready;
   logic        clk_core_gated;
   logic        word_valid;
+  logic        word_taken;
   logic        word_start;
   logic [47:0] word_sample;
   logic        framing;
   logic [10:0] sample_index;
+  logic        owner_samples;
+  logic        owner_spectra;
   logic        claimed;
+  logic        released;
   logic        start_burst;
   logic        next_sample;
   logic        burst_end;
   logic        write_sample;
-  logic        reset_seen;
   logic        busy_last;
 
   // ==========================================================================
@@ -84,8 +89,8 @@ module xcor_capture (
       pin_valid <= 1'b0;
       pin_start <= 1'b0;
     end else begin
-      pin_valid <= smp_valid;
-      pin_start <= smp_valid & smp_start;
+      pin_valid <= smp_valid & ~core_reset_smp;
+      pin_start <= smp_valid & smp_start & ~core_reset_smp;
     end
   end
 
@@ -98,12 +103,14 @@ module xcor_capture (
   // FIFO write side
   xcor_clock_gate u_smp_gate (
     .clk         (clk_smp),
-    .enable      (pin_valid),
+    .enable      (pin_valid | core_reset_smp),
     .test_enable (scan_en),
     .gclk        (clk_smp_gated)
   );
 
-  xcor_sync #(.WIDTH(4)) u_read_sync (
+  // Three stages, one more than the core reset flag, so that a read pointer
+  // cleared by rst_core_n never arrives here before the flag
+  xcor_sync #(.WIDTH(4), .STAGES(3)) u_read_sync (
     .clk   (clk_smp),
     .rst_n (rst_smp_n),
     .d     (read_gray),
@@ -111,11 +118,14 @@ module xcor_capture (
   );
 
   assign fifo_full  = write_gray == {~read_gray_smp[3:2], read_gray_smp[1:0]};
-  assign push       = pin_valid & ~fifo_full;
+  assign push       = pin_valid & ~fifo_full & ~core_reset_smp;
   assign write_next = write_binary + 4'd1;
 
   always_ff @(posedge clk_smp_gated or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
+      write_binary <= 4'd0;
+      write_gray   <= 4'd0;
+    end else if (core_reset_smp) begin
       write_binary <= 4'd0;
       write_gray   <= 4'd0;
     end else if (push) begin
@@ -134,26 +144,32 @@ module xcor_capture (
   // Core clock domain
   // ==========================================================================
 
-  // FIFO read side
-  xcor_sync #(.WIDTH(4)) u_write_sync (
+  // FIFO read side. Three stages, one more than the sample reset flag, so
+  // that a write pointer cleared by rst_smp_n never arrives before the flag.
+  xcor_sync #(.WIDTH(4), .STAGES(3)) u_write_sync (
     .clk   (clk_core),
-    .rst_n (rst_burst_n),
+    .rst_n (rst_core_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
 
-  assign fifo_ready = write_gray_core != read_gray;
+  assign fifo_ready = (write_gray_core != read_gray) & ~smp_reset_core;
   assign read_next  = read_binary + 4'd1;
 
+  // The reset flag keeps the gate open, so the clear below is never skipped
   xcor_clock_gate u_core_gate (
     .clk         (clk_core),
-    .enable      (fifo_ready | word_valid | cap_wr),
+    .enable      (fifo_ready | word_valid | cap_wr | smp_reset_core),
     .test_enable (scan_en),
     .gclk        (clk_core_gated)
   );
 
-  always_ff @(posedge clk_core_gated or negedge rst_burst_n) begin
-    if (!rst_burst_n) begin
+  always_ff @(posedge clk_core_gated or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_binary <= 4'd0;
+      read_gray   <= 4'd0;
+      word_valid  <= 1'b0;
+    end else if (smp_reset_core) begin
       read_binary <= 4'd0;
       read_gray   <= 4'd0;
       word_valid  <= 1'b0;
@@ -174,21 +190,28 @@ module xcor_capture (
     end
   end
 
-  // Burst framing
-  assign claimed      = busy | (search_start & owner[1]);
-  assign start_burst  = word_valid & word_start & ~claimed;
-  assign overrun      = word_valid & word_start & claimed;
-  assign next_sample  = word_valid & ~word_start & framing;
-  assign burst_end    = next_sample & (sample_index == LAST_SAMPLE);
-  assign write_sample = start_burst | next_sample;
-  assign captured     = burst_end;
+  // Burst framing. A word read just before the sample reset flag rose is
+  // dropped in the flag's first cycle.
+  assign owner_samples = owner == OWNER_SAMPLES;
+  assign owner_spectra = owner == OWNER_SPECTRA;
+  assign claimed       = busy | owner_samples | (search_start & owner_spectra);
+  assign word_taken    = word_valid & ~smp_reset_core;
+  assign start_burst   = word_taken & word_start & ~claimed;
+  assign overrun       = word_taken & word_start & claimed;
+  assign next_sample   = word_taken & ~word_start & framing;
+  assign burst_end     = next_sample & (sample_index == LAST_SAMPLE);
+  assign write_sample  = start_burst | next_sample;
+  assign captured      = burst_end;
 
-  always_ff @(posedge clk_core_gated or negedge rst_burst_n) begin
-    if (!rst_burst_n) begin
+  always_ff @(posedge clk_core_gated or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       framing      <= 1'b0;
       sample_index <= 11'd0;
       cap_wr       <= 1'b0;
       cap_addr     <= 11'd0;
+    end else if (smp_reset_core) begin
+      framing <= 1'b0;
+      cap_wr  <= 1'b0;
     end else begin
       cap_wr <= write_sample;
       if (start_burst) begin
@@ -229,19 +252,16 @@ module xcor_capture (
   // Burst store owner
   // ==========================================================================
 
-  // The burst reset asserts asynchronously. One flop resolves it before the
-  // owner logic sees it.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      reset_seen <= 1'b0;
-      busy_last  <= 1'b0;
+      busy_last <= 1'b0;
     end else begin
-      reset_seen <= ~rst_burst_n;
-      busy_last  <= busy;
+      busy_last <= busy;
     end
   end
 
-  assign capture_lost = reset_seen & (owner == OWNER_CAPTURING);
+  assign capture_lost = smp_reset_core & (owner == OWNER_CAPTURING);
+  assign released     = burst_release & ~busy & owner[1];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -254,7 +274,9 @@ module xcor_capture (
       owner <= OWNER_SAMPLES;
     end else if (spectra_valid) begin
       owner <= OWNER_SPECTRA;
-    end else if (busy_last & ~busy & (owner == OWNER_SAMPLES)) begin
+    end else if (released) begin
+      owner <= OWNER_EMPTY;
+    end else if (busy_last & ~busy & owner_samples) begin
       owner <= OWNER_EMPTY;
     end
   end

@@ -27,6 +27,7 @@ module xcor_regs (
   // search control and status
   output logic             search_start,
   output logic             search_abort,
+  output logic             burst_release,
   input  logic             busy,
   input  logic [1:0]       owner,
   input  logic             search_aborted,
@@ -38,6 +39,7 @@ module xcor_regs (
   input  logic             captured,
   input  logic             overrun,
   input  logic             capture_lost,
+  input  logic             start_rejected,
   output logic             irq_level,
 
   // results
@@ -93,14 +95,17 @@ module xcor_regs (
   logic        write_access;
   logic        config_write;
   logic        mapped;
-  logic [4:0]  irq_set;
-  logic [4:0]  irq_clear;
-  logic [4:0]  irq_status;
-  logic [4:0]  irq_status_next;
-  logic [4:0]  irq_enable;
-  logic [4:0]  irq_enable_next;
+  logic        ctrl_write;
+  logic [5:0]  irq_set;
+  logic [5:0]  irq_clear;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_status_next;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_enable_next;
   logic        start_request;
   logic        abort_request;
+  logic        release_request;
+  logic        busy_rejected;
 
   // Access decode
   assign write_access = reg_valid & reg_write;
@@ -113,8 +118,8 @@ module xcor_regs (
       ADDR_ID:            reg_rdata = BLOCK_ID;
       ADDR_CTRL:          reg_rdata = 32'd0;
       ADDR_STATUS:        reg_rdata = {10'd0, hyp_index, 12'd0, search_aborted, owner, busy};
-      ADDR_IRQ_STATUS:    reg_rdata = {27'd0, irq_status};
-      ADDR_IRQ_ENABLE:    reg_rdata = {27'd0, irq_enable};
+      ADDR_IRQ_STATUS:    reg_rdata = {26'd0, irq_status};
+      ADDR_IRQ_ENABLE:    reg_rdata = {26'd0, irq_enable};
       ADDR_GRID_COUNT:    reg_rdata = {26'd0, cfg_grid_count};
       ADDR_DOPPLER_START: reg_rdata = cfg_doppler_start;
       ADDR_DOPPLER_STEP:  reg_rdata = cfg_doppler_step;
@@ -149,21 +154,28 @@ module xcor_regs (
     end
   end
 
-  // Start and abort
-  assign start_request = write_access & (reg_addr == ADDR_CTRL) & reg_wdata[0] & ~busy & owner[1];
-  assign abort_request = write_access & (reg_addr == ADDR_CTRL) & reg_wdata[1] & busy;
+  // Start, abort and release
+  assign ctrl_write      = write_access & (reg_addr == ADDR_CTRL);
+  assign start_request   = ctrl_write & reg_wdata[0] & ~busy;
+  assign abort_request   = ctrl_write & reg_wdata[1] & busy;
+  assign release_request = ctrl_write & reg_wdata[2] & ~reg_wdata[0];
+
+  // A START during a search is rejected here. One that finds the store empty
+  // or capturing is rejected by the sequencer in the next cycle, where the
+  // owner is judged together with a burst start.
+  assign busy_rejected = ctrl_write & reg_wdata[0] & ~reg_wdata[1] & busy;
 
   // Interrupt causes
-  assign irq_set   = {capture_lost, overrun, captured, hyp_done, search_done};
-  assign irq_clear = (write_access & (reg_addr == ADDR_IRQ_STATUS)) ? reg_wdata[4:0] : 5'd0;
+  assign irq_set   = {start_rejected | busy_rejected, capture_lost, overrun, captured, hyp_done, search_done};
+  assign irq_clear = (write_access & (reg_addr == ADDR_IRQ_STATUS)) ? reg_wdata[5:0] : 6'd0;
 
   // A cause raised in the same cycle as its clear stays set
   assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
-  assign irq_enable_next = (write_access & (reg_addr == ADDR_IRQ_ENABLE)) ? reg_wdata[4:0] : irq_enable;
+  assign irq_enable_next = (write_access & (reg_addr == ADDR_IRQ_ENABLE)) ? reg_wdata[5:0] : irq_enable;
 
   xcor_clock_gate u_gate (
     .clk         (clk),
-    .enable      (reg_valid | search_start | search_abort | (|irq_set)),
+    .enable      (reg_valid | search_start | search_abort | burst_release | (|irq_set)),
     .test_enable (scan_en),
     .gclk        (clk_gated)
   );
@@ -172,17 +184,19 @@ module xcor_regs (
   // on the same edge as the access completes in the bridge
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status   <= 5'd0;
-      irq_enable   <= 5'd0;
-      irq_level    <= 1'b0;
-      search_start <= 1'b0;
-      search_abort <= 1'b0;
+      irq_status    <= 6'd0;
+      irq_enable    <= 6'd0;
+      irq_level     <= 1'b0;
+      search_start  <= 1'b0;
+      search_abort  <= 1'b0;
+      burst_release <= 1'b0;
     end else begin
-      irq_status   <= irq_status_next;
-      irq_enable   <= irq_enable_next;
-      irq_level    <= |(irq_status_next & irq_enable_next);
-      search_start <= start_request;
-      search_abort <= abort_request;
+      irq_status    <= irq_status_next;
+      irq_enable    <= irq_enable_next;
+      irq_level     <= |(irq_status_next & irq_enable_next);
+      search_start  <= start_request;
+      search_abort  <= abort_request;
+      burst_release <= release_request;
     end
   end
 

@@ -21,6 +21,7 @@ module xcor_sequencer (
   input  logic        search_abort,
   input  logic [1:0]  owner,
   output logic        busy,
+  output logic        start_rejected,
   output logic        spectra_valid,
   output logic        hyp_done,
   output logic        search_done,
@@ -117,6 +118,7 @@ module xcor_sequencer (
 
   assign busy            = (state != IDLE);
   assign accept          = search_start & ~busy & (owner == OWNER_SAMPLES | owner == OWNER_SPECTRA);
+  assign start_rejected  = search_start & ~accept;
   assign last_block      = (pass_block == 2'd3);
   assign grid_last       = (cfg_grid_count == 6'd0) ? 6'd0 : cfg_grid_count - 6'd1;
   assign last_hypothesis = (hyp_index == grid_last);

@@ -88,7 +88,8 @@ load_ff   = 30.0
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_capture.write_gray"]
-reason = "capture FIFO write pointer, Gray coded, into clk_core"
+stages = 3
+reason = "capture FIFO write pointer, Gray coded, into clk_core; one stage more than the sample reset flag, so the flag arrives first"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,12 +99,14 @@ reason = "capture FIFO words, read only after the synchronized write pointer sho
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_capture.read_gray"]
-reason = "capture FIFO read pointer, Gray coded, back into clk_smp"
+stages = 3
+reason = "capture FIFO read pointer, Gray coded, back into clk_smp; one stage more than the core reset flag"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_bridge.request_toggle"]
-reason = "bridge request toggle into clk_core"
+stages = 3
+reason = "bridge request toggle into clk_core; one stage more than the bus reset flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,7 +116,8 @@ reason = "bridge address and write data, held until the request toggle has been 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_bridge.ack_toggle"]
-reason = "bridge acknowledge toggle back into hclk"
+stages = 3
+reason = "bridge acknowledge toggle back into hclk; one stage more than the core reset flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -127,9 +131,16 @@ reason = "interrupt level into hclk"
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_smp_n", "hresetn"]
+from   = ["rst_core_n", "rst_smp_n"]
 modes  = ["func"]
-reason = "resets asserted asynchronously and released through a synchronizer in each domain"
+reason = "resets asserted asynchronously, released through a synchronizer in their own domain and caught by a reset flag in every other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb_reset_core.*"]
+modes  = ["func"]
+reason = "the bus reset reaches the core only through the catch of its reset flag"
 
 # ------------------------------------------------------------------
 # Scan
@@ -149,3 +160,17 @@ reason = "scan flops are mapped in synthesis with the enable on scan_en, and the
 what   = "unread_input"
 names  = ["htrans[0]", "hburst", "hprot"]
 reason = "AHB-Lite: htrans[1] alone separates NONSEQ and SEQ from IDLE and BUSY, and bursts and protection are ignored by this slave"
+
+# ------------------------------------------------------------------
+# Registers that synthesis ties or merges
+# ------------------------------------------------------------------
+
+[[retimed]]
+registers = [
+  "u_rotator.partial_i[0]", "u_rotator.partial_i[1]", "u_rotator.partial_i[29]",
+  "u_rotator.partial_q[0]", "u_rotator.partial_q[1]", "u_rotator.partial_q[29]",
+  "u_rotator.cos_product_p2[23]", "u_rotator.sin_product_p2[23]",
+  "u_rotator.cos_offset_p1[0]", "u_rotator.sin_offset_p1[0]",
+  "u_detector.k1_p1[8]", "u_detector.k1_p2[8]", "u_combiner.k1_in[8]",
+]
+reason = "each of these bits always loads a constant (the odd bin index has bit 8 set, the rounding offsets have bit 0 set, the carry rows of the compressors start with zeros) or the same value as another bit of its register, so synthesis ties it or merges it with that bit"

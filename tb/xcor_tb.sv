@@ -168,9 +168,10 @@ module xcor_tb;
       "full_scale":         limit_us = 700.0;
       "registers":          limit_us = 2000.0;
       "core_reset_bus":     limit_us = 400.0;
-      "bus_reset":          limit_us = 400.0;
-      "smp_reset_capture":  limit_us = 1000.0;
-      "core_reset_capture": limit_us = 1000.0;
+      "bus_reset":          limit_us = 1000.0;
+      "smp_reset_capture":  limit_us = 2000.0;
+      "core_reset_capture": limit_us = 2000.0;
+      "burst_owner":        limit_us = 2500.0;
       default:              limit_us = 10.0;
     endcase
     #(limit_us * 1000.0);
@@ -191,21 +192,41 @@ module xcor_tb;
   // Bus protocol monitor
   // -------------------------------------------------------------------------
 
-  // Samples 1 ns before every hclk edge. Checks pause while hresetn is low
-  // and for four cycles after it rises.
+  // Time at which the design saw hresetn fall
+  realtime hresetn_fall_time = 0.0;
+
+  always @(negedge hresetn)
+    hresetn_fall_time = $realtime;
+
+  // Samples 1 ns before every hclk edge. While hresetn is low the slave must
+  // be ready with OKAY and zero read data; the protocol checks pause then and
+  // for four cycles after it rises.
   initial begin
     int   settled;
     logic prev_resp;
     logic prev_readyout;
     bit   prev_idle_selected;
+    bit   prev_in_reset;
 
     settled            = 0;
     prev_resp          = 1'b0;
     prev_readyout      = 1'b1;
     prev_idle_selected = 0;
+    prev_in_reset      = 0;
     @(posedge hclk);
     forever begin
       #(HCLK_PERIOD - 1.0);
+      if (ctl.monitor_on && !hresetn && $realtime - hresetn_fall_time > 0.05) begin
+        if (ahb_bus.hreadyout !== 1'b1 || ahb_bus.hresp !== 1'b0 || ahb_bus.hrdata !== 32'h0)
+          fail($sformatf("hreadyout %b hresp %b hrdata 0x%08h while hresetn is low",
+                         ahb_bus.hreadyout, ahb_bus.hresp, ahb_bus.hrdata));
+      end
+      if (ctl.monitor_on && hresetn && prev_in_reset) begin
+        if (ahb_bus.hreadyout !== 1'b1 || ahb_bus.hresp !== 1'b0)
+          fail($sformatf("hreadyout %b hresp %b in the first cycle after hresetn rose",
+                         ahb_bus.hreadyout, ahb_bus.hresp));
+      end
+      prev_in_reset = !hresetn;
       if (!ctl.hresetn)
         settled = 0;
       else if (settled < 4)

@@ -36,6 +36,9 @@ interface xcor_ahb_if (
   // xcor owns the data phase of the current cycle
   logic data_phase;
 
+  // Time of the last rising edge of hclk
+  realtime edge_time;
+
   // Inputs as they stood 1 ns before the last hclk edge
   logic        seen_ready;
   logic        seen_readyout;
@@ -44,7 +47,17 @@ interface xcor_ahb_if (
   logic        seen_irq;
   logic        seen_resetn;
 
-  assign hready = foreign_phase ? foreign_ready : hreadyout;
+  // As in a fabric, hready follows the slave that owns the data phase and is
+  // 1 when no data phase is open, also during and just after hresetn
+  assign hready = foreign_phase ? foreign_ready : (data_phase ? hreadyout : 1'b1);
+
+  initial begin
+    edge_time = 0.0;
+    forever begin
+      @(posedge hclk);
+      edge_time = $realtime;
+    end
+  end
 
   // Sampling 1 ns before each edge keeps flop updates out of the race
   initial begin
@@ -76,6 +89,17 @@ interface xcor_smp_if (
   logic [11:0] b_q;
   logic        valid;
   logic        start;
+
+  // Time of the last rising edge of clk_smp
+  realtime edge_time;
+
+  initial begin
+    edge_time = 0.0;
+    forever begin
+      @(posedge clk_smp);
+      edge_time = $realtime;
+    end
+  end
 
 endinterface
 

@@ -34,15 +34,17 @@ package xcor_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5843_0001;
 
-  localparam logic [31:0] START = 32'h1;
-  localparam logic [31:0] ABORT = 32'h2;
+  localparam logic [31:0] START   = 32'h1;
+  localparam logic [31:0] ABORT   = 32'h2;
+  localparam logic [31:0] RELEASE = 32'h4;
 
-  localparam logic [31:0] SEARCH_DONE  = 32'h01;
-  localparam logic [31:0] HYP_DONE     = 32'h02;
-  localparam logic [31:0] CAPTURED     = 32'h04;
-  localparam logic [31:0] OVERRUN      = 32'h08;
-  localparam logic [31:0] CAPTURE_LOST = 32'h10;
-  localparam logic [31:0] ALL_CAUSES   = 32'h1f;
+  localparam logic [31:0] SEARCH_DONE    = 32'h01;
+  localparam logic [31:0] HYP_DONE       = 32'h02;
+  localparam logic [31:0] CAPTURED       = 32'h04;
+  localparam logic [31:0] OVERRUN        = 32'h08;
+  localparam logic [31:0] CAPTURE_LOST   = 32'h10;
+  localparam logic [31:0] START_REJECTED = 32'h20;
+  localparam logic [31:0] ALL_CAUSES     = 32'h3f;
 
   localparam logic [1:0] OWNER_EMPTY     = 2'd0;
   localparam logic [1:0] OWNER_CAPTURING = 2'd1;
@@ -77,6 +79,8 @@ package xcor_tb_pkg;
     longint      hyp_irq_cycle [0:63];
     bit          overrun_seen;
     bit          sending;
+    int          first_waits_min;
+    int          first_waits_max;
 
     function new(virtual xcor_ctl_if ctl, virtual xcor_ahb_if ahb_vif, virtual xcor_smp_if smp_vif, string test_name);
       this.ctl       = ctl;
@@ -517,17 +521,18 @@ package xcor_tb_pkg;
       configure(0);
       write_enable(CAPTURED, 1'b0);
 
-      // START while capturing has no effect
+      // START while capturing starts nothing and is flagged
       send_burst_background("tests/cases/burst_full_scale.hex");
       ahb.idle(200);
       expect_status(1'b0, OWNER_CAPTURING, "in mid-burst");
       write_reg(CTRL, START);
       expect_status(1'b0, OWNER_CAPTURING, "START in mid-burst");
+      expect_reg(IRQ_STATUS, START_REJECTED, "START in mid-burst");
       wait_irq(16000, "CAPTURED");
       wait_sent();
-      expect_reg(IRQ_STATUS, CAPTURED, "after a complete burst");
+      expect_reg(IRQ_STATUS, CAPTURED | START_REJECTED, "after a complete burst");
       expect_status(1'b0, OWNER_SAMPLES, "after a complete burst");
-      clear_irq(CAPTURED);
+      clear_irq(CAPTURED | START_REJECTED);
 
       run_search(0, START, 0);
     endtask
@@ -631,7 +636,8 @@ package xcor_tb_pkg;
       write_reg(CTRL, START);
       ahb.idle(100);
       expect_status(1'b0, OWNER_EMPTY, "START with an empty burst store");
-      expect_reg(IRQ_STATUS, 32'h0, "START with an empty burst store");
+      expect_reg(IRQ_STATUS, START_REJECTED, "START with an empty burst store");
+      clear_irq(START_REJECTED);
 
       // interrupt levels after IRQ_ENABLE and IRQ_STATUS writes
       configure(0);
@@ -642,17 +648,18 @@ package xcor_tb_pkg;
       write_enable(32'h0, 1'b0);
       send_burst_background("tests/cases/burst_capture.hex");
       ahb.idle(100);
-      expect_status(1'b0, OWNER_CAPTURING, "burst over stored samples");
+      expect_status(1'b0, OWNER_SAMPLES, "burst over stored samples");
       wait_sent();
       ahb.idle(20);
-      expect_reg(IRQ_STATUS, CAPTURED, "burst over stored samples");
+      expect_reg(IRQ_STATUS, OVERRUN, "burst over stored samples");
+      expect_reg(BURST_COUNT, 32'd2048, "burst over stored samples");
       write_enable(HYP_DONE, 1'b0);
-      write_enable(CAPTURED, 1'b1);
+      write_enable(OVERRUN, 1'b1);
       write_enable(32'h0, 1'b0);
       write_enable(ALL_CAUSES, 1'b1);
-      write_reg(IRQ_STATUS, ~CAPTURED);
-      expect_reg(IRQ_STATUS, CAPTURED, "other causes cleared");
-      clear_irq(CAPTURED);
+      write_reg(IRQ_STATUS, ~OVERRUN);
+      expect_reg(IRQ_STATUS, OVERRUN, "other causes cleared");
+      clear_irq(OVERRUN);
 
       // configuration writes while busy, abort in the A pass
       write_reg(CTRL, START);
@@ -672,11 +679,15 @@ package xcor_tb_pkg;
       write_reg(CTRL, START);
       ahb.idle(100);
       expect_status(1'b0, OWNER_EMPTY, "START after an abort in the A pass");
-      expect_reg(IRQ_STATUS, 32'h0, "START after an abort in the A pass");
+      expect_reg(IRQ_STATUS, START_REJECTED, "START after an abort in the A pass");
+      clear_irq(START_REJECTED);
 
-      // a stored burst, then a burst restarted in mid-capture replaces it
+      // a stored burst is released, then a burst restarted in mid-capture
+      // takes its place
       write_enable(CAPTURED, 1'b0);
       capture("tests/cases/burst_doppler.hex");
+      write_reg(CTRL, RELEASE);
+      expect_status(1'b0, OWNER_EMPTY, "RELEASE of stored samples");
       smp.load("tests/cases/burst_doppler.hex");
       smp.align();
       smp.send(0, 699, 1, 1);
@@ -859,6 +870,7 @@ package xcor_tb_pkg;
       realtime     assert_time;
       realtime     first_edge;
       realtime     release_time;
+      realtime     release_edge;
 
       old_value  = 32'h1100_0000 + k;
       new_value  = 32'h2200_0000 + k;
@@ -883,25 +895,34 @@ package xcor_tb_pkg;
         end
       join
 
-      // the access under test
+      // The bridge sees the reset by the third hclk edge after it falls, so a
+      // transfer accepted from the fourth edge on, or still open at the fifth,
+      // must end with ERROR.
       if (ahb.complete_time > release_time)
         fail($sformatf("access still open when rst_core_n rose (case %0d)", k));
       if (ahb.complete_time < assert_time && error)
         fail($sformatf("access before rst_core_n answered ERROR (case %0d)", k));
-      if (ahb.complete_time >= first_edge + HCLK_PERIOD - 0.5 && !error)
+      if (ahb.complete_time >= first_edge + 4.0 * HCLK_PERIOD - 0.5 && !error)
         fail($sformatf("access ended OKAY %0.1f ns after rst_core_n fell (case %0d)",
                        ahb.complete_time - assert_time, k));
+      if (ahb.accept_time >= first_edge + 3.0 * HCLK_PERIOD - 0.5 && !error)
+        fail($sformatf("access accepted %0.1f ns after rst_core_n fell answered OKAY (case %0d)",
+                       ahb.accept_time - assert_time, k));
       if (!write_in_flight && !error && rdata !== old_value)
         fail($sformatf("read before rst_core_n gave 0x%08h (case %0d)", rdata, k));
 
-      // first access in the first hclk cycle after release
-      ahb.align();
+      // First access in the first hclk cycle after release. ERROR is allowed
+      // up to the fifth edge after the rising edge and not from the sixth.
+      release_edge = ahb.vif.edge_time + HCLK_PERIOD;
       case (k % 3)
         0: ahb.transfer(1'b1, DOPPLER_STEP, 3'd2, step_value, rdata, first_error, abandoned);
         1: ahb.transfer(1'b0, ID, 3'd2, 32'h0, rdata, first_error, abandoned);
         default: ahb.transfer(1'b0, DOPPLER_START, 3'd2, 32'h0, rdata, first_error, abandoned);
       endcase
-      if (first_error && ahb.accept_time > release_time + 6.0 * HCLK_PERIOD)
+      if (ahb.accept_time - release_edge > 0.001 || release_edge - ahb.accept_time > 0.001)
+        fail($sformatf("first access after rst_core_n accepted at %0.3f ns, the first edge is at %0.3f ns (case %0d)",
+                       ahb.accept_time, release_edge, k));
+      if (first_error && ahb.accept_time >= release_edge + 5.0 * HCLK_PERIOD - 0.5)
         fail($sformatf("ERROR %0.1f ns after rst_core_n rose (case %0d)", ahb.accept_time - release_time, k));
       if (!first_error && k % 3 == 1 && rdata !== ID_VALUE)
         fail($sformatf("first read of ID after rst_core_n gave 0x%08h (case %0d)", rdata, k));
@@ -911,7 +932,7 @@ package xcor_tb_pkg;
       // retry until the bridge answers
       do begin
         ahb.transfer(1'b0, DOPPLER_START, 3'd2, 32'h0, rdata, error, abandoned);
-        if (error && ahb.accept_time > release_time + 6.0 * HCLK_PERIOD)
+        if (error && ahb.accept_time >= release_edge + 5.0 * HCLK_PERIOD - 0.5)
           fail($sformatf("ERROR %0.1f ns after rst_core_n rose (case %0d)", ahb.accept_time - release_time, k));
       end while (error);
 
@@ -937,10 +958,10 @@ package xcor_tb_pkg;
     task test_core_reset_bus();
       power_on();
 
-      // every transfer gets ERROR while the core is in reset
+      // every transfer gets ERROR once the bridge sees the core in reset
       write_reg(RATE_STEP, 32'h0000_7777);
       ctl.rst_core_n = 1'b0;
-      ahb.idle(2);
+      ahb.idle(3);
       expect_error(1'b0, ID, 3'd2, "core in reset");
       expect_error(1'b1, RATE_STEP, 3'd2, "core in reset");
       expect_error(1'b0, STATUS, 3'd2, "core in reset");
@@ -960,7 +981,13 @@ package xcor_tb_pkg;
     // Bus reset at every phase of a register access
     // -----------------------------------------------------------------------
 
-    task bus_reset_case(input int k, input bit write_in_flight, input real offset);
+    // hresetn is held low for at least 100 ns from an offset into an access
+    // of addr. The old and new values differ in every bit, so a partly
+    // written register shows. The first access after the pulse is presented
+    // in the first hclk cycle after the rising edge: a read of addr in even
+    // cases, a write to second_addr in odd ones (a read when it is ID).
+    task bus_reset_case(input int k, input bit write_in_flight, input real offset,
+                        input logic [11:0] addr, input logic [31:0] mask, input logic [11:0] second_addr);
       logic [31:0] old_value;
       logic [31:0] new_value;
       logic [31:0] after_value;
@@ -969,26 +996,26 @@ package xcor_tb_pkg;
       logic        error;
       logic        abandoned;
       realtime     assert_time;
-      realtime     release_time;
+      realtime     release_edge;
       bit          completed;
       bit          data_unseen;
+      int          waits;
 
-      old_value   = 32'h4400_0000 + k;
-      new_value   = 32'h5500_0000 + k;
-      after_value = 32'h6600_0000 + k;
-      write_reg(DOPPLER_START, old_value);
+      old_value   = (k % 2 == 0 ? 32'(k) : ~32'(k)) & mask;
+      new_value   = ~old_value & mask;
+      after_value = (old_value ^ 32'h5555_5555) & mask;
+      write_reg(addr, old_value);
 
       fork
-        ahb.transfer(write_in_flight, DOPPLER_START, 3'd2, new_value, rdata, error, abandoned);
+        ahb.transfer(write_in_flight, addr, 3'd2, new_value, rdata, error, abandoned);
         begin
           #(offset);
           ctl.hresetn = 1'b0;
           assert_time = $realtime;
-          #(50.0 + (k % 4) * 7.7);
+          #(100.0 + (k % 4) * 7.7);
           @(posedge ahb.vif.hclk);
           #(6.3 + (k % 3) * 2.9);
-          ctl.hresetn  = 1'b1;
-          release_time = $realtime;
+          ctl.hresetn = 1'b1;
         end
       join
       completed   = !abandoned && ahb.complete_time < assert_time;
@@ -998,43 +1025,44 @@ package xcor_tb_pkg;
       if (completed && !write_in_flight && rdata !== old_value)
         fail($sformatf("read before hresetn gave 0x%08h (case %0d)", rdata, k));
 
-      // hreadyout stays low for two cycles while a transfer waits
-      fork
-        begin
-          ahb.align();
-          if (k % 2 == 0)
-            ahb.transfer(1'b0, DOPPLER_START, 3'd2, 32'h0, first_value, error, abandoned);
-          else
-            ahb.transfer(1'b1, DOPPLER_START, 3'd2, after_value, rdata, error, abandoned);
-          if (error || abandoned)
-            fail($sformatf("first access after hresetn answered ERROR (case %0d)", k));
-        end
-        begin
-          @(posedge ahb.vif.hclk);
-          for (int cycle = 1; cycle <= 2; cycle++) begin
-            #(HCLK_PERIOD - 1.0);
-            if (ahb.vif.hreadyout !== 1'b0)
-              fail($sformatf("hreadyout high in cycle %0d after hresetn rose (case %0d)", cycle, k));
-            #1.0;
-          end
-        end
-      join
+      // first access after the rising edge
+      release_edge = ahb.vif.edge_time + HCLK_PERIOD;
+      if (k % 2 == 0)
+        ahb.transfer(1'b0, addr, 3'd2, 32'h0, first_value, error, abandoned);
+      else if (second_addr == ID)
+        ahb.transfer(1'b0, ID, 3'd2, 32'h0, rdata, error, abandoned);
+      else
+        ahb.transfer(1'b1, second_addr, 3'd2, after_value, rdata, error, abandoned);
+      if (error || abandoned)
+        fail($sformatf("first access after hresetn answered ERROR or abandoned (case %0d)", k));
+      if (ahb.accept_time - release_edge > 0.001 || release_edge - ahb.accept_time > 0.001)
+        fail($sformatf("first access after hresetn accepted at %0.3f ns, the first edge is at %0.3f ns (case %0d)",
+                       ahb.accept_time, release_edge, k));
+      if (k % 2 == 1 && second_addr == ID && rdata !== ID_VALUE)
+        fail($sformatf("first read of ID after hresetn gave 0x%08h (case %0d)", rdata, k));
+      waits = int'((ahb.complete_time - ahb.accept_time) / HCLK_PERIOD + 0.5) - 1;
+      if (waits < first_waits_min)
+        first_waits_min = waits;
+      if (waits > first_waits_max)
+        first_waits_max = waits;
+      if (k % 2 == 1)
+        read_reg(addr, first_value);
 
-      // the write in flight took effect or was dropped, and stays so
-      if (k % 2 == 0) begin
-        if (completed && write_in_flight && first_value !== new_value)
-          fail($sformatf("DOPPLER_START 0x%08h after a write completed before hresetn (case %0d)", first_value, k));
-        if (data_unseen && first_value !== old_value)
-          fail($sformatf("DOPPLER_START 0x%08h after hresetn fell before its write data was on the bus (case %0d)",
-                         first_value, k));
-        if (first_value !== old_value && !(write_in_flight && first_value === new_value))
-          fail($sformatf("DOPPLER_START 0x%08h after hresetn, written 0x%08h then 0x%08h (case %0d)",
-                         first_value, old_value, new_value, k));
-      end else begin
-        first_value = after_value;
-      end
+      // the access in flight took effect in full or not at all
+      if (completed && write_in_flight && first_value !== new_value)
+        fail($sformatf("%s 0x%08h after a write completed before hresetn (case %0d)", reg_name(addr), first_value, k));
+      if (data_unseen && first_value !== old_value)
+        fail($sformatf("%s 0x%08h after hresetn fell before its write data was on the bus (case %0d)",
+                       reg_name(addr), first_value, k));
+      if (first_value !== old_value && !(write_in_flight && first_value === new_value))
+        fail($sformatf("%s 0x%08h after hresetn, neither the old 0x%08h nor the new 0x%08h (case %0d)",
+                       reg_name(addr), first_value, old_value, new_value, k));
+
+      // and stays so
       for (int pass = 0; pass < 2; pass++) begin
-        expect_reg(DOPPLER_START, first_value, $sformatf("after hresetn, case %0d", k));
+        expect_reg(addr, first_value, $sformatf("after hresetn, case %0d", k));
+        if (k % 2 == 1 && second_addr != ID)
+          expect_reg(second_addr, after_value, $sformatf("written in the first cycle after hresetn, case %0d", k));
         ahb.idle(40);
       end
     endtask
@@ -1060,7 +1088,7 @@ package xcor_tb_pkg;
           #(offset);
           ctl.hresetn = 1'b0;
           assert_time = $realtime;
-          #(50.0 + (k % 4) * 7.7);
+          #(100.0 + (k % 4) * 7.7);
           @(posedge ahb.vif.hclk);
           #(6.3 + (k % 3) * 2.9);
           ctl.hresetn = 1'b1;
@@ -1068,7 +1096,6 @@ package xcor_tb_pkg;
       join
       completed = !abandoned && !error && ahb.complete_time < assert_time;
 
-      ahb.align();
       read_status(status);
       read_reg(IRQ_STATUS, causes);
       if (status[0]) begin
@@ -1085,17 +1112,20 @@ package xcor_tb_pkg;
 
     task test_bus_reset();
       logic [31:0] data;
+      int          count;
 
       load_expect("tests/cases/capture_expect.hex");
       power_on();
       write_enable(CAPTURED, 1'b0);
+      first_waits_min = 1000;
+      first_waits_max = 0;
 
       // capture runs on through every hresetn pulse
       send_burst_background("tests/cases/burst_capture.hex");
       for (int k = 0; k < 44; k++)
-        bus_reset_case(k, 1'b1, 4.9 * k);
+        bus_reset_case(k, 1'b1, 4.9 * k, DOPPLER_START, 32'hffff_ffff, DOPPLER_STEP);
       for (int k = 0; k < 8; k++)
-        bus_reset_case(k, 1'b0, 2.1 + 24.3 * k);
+        bus_reset_case(k, 1'b0, 2.1 + 24.3 * k, DOPPLER_START, 32'hffff_ffff, DOPPLER_STEP);
       wait_sent();
 
       ahb.idle(10);
@@ -1120,6 +1150,29 @@ package xcor_tb_pkg;
       clear_irq(SEARCH_DONE);
       for (int k = 0; k < 20; k++)
         bus_reset_start_case(k, 1.7 + 9.9 * k);
+
+      // IRQ_ENABLE written at every phase of a bus reset while a search on the
+      // stored spectra runs on, which must end with the model's results
+      configure(1);
+      write_enable(32'h0, 1'b0);
+      write_reg(CTRL, START);
+      expect_status(1'b1, OWNER_SPECTRA, "START before bus resets in a search");
+      count = 0;
+      do begin
+        bus_reset_case(count, 1'b1, 4.9 * (count % 44), IRQ_ENABLE, ALL_CAUSES, ID);
+        count++;
+        if (count > 200)
+          fail("search still busy after 200 bus resets");
+        read_status(data);
+      end while (data[0]);
+      if (count < 20)
+        fail($sformatf("search ended after only %0d bus resets", count));
+      expect_reg(IRQ_STATUS, SEARCH_DONE | HYP_DONE, "search during bus resets");
+      if (data[3] !== 1'b0 || data[2:1] !== OWNER_SPECTRA)
+        fail($sformatf("STATUS 0x%08h after a search during bus resets", data));
+      check_results(1);
+      $display("first access after hresetn: %0d to %0d wait states, %0d resets in a search",
+               first_waits_min, first_waits_max, count);
     endtask
 
     // -----------------------------------------------------------------------
@@ -1189,20 +1242,99 @@ package xcor_tb_pkg;
       expect_status(1'b0, OWNER_SAMPLES, "burst after rst_smp_n");
       expect_reg(BURST_COUNT, 32'd2048, "burst after rst_smp_n");
       clear_irq(CAPTURED);
+
+      // rst_smp_n outside a capture leaves the stored burst as it is
+      smp.align();
+      #4.0;
+      ctl.rst_smp_n = 1'b0;
+      #(4.0 * SMP_PERIOD + 7.5);
+      ctl.rst_smp_n = 1'b1;
+      ahb.idle(20);
+      expect_reg(IRQ_STATUS, 32'h0, "rst_smp_n with stored samples");
+      expect_status(1'b0, OWNER_SAMPLES, "rst_smp_n with stored samples");
+      expect_reg(BURST_COUNT, 32'd2048, "rst_smp_n with stored samples");
       run_search(0, START, 0);
 
-      // a burst started in the first two cycles after release is ignored
-      write_enable(CAPTURED, 1'b0);
+      // a pulse of 107.5 ns in mid-burst over stored spectra
+      write_enable(CAPTURED | CAPTURE_LOST, 1'b0);
+      sending = 1;
+      fork
+        begin
+          smp.load("tests/cases/burst_doppler.hex");
+          smp.align();
+          smp_stream(0, 1600, 0, 0, 1500, 1504);
+          sending = 0;
+        end
+      join_none
+      wait_irq(16000, "CAPTURE_LOST after a short rst_smp_n");
+      expect_reg(IRQ_STATUS, CAPTURE_LOST, "short rst_smp_n in mid-burst");
+      expect_status(1'b0, OWNER_EMPTY, "short rst_smp_n in mid-burst");
+      read_reg(BURST_COUNT, count_before);
+      if (count_before[11:0] < 12'd1400 || count_before[11:0] > 12'd1500)
+        fail($sformatf("BURST_COUNT %0d after rst_smp_n at sample 1500", count_before[11:0]));
+      wait_sent();
+      ahb.idle(50);
+      expect_reg(BURST_COUNT, count_before, "no word written after a short rst_smp_n");
+      clear_irq(CAPTURE_LOST);
+
+      // a burst started on the second clk_smp edge after release is ignored
+      write_enable(CAPTURED | CAPTURE_LOST, 1'b0);
       smp.load("tests/cases/burst_doppler.hex");
-      smp.align();
-      smp_stream(0, 2052, 3, 4, 0, 3);
+      reset_then_burst(1'b0, 4, 2, 64);
       ahb.idle(40);
-      read_reg(IRQ_STATUS, data);
-      if (data & CAPTURED)
-        fail("burst started in the first two clk_smp cycles after rst_smp_n was captured");
-      read_status(data);
-      if (data[2:1] == OWNER_CAPTURING || data[2:1] == OWNER_SAMPLES)
-        fail($sformatf("STATUS 0x%08h after a burst started in the first two cycles after rst_smp_n", data));
+      expect_reg(IRQ_STATUS, 32'h0, "burst started on the second edge after rst_smp_n");
+      expect_status(1'b0, OWNER_EMPTY, "burst started on the second edge after rst_smp_n");
+      expect_reg(BURST_COUNT, count_before, "burst started on the second edge after rst_smp_n");
+
+      // and one started on the third is captured
+      smp.load("tests/cases/burst_capture.hex");
+      sending = 1;
+      fork
+        begin
+          reset_then_burst(1'b0, 4, 3, 2048);
+          sending = 0;
+        end
+      join_none
+      wait_irq(16000, "CAPTURED of a burst started on the third edge after rst_smp_n");
+      wait_sent();
+      expect_reg(IRQ_STATUS, CAPTURED, "burst started on the third edge after rst_smp_n");
+      expect_status(1'b0, OWNER_SAMPLES, "burst started on the third edge after rst_smp_n");
+      expect_reg(BURST_COUNT, 32'd2048, "burst started on the third edge after rst_smp_n");
+    endtask
+
+    // A reset, rst_core_n when core is set and rst_smp_n otherwise, falls 4 ns
+    // into a sample cycle and rises 11.5 ns into the cycle hold_cycles later,
+    // so it is low for 25 x hold_cycles + 7.5 ns. Sample 0 of the loaded
+    // burst, with smp_start, is then taken on clk_smp edge start_edge after
+    // the rising edge, followed by samples 1 to count - 1 without gaps.
+    task reset_then_burst(input bit core, input int hold_cycles, input int start_edge, input int count);
+      smp.align();
+      smp.drive_idle();
+      #4.0;
+      if (core)
+        ctl.rst_core_n = 1'b0;
+      else
+        ctl.rst_smp_n = 1'b0;
+      #(SMP_PERIOD - 4.0);
+      repeat (hold_cycles - 1)
+        smp.step();
+      for (int slot = 0; slot < start_edge - 1 + count; slot++) begin
+        if (slot < start_edge - 1)
+          smp.drive_idle();
+        else
+          smp.drive_sample(slot - start_edge + 1, slot == start_edge - 1);
+        if (slot == 0) begin
+          #11.5;
+          if (core)
+            ctl.rst_core_n = 1'b1;
+          else
+            ctl.rst_smp_n = 1'b1;
+          #(SMP_PERIOD - 11.5);
+        end else begin
+          smp.step();
+        end
+      end
+      smp.drive_idle();
     endtask
 
     // -----------------------------------------------------------------------
@@ -1224,7 +1356,7 @@ package xcor_tb_pkg;
       expect_status(1'b1, OWNER_SAMPLES, "A pass");
       ahb.idle(800);
       ctl.rst_core_n = 1'b0;
-      ahb.idle(5);
+      ahb.idle(6);
       ctl.rst_core_n = 1'b1;
       ahb.idle(8);
       for (logic [11:0] addr = 12'h004; addr <= 12'h080; addr += 12'h004) begin
@@ -1252,9 +1384,9 @@ package xcor_tb_pkg;
       while (smp.sent < 1000)
         ahb.step();
       ctl.rst_core_n = 1'b0;
-      ahb.idle(1);
+      ahb.idle(3);
       expect_error(1'b0, BURST_COUNT, 3'd2, "core in reset");
-      ahb.idle(12);
+      ahb.idle(10);
       ctl.rst_core_n = 1'b1;
       ahb.idle(8);
       expect_status(1'b0, OWNER_EMPTY, "rst_core_n in mid-burst");
@@ -1268,6 +1400,245 @@ package xcor_tb_pkg;
       // the next burst is captured in full
       configure(0);
       capture("tests/cases/burst_capture.hex");
+      run_search(0, START, 0);
+
+      // a burst started on the fourth clk_smp edge after rst_core_n rises is
+      // ignored
+      smp.load("tests/cases/burst_doppler.hex");
+      reset_then_burst(1'b1, 4, 4, 64);
+      ahb.idle(40);
+      expect_status(1'b0, OWNER_EMPTY, "burst started on the fourth edge after rst_core_n");
+      expect_reg(BURST_COUNT, 32'h0, "burst started on the fourth edge after rst_core_n");
+      expect_reg(IRQ_STATUS, 32'h0, "burst started on the fourth edge after rst_core_n");
+
+      // and one started on the fifth is captured in full
+      smp.load("tests/cases/burst_capture.hex");
+      sending = 1;
+      fork
+        begin
+          reset_then_burst(1'b1, 4, 5, 2048);
+          sending = 0;
+        end
+      join_none
+      while (ctl.rst_core_n)
+        ahb.step();
+      while (!ctl.rst_core_n)
+        ahb.step();
+      ahb.idle(8);
+      configure(0);
+      write_enable(CAPTURED, 1'b0);
+      wait_irq(16000, "CAPTURED of a burst started on the fifth edge after rst_core_n");
+      wait_sent();
+      expect_reg(IRQ_STATUS, CAPTURED, "burst started on the fifth edge after rst_core_n");
+      expect_status(1'b0, OWNER_SAMPLES, "burst started on the fifth edge after rst_core_n");
+      expect_reg(BURST_COUNT, 32'd2048, "burst started on the fifth edge after rst_core_n");
+      clear_irq(CAPTURED);
+      run_search(0, START, 0);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Burst store ownership, START_REJECTED and RELEASE
+    // -----------------------------------------------------------------------
+
+    task wait_owner(input logic [1:0] owner, input longint limit_cycles, input string what);
+      logic [31:0] status;
+      longint      first;
+
+      first = ctl.core_cycle;
+      do begin
+        if (ctl.core_cycle - first > limit_cycles)
+          fail($sformatf("owner not %0d within %0d core cycles (%s)", owner, limit_cycles, what));
+        read_status(status);
+      end while (status[2:1] !== owner);
+    endtask
+
+    task wait_idle(input longint limit_cycles, input string what);
+      logic [31:0] status;
+      longint      first;
+
+      first = ctl.core_cycle;
+      do begin
+        if (ctl.core_cycle - first > limit_cycles)
+          fail($sformatf("still busy after %0d core cycles (%s)", limit_cycles, what));
+        read_status(status);
+      end while (status[0] !== 1'b0);
+    endtask
+
+    task test_burst_owner();
+      load_expect("tests/cases/capture_expect.hex");
+      power_on();
+      configure(0);
+
+      // START and RELEASE with an empty burst store
+      write_reg(CTRL, START);
+      expect_status(1'b0, OWNER_EMPTY, "START with an empty burst store");
+      expect_reg(IRQ_STATUS, START_REJECTED, "START with an empty burst store");
+      clear_irq(START_REJECTED);
+      write_reg(CTRL, RELEASE);
+      expect_status(1'b0, OWNER_EMPTY, "RELEASE with an empty burst store");
+      expect_reg(IRQ_STATUS, 32'h0, "RELEASE with an empty burst store");
+
+      // START and RELEASE while capturing
+      write_enable(CAPTURED, 1'b0);
+      send_burst_background("tests/cases/burst_capture.hex");
+      wait_owner(OWNER_CAPTURING, 2000, "burst start");
+      write_reg(CTRL, START);
+      expect_status(1'b0, OWNER_CAPTURING, "START while capturing");
+      expect_reg(IRQ_STATUS, START_REJECTED, "START while capturing");
+      clear_irq(START_REJECTED);
+      write_reg(CTRL, RELEASE);
+      expect_status(1'b0, OWNER_CAPTURING, "RELEASE while capturing");
+      wait_irq(16000, "CAPTURED");
+      wait_sent();
+      expect_reg(IRQ_STATUS, CAPTURED, "burst with START and RELEASE while capturing");
+      expect_status(1'b0, OWNER_SAMPLES, "burst with START and RELEASE while capturing");
+      expect_reg(BURST_COUNT, 32'd2048, "burst with START and RELEASE while capturing");
+      clear_irq(CAPTURED);
+
+      // a second burst before the search is dropped and the first one kept
+      write_enable(OVERRUN | CAPTURED, 1'b0);
+      send_burst_background("tests/cases/burst_doppler.hex");
+      wait_irq(4000, "OVERRUN of a burst over stored samples");
+      expect_reg(IRQ_STATUS, OVERRUN, "burst over stored samples");
+      expect_status(1'b0, OWNER_SAMPLES, "burst over stored samples");
+      wait_sent();
+      ahb.idle(20);
+      expect_reg(IRQ_STATUS, OVERRUN, "after a burst over stored samples");
+      expect_status(1'b0, OWNER_SAMPLES, "after a burst over stored samples");
+      expect_reg(BURST_COUNT, 32'd2048, "after a burst over stored samples");
+      clear_irq(OVERRUN);
+      run_search(0, START, 0);
+
+      // START with RELEASE starts a search on the spectra; while it runs
+      // START is rejected and RELEASE ignored
+      write_enable(ALL_CAUSES, 1'b0);
+      write_reg(CTRL, START | RELEASE);
+      expect_status(1'b1, OWNER_SPECTRA, "START with RELEASE");
+      write_reg(CTRL, START);
+      expect_reg(IRQ_STATUS, START_REJECTED, "START while busy");
+      expect_status(1'b1, OWNER_SPECTRA, "START while busy");
+      clear_irq(START_REJECTED);
+      write_reg(CTRL, RELEASE);
+      expect_status(1'b1, OWNER_SPECTRA, "RELEASE while busy");
+      run_search(1, 32'h0, 0);
+
+      // RELEASE empties stored spectra and stored samples
+      write_reg(CTRL, RELEASE);
+      expect_status(1'b0, OWNER_EMPTY, "RELEASE of spectra");
+      expect_reg(IRQ_STATUS, 32'h0, "RELEASE of spectra");
+      write_enable(CAPTURED, 1'b0);
+      capture("tests/cases/burst_doppler.hex");
+      write_reg(CTRL, RELEASE);
+      expect_status(1'b0, OWNER_EMPTY, "RELEASE of samples");
+      expect_reg(IRQ_STATUS, 32'h0, "RELEASE of samples");
+      capture("tests/cases/burst_capture.hex");
+      run_search(0, START, 0);
+
+      start_burst_sweep();
+    endtask
+
+    // The next clk_smp edge, at least 200 ns ahead of any drive point that
+    // the trial needs, that lies 4 to 6 ns after a core edge and has an hclk
+    // edge within 2.5 ns of offset from it
+    task find_trial_edges(input real offset, output realtime smp_edge, output realtime start_edge);
+      realtime earliest;
+      real     phase;
+      real     distance;
+
+      earliest = $realtime + 200.0 + (offset < 0.0 ? -offset : 0.0);
+      smp_edge = smp.vif.edge_time;
+      forever begin
+        smp_edge += SMP_PERIOD;
+        phase    = (smp_edge - ctl.core_edge_time) - ctl.period_ns * $floor((smp_edge - ctl.core_edge_time) / ctl.period_ns);
+        distance = smp_edge + offset - 2.5 - ahb.vif.edge_time;
+        start_edge = ahb.vif.edge_time + HCLK_PERIOD * $ceil(distance / HCLK_PERIOD);
+        if (smp_edge >= earliest && phase >= 4.0 && phase <= 6.0 && start_edge < smp_edge + offset + 2.5)
+          break;
+      end
+    endtask
+
+    // START is accepted on hclk edges from 150 ns before to 150 ns after the
+    // clk_smp edge that takes smp_start, in steps of 5 ns, with owner spectra.
+    // That clk_smp edge lies 5 +- 1 ns after a core edge in every trial, so
+    // smp_start reaches the core in the same cycle of its trial each time,
+    // while the cycle that START reaches moves by at most one per step. One
+    // trial therefore brings both into one core cycle. Up to it the search
+    // must start and the burst be dropped with OVERRUN, after it the burst
+    // replaces the spectra and START is rejected; the sweep stops there.
+    task start_burst_sweep();
+      realtime     smp_edge;
+      realtime     start_edge;
+      real         offset;
+      logic [31:0] status;
+      logic [31:0] causes;
+      int          searches;
+      bit          captured;
+
+      smp.load("tests/cases/burst_capture.hex");
+      write_enable(32'h0, 1'b0);
+      searches = 0;
+      captured = 0;
+      for (int step = 0; step <= 60 && !captured; step++) begin
+        offset = -150.0 + 5.0 * step;
+        find_trial_edges(offset, smp_edge, start_edge);
+        fork
+          begin
+            while ($realtime + HCLK_PERIOD - 1.0 < start_edge - 0.5)
+              ahb.step();
+            write_reg(CTRL, START);
+            if (ahb.accept_time - start_edge > 0.001 || start_edge - ahb.accept_time > 0.001)
+              fail($sformatf("START taken at %0.3f ns, planned for %0.3f ns", ahb.accept_time, start_edge));
+          end
+          begin
+            smp.align();
+            while ($realtime + SMP_PERIOD - 1.0 < smp_edge - 0.5)
+              smp.step();
+            for (int n = 0; n < 8; n++) begin
+              smp.drive_sample(n, n == 0);
+              smp.step();
+            end
+            smp.drive_idle();
+          end
+        join
+        ahb.idle(20);
+        read_status(status);
+        read_reg(IRQ_STATUS, causes);
+        if (status[0] === 1'b1 && status[2:1] === OWNER_SPECTRA && causes === OVERRUN) begin
+          searches++;
+          write_reg(CTRL, START | ABORT);
+          wait_idle(2000, "START with ABORT in a sweep trial");
+          expect_reg(IRQ_STATUS, OVERRUN | SEARCH_DONE, "START with ABORT in a sweep trial");
+          expect_status(1'b0, OWNER_SPECTRA, "abort in a sweep trial");
+          write_reg(IRQ_STATUS, ALL_CAUSES);
+        end else if (status[0] === 1'b0 && status[2:1] === OWNER_CAPTURING && causes === START_REJECTED) begin
+          captured = 1;
+        end else begin
+          fail($sformatf("START %0.1f ns after the smp_start edge leaves STATUS 0x%08h, IRQ_STATUS 0x%02h",
+                         start_edge - smp_edge, status, causes));
+        end
+      end
+      if (searches == 0 || !captured)
+        fail($sformatf("START and smp_start sweep: %0d searches, capture %0d", searches, captured));
+      $display("START and smp_start: search up to %0.1f ns, capture from %0.1f ns",
+               start_edge - smp_edge - 5.0, start_edge - smp_edge);
+
+      // the rest of the burst completes the capture that replaced the spectra
+      clear_irq(START_REJECTED);
+      write_enable(CAPTURED, 1'b0);
+      sending = 1;
+      fork
+        begin
+          smp.align();
+          smp.send(8, 2047, 0, 1);
+          sending = 0;
+        end
+      join_none
+      wait_irq(16000, "CAPTURED after the sweep");
+      wait_sent();
+      expect_reg(IRQ_STATUS, CAPTURED, "burst that replaced the spectra");
+      expect_status(1'b0, OWNER_SAMPLES, "burst that replaced the spectra");
+      expect_reg(BURST_COUNT, 32'd2048, "burst that replaced the spectra");
+      clear_irq(CAPTURED);
       run_search(0, START, 0);
     endtask
 
@@ -1285,6 +1656,7 @@ package xcor_tb_pkg;
         "bus_reset":          test_bus_reset();
         "smp_reset_capture":  test_smp_reset_capture();
         "core_reset_capture": test_core_reset_capture();
+        "burst_owner":        test_burst_owner();
         default:              fail("unknown +test name");
       endcase
       ahb.idle(4);

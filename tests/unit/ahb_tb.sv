@@ -16,6 +16,7 @@ module ahb_tb;
   localparam logic [11:0] IRQ_ENABLE    = 12'h010;
   localparam logic [11:0] GRID_COUNT    = 12'h014;
   localparam logic [11:0] DOPPLER_START = 12'h018;
+  localparam logic [11:0] DOPPLER_STEP  = 12'h01C;
   localparam logic [11:0] DETECT        = 12'h028;
   localparam logic [11:0] EARLY_EXIT    = 12'h02C;
   localparam logic [11:0] BURST_COUNT   = 12'h038;
@@ -28,9 +29,9 @@ module ahb_tb;
   logic        rst_core_pin_n = 1'b0;
   logic        hresetn = 1'b0;
   logic        rst_core_n;
-  logic        rst_ahb_n;
   logic        rst_link_ahb_n;
-  logic        rst_link_core_n;
+  logic        ahb_reset_core;
+  logic        core_reset_ahb;
 
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -59,6 +60,8 @@ module ahb_tb;
   logic        captured = 1'b0;
   logic        overrun = 1'b0;
   logic        capture_lost = 1'b0;
+  logic        start_rejected = 1'b0;
+  logic        burst_release;
   logic [5:0]  cfg_grid_count;
   logic [31:0] cfg_doppler_start;
   logic [31:0] cfg_doppler_step;
@@ -70,6 +73,7 @@ module ahb_tb;
   int errors = 0;
   int start_pulses = 0;
   int abort_pulses = 0;
+  int release_pulses = 0;
   int min_waits = 1000;
   int max_waits = 0;
 
@@ -92,31 +96,34 @@ module ahb_tb;
     .rst_sync_n (rst_core_n)
   );
 
-  xcor_reset_sync u_rst_ahb (
-    .clk        (hclk),
-    .rst_n      (hresetn),
-    .test_mode  (1'b0),
-    .rst_sync_n (rst_ahb_n)
-  );
-
   xcor_reset_sync u_rst_link_ahb (
     .clk        (hclk),
-    .rst_n      (hresetn & rst_core_pin_n),
+    .rst_n      (hresetn),
     .test_mode  (1'b0),
     .rst_sync_n (rst_link_ahb_n)
   );
 
-  xcor_reset_sync u_rst_link_core (
-    .clk        (clk_core),
-    .rst_n      (hresetn & rst_core_pin_n),
-    .test_mode  (1'b0),
-    .rst_sync_n (rst_link_core_n)
+  xcor_reset_flag u_ahb_reset_core (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .foreign_rst_n (hresetn),
+    .test_mode     (1'b0),
+    .seen          (ahb_reset_core)
+  );
+
+  xcor_reset_flag u_core_reset_ahb (
+    .clk           (hclk),
+    .rst_n         (rst_link_ahb_n),
+    .foreign_rst_n (rst_core_pin_n),
+    .test_mode     (1'b0),
+    .seen          (core_reset_ahb)
   );
 
   xcor_ahb_bridge u_bridge (
     .hclk            (hclk),
-    .rst_ahb_n       (rst_ahb_n),
+    .hresetn         (hresetn),
     .rst_link_ahb_n  (rst_link_ahb_n),
+    .core_reset_ahb  (core_reset_ahb),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -129,7 +136,8 @@ module ahb_tb;
     .hrdata          (hrdata),
     .irq             (irq),
     .clk_core        (clk_core),
-    .rst_link_core_n (rst_link_core_n),
+    .rst_core_sync_n (rst_core_n),
+    .ahb_reset_core  (ahb_reset_core),
     .scan_en         (1'b0),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
@@ -159,6 +167,7 @@ module ahb_tb;
     .cfg_window        (cfg_window),
     .search_start      (search_start),
     .search_abort      (search_abort),
+    .burst_release     (burst_release),
     .busy              (busy),
     .owner             (owner),
     .search_aborted    (1'b0),
@@ -168,6 +177,7 @@ module ahb_tb;
     .captured          (captured),
     .overrun           (overrun),
     .capture_lost      (capture_lost),
+    .start_rejected    (start_rejected),
     .irq_level         (irq_level),
     .last_index        (6'd3),
     .last_peak_mant    (32'hC000_0001),
@@ -190,6 +200,7 @@ module ahb_tb;
   always @(posedge clk_core) begin
     if (search_start) start_pulses++;
     if (search_abort) abort_pulses++;
+    if (burst_release) release_pulses++;
   end
 
   // ==========================================================================
@@ -204,6 +215,23 @@ module ahb_tb;
   bit          abandoned;
   bit          error_first;
 
+  // The register unit executes only the access that the bus issued last,
+  // and a write with every bit of its data
+  logic [11:0] issued_addr;
+  bit          issued_write;
+  logic [31:0] issued_wdata;
+
+  always @(posedge clk_core) begin
+    if (u_regs.reg_valid === 1'b1) begin
+      if (u_regs.reg_addr !== issued_addr[11:2] || u_regs.reg_write !== issued_write
+          || (issued_write && u_regs.reg_wdata !== issued_wdata)) begin
+        $display("FAIL: core executed address %h write %b data %h, bus issued %h write %b data %h",
+                 u_regs.reg_addr, u_regs.reg_write, u_regs.reg_wdata, issued_addr[11:2], issued_write, issued_wdata);
+        errors++;
+      end
+    end
+  end
+
   task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'd2);
     @(negedge hclk);
@@ -214,9 +242,12 @@ module ahb_tb;
     hsize  = size;
     while (hreadyout !== 1'b1 && !abandoned) @(negedge hclk);
     @(negedge hclk);
-    hsel       = 1'b0;
-    htrans     = 2'd0;
-    hwdata     = write ? wdata : 32'hDEAD_BEEF;
+    hsel         = 1'b0;
+    htrans       = 2'd0;
+    hwdata       = write ? wdata : 32'hDEAD_BEEF;
+    issued_addr  = addr;
+    issued_write = write;
+    issued_wdata = wdata;
     last_waits = 0;
     error_first = 1'b0;
     while (hreadyout !== 1'b1 && !abandoned) begin
@@ -270,7 +301,8 @@ module ahb_tb;
       1: hyp_done = value;
       2: captured = value;
       3: overrun = value;
-      default: capture_lost = value;
+      4: capture_lost = value;
+      default: start_rejected = value;
     endcase
   endtask
 
@@ -285,6 +317,8 @@ module ahb_tb;
   // Reset at every handshake phase
   // ==========================================================================
 
+  localparam real RESET_LENGTH = 110.0;
+
   // Phase of the handshake at the moment a reset is asserted
   function automatic int handshake_phase();
     if (u_bridge.phase == u_bridge.ISSUE) return 0;
@@ -294,38 +328,109 @@ module ahb_tb;
     return 4;
   endfunction
 
-  int phase_hits_core [5];
-  int phase_hits_ahb [5];
-  int executions;
+  int       phase_hits_core [5];
+  int       phase_hits_ahb [5];
+  int       executions;
+  realtime  execution_time;
+  int       first_waits_min = 1000;
+  int       first_waits_max = 0;
 
   always @(posedge clk_core) begin
     if (u_regs.reg_valid && u_regs.reg_write && u_regs.reg_addr == 10'h006) begin
       executions++;
+      execution_time = $realtime;
     end
   end
 
+  // Bus outputs while hresetn is low
+  task automatic check_bus_reset();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0) begin
+      fail($sformatf("hresetn low: hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+    end
+  endtask
+
+  always @(negedge hclk) begin
+    #0.5;
+    if (hresetn === 1'b0) check_bus_reset();
+  end
+
+  task automatic wait_until(input realtime moment);
+    if ($realtime < moment) #(moment - $realtime);
+  endtask
+
+  // The fabric releases hresetn just after a rising hclk edge, so the next
+  // transfer() has its address phase on the first edge after the release
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+  endtask
+
+  // A write whose address phase is on the first edge after hresetn rises
+  task automatic first_cycle_write(input logic [11:0] addr, input logic [31:0] data);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #(RESET_LENGTH);
+    release_hresetn();
+    @(negedge hclk);
+    if (hreadyout !== 1'b1) fail("hreadyout low in the first cycle after hresetn");
+    hsel   = 1'b1;
+    haddr  = addr;
+    htrans = 2'd2;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    @(negedge hclk);
+    hsel         = 1'b0;
+    htrans       = 2'd0;
+    hwdata       = data;
+    issued_addr  = addr;
+    issued_write = 1'b1;
+    issued_wdata = data;
+    last_waits   = 0;
+    while (hreadyout !== 1'b1 && last_waits <= 64) begin
+      last_waits++;
+      @(negedge hclk);
+    end
+    if (hresp !== 1'b0 || last_waits > 64) fail("write in the first cycle after hresetn not completed");
+    if (last_waits < first_waits_min) first_waits_min = last_waits;
+    if (last_waits > first_waits_max) first_waits_max = last_waits;
+  endtask
+
   task automatic core_reset_case(input real delay);
-    int phase;
+    int      phase;
+    realtime reset_time;
+    realtime end_time;
     executions = 0;
     fork
-      transfer(1'b1, DOPPLER_START, 32'hA5A5_0000 + 32'($rtoi(delay * 10.0)));
+      begin
+        transfer(1'b1, DOPPLER_START, 32'hA5A5_0000 + 32'($rtoi(delay * 10.0)));
+        end_time = $realtime;
+      end
       begin
         #(delay);
         phase = handshake_phase();
         phase_hits_core[phase]++;
         rst_core_pin_n = 1'b0;
+        reset_time = $realtime;
       end
     join
-    if (phase < 4 && !last_error) fail($sformatf("core reset at phase %0d: transfer not ended with ERROR", phase));
-    repeat (3) @(negedge hclk);
+
+    // The bridge sees the core reset within 3 hclk cycles
+    if (phase < 4 && !last_error && end_time > reset_time + 3 * AHB_PERIOD) begin
+      fail($sformatf("core reset at phase %0d: transfer ended OKAY %0.1f ns later", phase, end_time - reset_time));
+    end
+    wait_until(reset_time + 3 * AHB_PERIOD);
+    transfer(1'b0, ID, 32'd0);
+    if (!last_error || !error_first || last_waits != 1) fail("transfer during a core reset not refused at once");
+    wait_until(reset_time + RESET_LENGTH);
+    @(negedge hclk);
     rst_core_pin_n = 1'b1;
 
-    // Access from the first cycle after release
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      transfer(1'b0, DOPPLER_START, 32'd0);
-      if (!last_error) break;
-    end
-    if (last_error) fail("no OKAY within 8 transfers after core reset");
+    // ERROR until the fifth hclk edge after the release, OKAY from it
+    transfer(1'b0, DOPPLER_START, 32'd0);
+    if (!last_error) fail("transfer on the second edge after a core reset not refused");
+    transfer(1'b0, DOPPLER_START, 32'd0);
+    if (last_error) fail("transfer on the fifth edge after a core reset refused");
     if (last_rdata !== 32'd0) fail($sformatf("DOPPLER_START %h after core reset", last_rdata));
     repeat (20) @(negedge clk_core);
     read_expect(DOPPLER_START, 32'd0);
@@ -333,11 +438,12 @@ module ahb_tb;
 
   task automatic ahb_reset_case(input real delay);
     int          phase;
+    realtime     reset_time;
     logic [31:0] value;
     logic [31:0] first;
     value = 32'hA5A5_0000 + 32'($rtoi(delay * 10.0));
     executions = 0;
-    write_okay(DOPPLER_START, 32'h0000_1111);
+    write_okay(DOPPLER_START, ~value);
     abandoned = 1'b0;
     fork
       transfer(1'b1, DOPPLER_START, value);
@@ -345,8 +451,11 @@ module ahb_tb;
         #(delay);
         phase = handshake_phase();
         phase_hits_ahb[phase]++;
-        hresetn   = 1'b0;
-        abandoned = 1'b1;
+        hresetn    = 1'b0;
+        reset_time = $realtime;
+        abandoned  = 1'b1;
+        #0.1;
+        check_bus_reset();
       end
     join
     abandoned = 1'b0;
@@ -354,15 +463,15 @@ module ahb_tb;
     hsel   = 1'b0;
     htrans = 2'd0;
     pulse_cause(2);
-    repeat (2) @(negedge hclk);
-    hresetn = 1'b1;
+    wait_until(reset_time + RESET_LENGTH);
+    release_hresetn();
 
     // Transfer presented in the first cycle after release
     transfer(1'b0, DOPPLER_START, 32'd0);
     first = last_rdata;
     if (last_error) fail("first transfer after AHB reset answered ERROR");
-    if (phase == 0 && first !== 32'h0000_1111) fail("AHB reset before the request: write executed");
-    if (first !== 32'h0000_1111 && first !== value) fail($sformatf("DOPPLER_START %h after AHB reset", first));
+    if (phase == 0 && first !== ~value) fail("AHB reset before the request: write executed");
+    if (first !== ~value && first !== value) fail($sformatf("DOPPLER_START %h after AHB reset", first));
     repeat (20) @(negedge clk_core);
     read_expect(DOPPLER_START, first);
     write_okay(DOPPLER_START, 32'h0000_2222);
@@ -372,7 +481,85 @@ module ahb_tb;
       fail($sformatf("%0d register writes executed for %0d completed", executions, (first === value) ? 3 : 2));
     end
     read_expect(IRQ_STATUS, 32'h4);
-    write_okay(IRQ_STATUS, 32'h1F);
+    write_okay(IRQ_STATUS, 32'h3F);
+  endtask
+
+  // Both resets low, hresetn released first with a write on its first edge
+  // and rst_core_n released a given time later. The write either gets ERROR
+  // and is never executed, or completes and lands exactly once.
+  task automatic both_reset_case(input real delay);
+    logic [31:0] value;
+    bit          refused;
+    value = 32'h3C3C_0000 + 32'($rtoi(delay * 10.0));
+    @(negedge hclk);
+    rst_core_pin_n = 1'b0;
+    hresetn        = 1'b0;
+    #(RESET_LENGTH);
+    executions = 0;
+    fork
+      begin
+        release_hresetn();
+        transfer(1'b1, DOPPLER_START, value);
+      end
+      begin
+        wait (hresetn);
+        #(delay);
+        rst_core_pin_n = 1'b1;
+      end
+    join
+    refused = last_error;
+    repeat (8) @(negedge hclk);
+    read_expect(DOPPLER_START, refused ? 32'd0 : value);
+    if (executions != (refused ? 0 : 1)) begin
+      fail($sformatf("both resets, core %0.1f ns later: %0d executions, ERROR %0d", delay, executions, refused));
+    end
+    repeat (20) @(negedge clk_core);
+    read_expect(ID, 32'h5843_0001);
+    read_expect(DOPPLER_STEP, 32'd0);
+  endtask
+
+  // hresetn pulsed at a given time after a write request was issued. The
+  // register must hold every bit of the old or of the new value, the new
+  // one if the core executed it before the reset, and nothing may be
+  // executed after the reset.
+  task automatic pending_write_case(input real delay);
+    realtime     reset_time;
+    logic [31:0] value;
+    logic [31:0] first;
+    value = 32'h0F0F_F0F0 ^ 32'($rtoi(delay * 10.0));
+    write_okay(DOPPLER_START, ~value);
+    executions = 0;
+    abandoned  = 1'b0;
+    fork
+      transfer(1'b1, DOPPLER_START, value);
+      begin
+        wait (u_bridge.phase == u_bridge.WAIT);
+        #(delay);
+        hresetn    = 1'b0;
+        reset_time = $realtime;
+        abandoned  = 1'b1;
+      end
+    join
+    abandoned = 1'b0;
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'd0;
+    wait_until(reset_time + RESET_LENGTH);
+    release_hresetn();
+    transfer(1'b0, DOPPLER_START, 32'd0);
+    first = last_rdata;
+    if (last_error) fail("read after a pending write and hresetn answered ERROR");
+    if (first !== value && first !== ~value) begin
+      fail($sformatf("hresetn %0.1f ns into a pending write left %h, old %h, new %h", delay, first, ~value, value));
+    end
+    if (executions > 0 && execution_time < reset_time && first !== value) begin
+      fail("write executed before hresetn was lost");
+    end
+    if (executions > 0 && execution_time > reset_time + 3 * CORE_PERIOD) begin
+      fail($sformatf("write executed %0.1f ns after hresetn", execution_time - reset_time));
+    end
+    repeat (20) @(negedge clk_core);
+    read_expect(DOPPLER_START, first);
   endtask
 
   // ==========================================================================
@@ -381,19 +568,12 @@ module ahb_tb;
 
   initial begin
     repeat (3) @(negedge hclk);
+    check_bus_reset();
     rst_core_pin_n = 1'b1;
-    hresetn        = 1'b1;
 
-    // hreadyout low for the first two cycles after release
-    @(posedge hclk);
-    #1;
-    if (hreadyout !== 1'b0) fail("hreadyout high in the first cycle after reset");
-    @(posedge hclk);
-    #1;
-    if (hreadyout !== 1'b0) fail("hreadyout high in the second cycle after reset");
-    @(posedge hclk);
-    #1;
-    if (hreadyout !== 1'b1) fail("hreadyout low in the third cycle after reset");
+    // Write on the first edge after hresetn rises
+    first_cycle_write(DOPPLER_STEP, 32'h2468_ACE1);
+    read_expect(DOPPLER_STEP, 32'h2468_ACE1);
 
     // Read-only registers and reset values
     read_expect(ID, 32'h5843_0001);
@@ -443,28 +623,25 @@ module ahb_tb;
     transfer(1'b0, ID, 32'd0, 3'd2, 2'd1);
     if (last_error || last_waits != 0) fail("BUSY transfer not a zero-wait OKAY");
 
-    // Start and abort
-    owner = 2'd0;
-    write_okay(CTRL, 32'h1);
-    owner = 2'd1;
-    write_okay(CTRL, 32'h1);
-    if (start_pulses != 0) fail("start accepted without samples");
+    // Start, abort and release reach the sequencer, which accepts or
+    // rejects a start by the owner
     owner = 2'd2;
     write_okay(CTRL, 32'h2);
     if (abort_pulses != 0) fail("abort accepted while idle");
     write_okay(CTRL, 32'h3);
-    if (start_pulses != 1) fail("start and abort while idle is not a start");
+    if (start_pulses != 1 || abort_pulses != 0) fail("start and abort while idle is not a start");
     busy = 1'b1;
     write_okay(CTRL, 32'h3);
     if (abort_pulses != 1 || start_pulses != 1) fail("start and abort while busy is not an abort");
     busy = 1'b0;
-    owner = 2'd3;
-    write_okay(CTRL, 32'h1);
-    if (start_pulses != 2) fail("start from spectra refused");
+    write_okay(CTRL, 32'h4);
+    if (release_pulses != 1) fail("release not passed on");
+    write_okay(CTRL, 32'h5);
+    if (release_pulses != 1 || start_pulses != 2) fail("release with start is not a start alone");
 
     // Interrupt level and its clear
-    write_okay(IRQ_ENABLE, 32'h1F);
-    for (int cause = 0; cause < 5; cause++) begin
+    write_okay(IRQ_ENABLE, 32'h3F);
+    for (int cause = 0; cause < 6; cause++) begin
       pulse_cause(cause);
       repeat (4) @(negedge hclk);
       if (irq !== 1'b1) fail($sformatf("irq low with cause %0d set", cause));
@@ -482,8 +659,8 @@ module ahb_tb;
     if (irq !== 1'b0) fail("irq high after the enable was cleared");
     transfer(1'b1, IRQ_ENABLE, 32'h8);
     if (irq !== 1'b1) fail("irq low when the write enabling it completed");
-    write_okay(IRQ_STATUS, 32'h1F);
-    write_okay(IRQ_ENABLE, 32'h1F);
+    write_okay(IRQ_STATUS, 32'h3F);
+    write_okay(IRQ_ENABLE, 32'h3F);
 
     // Cause set in the cycle its clear is executed stays set
     pulse_cause(1);
@@ -506,6 +683,7 @@ module ahb_tb;
     rst_core_pin_n = 1'b0;
     transfer(1'b0, ID, 32'd0);
     if (!last_error) fail("transfer in the first cycle of a core reset not refused");
+    #(RESET_LENGTH);
     rst_core_pin_n = 1'b1;
     repeat (6) @(negedge hclk);
 
@@ -524,7 +702,27 @@ module ahb_tb;
              phase_hits_core[0], phase_hits_core[1], phase_hits_core[2], phase_hits_core[3],
              phase_hits_ahb[0], phase_hits_ahb[1], phase_hits_ahb[2], phase_hits_ahb[3]);
 
+    // hresetn at every point of a pending write
+    for (real delay = 0.0; delay < 100.0; delay += 1.3) begin
+      pending_write_case(delay);
+    end
+
+    // Core reset ending after hresetn, with a write on the first edge
+    for (real delay = 1.1; delay < 150.0; delay += 4.3) begin
+      both_reset_case(delay);
+    end
+
+    // First-edge writes at every phase of the core clock
+    for (int n = 0; n < 40; n++) begin
+      #(n * 0.211);
+      first_cycle_write(DOPPLER_STEP, 32'h1000_0000 + n);
+      read_expect(DOPPLER_STEP, 32'h1000_0000 + n);
+    end
+    $display("first write after hresetn wait states %0d to %0d", first_waits_min, first_waits_max);
+
     // Wait states across clock phases
+    min_waits = 1000;
+    max_waits = 0;
     for (int n = 0; n < 200; n++) begin
       #($urandom_range(0, 1000) / 100.0);
       read_expect(ID, 32'h5843_0001);

@@ -62,9 +62,9 @@ def pulse(samples, t, amplitude):
 def make_cases(rng):
     cases = []
 
-    def add(samples, fraction, window, gap=1, random_gaps=False, norm=5, pass_exp=7):
+    def add(samples, fraction, window, gap=1, random_gaps=False, norm=5, pass_exp=7, label=None):
         cases.append(dict(samples=samples, fraction=fraction, window=window, gap=gap,
-                          random_gaps=random_gaps, norm=norm, pass_exp=pass_exp))
+                          random_gaps=random_gaps, norm=norm, pass_exp=pass_exp, label=label))
 
     # Direct path and weaker earlier path
     samples = noise(rng, 300)
@@ -109,6 +109,15 @@ def make_cases(rng):
             pulse(samples, rng.randrange(512), rng.randint(1000, 32767))
         add(samples, rng.randrange(256), rng.randrange(256), gap=rng.randint(1, 6),
             random_gaps=rng.random() < 0.3, norm=rng.randint(-13, 84), pass_exp=rng.randint(0, 16))
+
+    # Two hypotheses on different scales: amplitude 15,000 at exponent sum 10
+    # beats amplitude 5,000 at exponent sum 11, although its sum is smaller
+    samples = noise(rng, 40)
+    samples[150] = (9000, 12000)
+    add(samples, 64, 16, norm=4, pass_exp=6, label="strong")
+    samples = noise(rng, 40)
+    samples[310] = (3000, -4000)
+    add(samples, 64, 16, norm=3, pass_exp=8, label="weak")
     return cases
 
 
@@ -156,8 +165,7 @@ def check_model():
     return errors
 
 
-def compare(build, cases, offset):
-    errors = 0
+def read_results(build):
     results = {}
     for line in open(os.path.join(build, "det_out.log")):
         fields = line.split()
@@ -166,6 +174,12 @@ def compare(build, cases, offset):
         results[c] = dict(cycles=int(fields[2]), reads=int(fields[3]), mant=int(fields[4], 16),
                           exp=exp - 0x10000 if exp & 0x8000 else exp, code=int(fields[6], 16),
                           lag=int(fields[7]), edge=int(fields[8]))
+    return results
+
+
+def compare(build, cases, offset):
+    errors = 0
+    results = read_results(build)
     for c, case in enumerate(cases):
         expected = detector.detect(case["samples"], case["norm"] + case["pass_exp"] + offset,
                                    case["fraction"], case["window"])
@@ -188,6 +202,43 @@ def compare(build, cases, offset):
     return errors
 
 
+def check_scales(build, cases):
+    """Peak power on a common scale and the best-hypothesis rule."""
+    errors = 0
+    results = read_results(build)
+    labelled = {case["label"]: (c, case) for c, case in enumerate(cases) if case["label"]}
+    reported = {}
+    for label, (c, case) in labelled.items():
+        got = results.get(c)
+        if got is None:
+            print("FAIL: no result for the %s hypothesis" % label)
+            return 1
+        exponent = case["norm"] + case["pass_exp"]
+        power = max(i * i + q * q for i, q in case["samples"]) << (2 * exponent)
+        if got["mant"] << max(got["exp"] - 31, 0) >> max(31 - got["exp"], 0) != power:
+            errors += 1
+            print("FAIL: %s hypothesis reports 0x%08x x 2^(%d - 31), the peak power is %d"
+                  % (label, got["mant"], got["exp"], power))
+        reported[label] = (got, power, exponent)
+
+    strong, strong_power, strong_sum = reported["strong"]
+    weak, weak_power, weak_sum = reported["weak"]
+    if not (strong_power > weak_power and strong_sum < weak_sum):
+        errors += 1
+        print("FAIL: the scale cases no longer pit a smaller exponent sum against a weaker peak")
+    if not detector.better(strong, weak) or detector.better(weak, strong):
+        errors += 1
+        print("FAIL: exponent %d mantissa 0x%08x does not beat exponent %d mantissa 0x%08x"
+              % (strong["exp"], strong["mant"], weak["exp"], weak["mant"]))
+    if strong["code"] <= weak["code"]:
+        errors += 1
+        print("FAIL: peak code 0x%02x of the stronger peak is not above 0x%02x"
+              % (strong["code"], weak["code"]))
+    print("scale cases: exponent %d mantissa 0x%08x code 0x%02x against exponent %d mantissa 0x%08x code 0x%02x"
+          % (strong["exp"], strong["mant"], strong["code"], weak["exp"], weak["mant"], weak["code"]))
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "det"))
@@ -203,6 +254,7 @@ def main():
     errors = check_model()
     bench_ok = simulate(args.build)
     errors += compare(args.build, cases, args.exponent_offset)
+    errors += check_scales(args.build, cases)
     if not bench_ok:
         errors += 1
     print("PASS" if errors == 0 else "FAIL (%d)" % errors)

@@ -18,9 +18,10 @@ module regs_tb;
   logic        reg_error;
   logic        search_start;
   logic        search_abort;
+  logic        burst_release;
   logic        busy = 1'b0;
   logic [1:0]  owner = 2'd0;
-  logic [4:0]  cause = '0;
+  logic [5:0]  cause = '0;
   logic        irq_level;
   logic [5:0]  cfg_grid_count;
   logic [31:0] cfg_doppler_start;
@@ -53,6 +54,7 @@ module regs_tb;
     .cfg_window        (cfg_window),
     .search_start      (search_start),
     .search_abort      (search_abort),
+    .burst_release     (burst_release),
     .busy              (busy),
     .owner             (owner),
     .search_aborted    (1'b1),
@@ -62,6 +64,7 @@ module regs_tb;
     .captured          (cause[2]),
     .overrun           (cause[3]),
     .capture_lost      (cause[4]),
+    .start_rejected    (cause[5]),
     .irq_level         (irq_level),
     .last_index        (6'd1),
     .last_peak_mant    (32'd2),
@@ -89,7 +92,7 @@ module regs_tb;
   // One access cycle, driven on the falling edge. Causes pulse in the same
   // cycle when given.
   task automatic access(input bit write, input logic [9:0] addr, input logic [31:0] data,
-                        input logic [4:0] set = 5'd0);
+                        input logic [5:0] set = 6'd0);
     @(negedge clk);
     reg_valid = 1'b1;
     reg_write = write;
@@ -103,7 +106,24 @@ module regs_tb;
     @(negedge clk);
     reg_valid = 1'b0;
     reg_write = 1'b0;
-    cause     = 5'd0;
+    cause     = 6'd0;
+  endtask
+
+  // One CTRL write, then the pulses seen in the next cycle
+  task automatic ctrl_expect(input logic [31:0] data, input bit start, input bit abort, input bit release_pulse);
+    access(1'b1, 10'h001, data);
+    @(posedge clk);
+    #1;
+    if (search_start !== start || search_abort !== abort || burst_release !== release_pulse) begin
+      fail($sformatf("CTRL %h busy %0d gave start %b abort %b release %b, expected %b %b %b", data, busy,
+                     search_start, search_abort, burst_release, start, abort, release_pulse));
+    end
+    idle();
+    @(posedge clk);
+    #1;
+    if (search_start !== 1'b0 || search_abort !== 1'b0 || burst_release !== 1'b0) begin
+      fail($sformatf("CTRL %h pulses longer than one cycle", data));
+    end
   endtask
 
   task automatic read_expect(input logic [9:0] addr, input logic [31:0] expected, input bit error = 1'b0);
@@ -137,10 +157,15 @@ module regs_tb;
     read_expect(10'h015, 32'd0, 1'b1);
     read_expect(10'h021, 32'd0, 1'b1);
 
+    // Interrupt enable width
+    access(1'b1, 10'h004, 32'hFFFF_FFFF);
+    idle();
+    read_expect(10'h004, 32'h3F);
+
     // Interrupt level follows the write on the same edge
     access(1'b1, 10'h004, 32'h1F);
     idle();
-    access(1'b0, 10'h000, 32'd0, 5'b00100);
+    access(1'b0, 10'h000, 32'd0, 6'b000100);
     idle();
     if (irq_level !== 1'b1) fail("irq level low with a cause set");
     access(1'b1, 10'h003, 32'h4);
@@ -150,40 +175,71 @@ module regs_tb;
     idle();
 
     // Set wins over a clear in the same cycle
-    access(1'b0, 10'h000, 32'd0, 5'b10001);
+    access(1'b0, 10'h000, 32'd0, 6'b110001);
     idle();
-    access(1'b1, 10'h003, 32'h1F, 5'b00001);
+    access(1'b1, 10'h003, 32'h3F, 6'b100001);
     idle();
-    read_expect(10'h003, 32'h1);
-    access(1'b1, 10'h003, 32'h1);
+    read_expect(10'h003, 32'h21);
+    access(1'b1, 10'h003, 32'h21);
     idle();
     read_expect(10'h003, 32'h0);
     if (irq_level !== 1'b0) fail("irq level high with no cause");
 
     // Only the written bits clear
-    access(1'b0, 10'h000, 32'd0, 5'b11111);
+    access(1'b0, 10'h000, 32'd0, 6'b111111);
     idle();
     access(1'b1, 10'h003, 32'h0A);
     idle();
-    read_expect(10'h003, 32'h15);
+    read_expect(10'h003, 32'h35);
     access(1'b1, 10'h003, 32'hFFFF_FFFF);
     idle();
+    read_expect(10'h003, 32'h0);
 
-    // Start and abort pulses
-    owner = 2'd2;
-    access(1'b1, 10'h001, 32'h1);
-    @(posedge clk);
-    #1;
-    if (search_start !== 1'b1) fail("no start pulse");
+    // START_REJECTED alone drives the interrupt when enabled
+    access(1'b1, 10'h004, 32'h20);
     idle();
+    access(1'b0, 10'h000, 32'd0, 6'b100000);
+    idle();
+    if (irq_level !== 1'b1) fail("irq level low with START_REJECTED set and enabled");
+    read_expect(10'h003, 32'h20);
+    access(1'b1, 10'h003, 32'h20);
     @(posedge clk);
     #1;
-    if (search_start !== 1'b0) fail("start pulse longer than one cycle");
+    if (irq_level !== 1'b0) fail("irq level not low on the edge that clears START_REJECTED");
+    idle();
+    access(1'b1, 10'h004, 32'h0);
+    idle();
+
+    // Start, abort and release pulses. The owner is judged by the sequencer,
+    // so a START goes out whatever the owner.
+    owner = 2'd2;
+    ctrl_expect(32'h1, 1'b1, 1'b0, 1'b0);
+    ctrl_expect(32'h3, 1'b1, 1'b0, 1'b0);
+    ctrl_expect(32'h2, 1'b0, 1'b0, 1'b0);
+    ctrl_expect(32'h4, 1'b0, 1'b0, 1'b1);
+    ctrl_expect(32'h5, 1'b1, 1'b0, 1'b0);
+    ctrl_expect(32'h6, 1'b0, 1'b0, 1'b1);
+    ctrl_expect(32'h7, 1'b1, 1'b0, 1'b0);
+    ctrl_expect(32'h0, 1'b0, 1'b0, 1'b0);
+    owner = 2'd0;
+    ctrl_expect(32'h1, 1'b1, 1'b0, 1'b0);
+    read_expect(10'h003, 32'h0);
+
+    // START during a search is rejected here, START with ABORT is an abort
     busy = 1'b1;
-    access(1'b1, 10'h001, 32'h1);
-    @(posedge clk);
-    #1;
-    if (search_start !== 1'b0 || search_abort !== 1'b0) fail("start while busy was taken");
+    owner = 2'd2;
+    ctrl_expect(32'h1, 1'b0, 1'b0, 1'b0);
+    read_expect(10'h003, 32'h20);
+    access(1'b1, 10'h003, 32'h20);
+    idle();
+    ctrl_expect(32'h3, 1'b0, 1'b1, 1'b0);
+    ctrl_expect(32'h2, 1'b0, 1'b1, 1'b0);
+    ctrl_expect(32'h4, 1'b0, 1'b0, 1'b1);
+    ctrl_expect(32'h7, 1'b0, 1'b1, 1'b0);
+    read_expect(10'h003, 32'h0);
+    ctrl_expect(32'h5, 1'b0, 1'b0, 1'b0);
+    read_expect(10'h003, 32'h20);
+    access(1'b1, 10'h003, 32'h20);
     idle();
     access(1'b1, 10'h005, 32'h3F);
     if (reg_error !== 1'b1) fail("configuration write while busy not refused");

@@ -61,6 +61,7 @@ module seq_harness #(
     .search_abort      (search_abort),
     .owner             (owner),
     .busy              (),
+    .start_rejected    (),
     .spectra_valid     (),
     .hyp_done          (),
     .search_done       (),
@@ -319,11 +320,29 @@ module seq_tb;
     #1;
   endtask
 
-  task automatic search(logic [1:0] owner_state, int abort_after);
+  // One start pulse, checked against the sequencer's verdict in its cycle
+  task automatic start_pulse(logic [1:0] owner_state, bit rejected);
     owner = owner_state;
     search_start = 1'b1;
+    #0.5;
+    if (dut.u_sequencer.start_rejected !== rejected) begin
+      fail($sformatf("start with owner %0d and busy %0d: rejected %b, expected %b", owner_state,
+                     dut.u_sequencer.busy, dut.u_sequencer.start_rejected, rejected));
+    end
     step(1);
     search_start = 1'b0;
+    #0.5;
+    if (dut.u_sequencer.start_rejected !== 1'b0) begin
+      fail("rejection without a start");
+    end
+  endtask
+
+  task automatic search(logic [1:0] owner_state, int abort_after);
+    start_pulse(owner_state, 1'b0);
+    if (abort_after == 0) begin
+      step(99);
+      start_pulse(owner_state, 1'b1);
+    end
     if (abort_after > 0) begin
       step(abort_after - 1);
       search_abort = 1'b1;
@@ -354,14 +373,16 @@ module seq_tb;
     rst_n = 1'b1;
     step(3);
 
-    // A start without a burst has no effect
-    owner = 2'd0;
-    search_start = 1'b1;
-    step(1);
-    search_start = 1'b0;
+    // A start without a burst, or during a capture, has no effect
+    start_pulse(2'd0, 1'b1);
     step(2);
     if (dut.u_sequencer.busy) begin
       fail("start accepted without a burst");
+    end
+    start_pulse(2'd1, 1'b1);
+    step(2);
+    if (dut.u_sequencer.busy) begin
+      fail("start accepted during a capture");
     end
 
     case (test)
