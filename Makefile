@@ -79,21 +79,21 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; false; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(call settings,Floorplan Scan Placement))
+	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Scan Placement))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; false; }
 	@cat $(BUILD_DIR)/reports/place_summary.txt
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(FUNC_SDC),$(call settings,Floorplan "Clock tree" "Timing repair"))
+	$(call stamp,$< flow/cts.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan "Clock tree" "Timing repair"))
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; false; }
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/grt.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/grt.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/grt.tcl > $(LOGS)/6_grt.log 2>&1 || { tail -20 $(LOGS)/6_grt.log; false; }
@@ -109,7 +109,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 # Timing ECO on the routed database. It is not yet part of the chain: its
 # reroute of run 13 did not converge (runs/r13_routed.rst).
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/fix.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
 
 $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }
@@ -260,6 +260,7 @@ unit:
 	python3 tests/unit/comb_check.py --build build/unit/comb
 	python3 tests/unit/det_check.py --build build/unit/det
 	python3 tests/unit/top_smoke.py --out build/unit/top
+	python3 tests/unit/owner_check.py --build build/unit/owner
 
 # ============================================================================
 # Landing checks

@@ -129,3 +129,53 @@ belongs to a later stage of the flow.
 |       |                                          |          | against the 0.63 mm2 estimate.     |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 
+
+3 Second review
+===============
+
+A second review of the plan worked four more cases through it. Each was
+turned into a directed test or a netlist check and run on the design as it
+stood. Three failed and were fixed at their cause, and one was already
+handled by the design. The results are listed below.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| DR-14 | The inverse output is block-scaled, so a | high     | Already in the design. The         | Detector unit check with the   |
+|       | peak's exponent alone does not order     |          | detector shifts the peak power up  | case's figures: EXP 47 against |
+|       | hypotheses. Hypothesis 1 reaches         |          | to bit 31 and reports EXP = 2 E_t  | 46, codes 0x3e against 0x39,   |
+|       | amplitude 15,000 with a shift sum of 10  |          | + p, so a larger EXP always means  | and the power exact to 2^EXP.  |
+|       | and hypothesis 2 amplitude 5,000 with    |          | a larger power, and the peak code  | Bench run ``exponent_order``.  |
+|       | 11. On a common scale 1 is stronger, but |          | is formed from the same pair       |                                |
+|       | a comparison of exponents first picks 2  |          | (specification, sections 4.3 and   |                                |
+|       | unless the peak is normalized, and a     |          | 4.4).                              |                                |
+|       | squared magnitude counts each shift      |          |                                    |                                |
+|       | twice.                                   |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| DR-15 | ``hresetn`` falls just before a          | high     | A domain that keeps running        | ``make reset-domains``: no     |
+|       | ``clk_core`` edge while a register write |          | catches a foreign reset in a reset | flop cleared by another        |
+|       | is pending. It cleared the core-side     |          | flag and clears the shared state   | domain's reset (74 such flops  |
+|       | handshake flops asynchronously, so the   |          | on its own edges (section 8).      | in the previous netlist).      |
+|       | write enable changed inside the setup    |          | Pointers and toggles take three    | Bench runs ``bus_reset``,      |
+|       | window of running registers. Likewise    |          | stages, one more than the flag,    | ``smp_reset_capture``,         |
+|       | ``rst_smp_n`` cleared the core-side      |          | and each reset is held for at      | ``core_reset_capture`` and     |
+|       | burst state at once, so the capture      |          | least 100 ns.                      | ``core_reset_bus``; bridge     |
+|       | status could not be derived from it.     |          |                                    | unit bench at 77 phases.       |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| DR-16 | A transfer in the first ``hclk`` cycle   | high     | The bus-facing flops take          | Bench run ``bus_reset`` with   |
+|       | after ``hresetn`` rises is accepted by   |          | ``hresetn`` directly, timed as an  | the fabric's ``hready``: a     |
+|       | the fabric, but the bridge's flops are   |          | AHB input with recovery and        | write and a read in the first  |
+|       | still held by the reset synchronizer, so |          | removal. A transfer is recorded    | cycle after each pulse (both   |
+|       | the address phase is not recorded and    |          | from the first cycle and waits     | failed on the previous         |
+|       | the write is lost.                       |          | with ``hreadyout`` low until the   | design). Sign-off recovery and |
+|       |                                          |          | handshake leaves reset.            | removal on ``hresetn``.        |
+|       |                                          |          | ``hreadyout`` is 1 during the      |                                |
+|       |                                          |          | reset.                             |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| DR-17 | Burst 1 is captured and a burst start    | medium   | A captured burst that has not been | Bench run ``burst_owner``      |
+|       | arrives before software starts the       |          | searched is kept until a search or | (failed on the previous        |
+|       | search. Burst 2 overwrote burst 1        |          | ``CTRL.RELEASE``, and later bursts | design: the second burst       |
+|       | without a flag, a START during the       |          | are dropped with ``OVERRUN``. A    | replaced the first). Capture   |
+|       | capture was ignored without a response,  |          | START that starts nothing sets     | and sequencer unit benches for |
+|       | and a later START searched burst 2 as if |          | ``START_REJECTED``. The search     | the same-cycle cases.          |
+|       | it were burst 1.                         |          | wins over a burst start in the     |                                |
+|       |                                          |          | same cycle (section 7).            |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+

@@ -663,7 +663,10 @@ The owner becomes samples and ``CAPTURED`` is set when the write of the last
 sample is issued, two cycles before it lands in the macro. A search started
 at once reads the store later than that. An abort before the end of the A
 pass of block 3 returns the owner to empty when ``BUSY`` falls, because the
-A half of the store may then hold samples and bins mixed.
+A half of the store may then hold samples and bins mixed. The owner changes
+one cycle after ``BUSY`` falls. A START reaches the sequencer one cycle after
+the register write that carries it, so it always sees the owner already
+empty and is rejected.
 
 8 Resets
 ========
