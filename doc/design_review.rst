@@ -103,11 +103,11 @@ belongs to a later stage of the flow.
 | DR-10 | Macro inputs need 1.05 ns of hold at the | high     | The macro clock pins are clocked   | Clock tree report of macro pin |
 |       | slow corner and 0.41 ns at the fast      |          | early, by about 0.7 ns at the slow | against register arrival at    |
 |       | corner, and a nearby launching flop      |          | corner, on their own branch. This  | every corner (``make           |
-|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 13: 0.62   |
-|       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.81 ns at the slow corner, |
-|       | 770 delay cells.                         |          | about 1.6 ns.                      | u_acc_im 1.07 ns, open), and   |
+|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 17: 0.60   |
+|       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.89 ns at the slow corner, |
+|       | 770 delay cells.                         |          | about 1.6 ns.                      | u_bs0 1.13 ns, open), and      |
 |       |                                          |          |                                    | sign-off hold at the slow and  |
-|       |                                          |          |                                    | fast corners (run 13: met).    |
+|       |                                          |          |                                    | fast corners (run 17: met).    |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-11 | A 220 um butterfly channel holds 140,600 | medium   | The channel is sized from the      | Run 08 (width trial) and the   |
 |       | um2 of rows. The butterfly and issue     |          | engine's trial synthesis at        | placement run of the CI flow   |
@@ -118,8 +118,8 @@ belongs to a later stage of the flow.
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-12 | With one chain group per domain the      | low      | The balance target applies to the  | Shift simulation through every |
 |       | ``hclk`` chain has about 90 flops and    |          | six ``clk_core`` chains. The other | chain (``make scan-sim``; run  |
-|       | the core chains 580 or more, so eight    |          | two are shorter.                   | 13: six core chains of 680 or  |
-|       | chains cannot be balanced within 10%.    |          |                                    | 681 flops, 459 and 91), and    |
+|       | the core chains 580 or more, so eight    |          | two are shorter.                   | 17: six core chains of 682 or  |
+|       | chains cannot be balanced within 10%.    |          |                                    | 683 flops, 467 and 107), and   |
 |       |                                          |          |                                    | the floorplan and scan check.  |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-13 | About 1,590 tied macro inputs and about  | low      | The core is derived from the scan  | Synthesis and placement        |

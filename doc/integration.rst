@@ -194,7 +194,7 @@ block size and pin coordinates, the clock insertion delay, the TopMetal2
 pitch assumed and the static IR drop measured, and the sign-off status of
 each revision.
 
-The clock insertion delay of run 13, the first routed design, is listed
+The clock insertion delay of run 17, the current routed design, is listed
 below as the mean arrival at the registers from the clock pin, with the
 spread from the earliest to the latest register (``make clock-report``,
 extracted with the flow's nominal rules). Revision A is not yet signed off.
@@ -202,8 +202,8 @@ extracted with the flow's nominal rules). Revision A is not yet signed off.
 ============  ====================  ====================  ====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============  ====================  ====================  ====================
-``clk_core``  1.929 (1.622-2.131)   1.267 (1.071-1.418)   0.886 (0.749-1.002)
-``clk_smp``   1.145 (1.011-1.176)   0.741 (0.656-0.769)   0.506 (0.447-0.530)
-``hclk``      0.984 (0.971-0.993)   0.636 (0.622-0.644)   0.433 (0.428-0.438)
+``clk_core``  2.000 (1.763-2.216)   1.318 (1.169-1.439)   0.928 (0.809-1.015)
+``clk_smp``   1.142 (1.115-1.159)   0.740 (0.716-0.754)   0.505 (0.494-0.516)
+``hclk``      1.030 (1.003-1.043)   0.665 (0.644-0.676)   0.455 (0.443-0.462)
 ============  ====================  ====================  ====================
 

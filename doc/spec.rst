@@ -619,9 +619,10 @@ from the tree net that brings its arrival nearest 0.7 ns ahead of the mean
 register arrival at the slow corner. The offset comes from the macro input
 hold derived in section 12. It is measured at every corner by ``make
 clock-report``, which holds it between 0.5 and 0.9 ns at the slow corner and
-above 0.27 ns at the fast corner. In run 13 the leads were 0.62 to 0.81 ns at
-the slow corner and 0.29 to 0.47 ns at the fast corner, except for
-``u_acc_im`` at 1.07 ns (slow), which is still open.
+above 0.27 ns at the fast corner. In run 17 the leads were 0.60 to 0.89 ns at
+the slow corner and 0.275 to 0.49 ns at the fast corner, except for
+``u_bs0`` at 1.13 ns (slow), which is still open. Eight tree nets are tried
+for each macro buffer.
 
 7 Burst store ownership
 =======================
@@ -774,15 +775,16 @@ asynchronous reset and its scan enable on ``scan_en``. The scan ports are
 declared in the RTL with ``scan_out`` tied low, and the chains are stitched
 after global placement. Each domain's flops are ordered along a serpentine
 over horizontal bands of 40 um and cut into equal parts, so that neighbours
-in a chain are neighbours on the die. The chain lengths are listed below.
+in a chain are neighbours on the die. The chain lengths of run 17 are listed
+below.
 
 ======  ============  ======  ================================
 Chain   Domain        Flops   Shift cycles at 25 MHz
 ======  ============  ======  ================================
-0 to 5  ``clk_core``  680     681 (27.2 us)
-        or 681
-6       ``clk_smp``   459     459
-7       ``hclk``      91      91
+0 to 5  ``clk_core``  682     683 (27.3 us)
+        or 683
+6       ``clk_smp``   467     467
+7       ``hclk``      107     107
 ======  ============  ======  ================================
 
 Each chain output leaves through a port buffer. A shift simulation through
@@ -810,20 +812,20 @@ Utilization counts cells plus macros over the core. The floorplan derives
 the core from the area of the synthesized netlist, which already holds the
 scan flops and tie cells, at the starting utilization of 56% and 1.5:1, wider
 than tall, rounded up to whole rows and sites. The figures of run 10 at
-``FFT_WIDTH`` 14, and those of run 13, the first routed design, are listed
+``FFT_WIDTH`` 14, and those of run 17, the current routed design, are listed
 below.
 
 ==============================  ======================  ======================
-Figure                          Run 10                  Run 13
+Figure                          Run 10                  Run 17
 ==============================  ======================  ======================
-Cell area after synthesis       670,758 um2             670,758 um2
-Core area                       (1.094 + 0.671) / 0.56  3.160 mm2
+Cell area after synthesis       670,758 um2             678,627 um2
+Core area                       (1.094 + 0.671) / 0.56  3.177 mm2
                                 = 3.15 mm2
-Core                            2,177.3 x 1,451.5 um    2,177.3 x 1,451.5 um
-Die                             2,200.3 x 1,474.2 um    2,200.3 x 1,474.2 um
-Cell area after placement       711,640 um2             716,029 um2
-Cell area routed                n/a                     782,377 um2
-Utilization                     0.571 (placed)          0.594 (routed)
+Core                            2,177.3 x 1,451.5 um    2,183.0 x 1,455.3 um
+Die                             2,200.3 x 1,474.2 um    2,206.1 x 1,478.0 um
+Cell area after placement       711,640 um2             723,452 um2
+Cell area routed                n/a                     800,724 um2
+Utilization                     0.571 (placed)          0.597 (routed)
 ==============================  ======================  ======================
 
 The routed cell area holds the clock trees, the clock gate clones, the hold

@@ -137,11 +137,10 @@ shift timing, which sign-off times in the ``shift`` mode.
 ==================================
 
 Every run passes on the synthesized netlist and on the routed netlist of
-run 13, from three random starts and from all ones (``signoff run
-signoff/xcor.toml``, ``gatesim``, 16 of 16 items). On the RTL with the reset
-flags (``make verify``), all runs together reach 98.9% of the RTL's lines
-and 96.8% of its branches, against a bar of 90% (``coverage``, 3 of 3
-items). Coverage and mutants run in ``make ci`` from
+run 17, from three random starts and from all ones (``signoff run
+signoff/xcor.toml``, ``gatesim``, 18 of 18 items). All runs together reach
+98.9% of the RTL's lines and 96.8% of its branches, against a bar of 90%
+(``coverage``, 3 of 3 items). Coverage and mutants run in ``make ci`` from
 the RTL freeze on.
 
 The register comparison of the routed netlist of run 13 with the RTL
@@ -152,7 +151,8 @@ of the rounding offsets, the low bits of the compressors' carry rows), which
 synthesis ties or merges. They are listed under ``[[retimed]]`` in
 ``signoff/xcor.toml``, so that what they feed rests on the check's random
 runs. The check then passed on the placed netlist of the previous RTL, with
-50 of 16,694 compare points resting on 20,000 random cycles.
+50 of 16,694 compare points resting on 20,000 random cycles, and on the
+routed netlist of run 17 (7 of 7 items).
 
 The sign-off command's mutant check passes its bars on the RTL with the
 reset flags: 28 of 30 mutants are caught over all modules (bar 26) and 16 of

@@ -16,7 +16,7 @@ set tech_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib_slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib_fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set rc_script     $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_script     [file join [file dirname [info script]] rc.tcl]
 set rcx_rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set macro_masters {
@@ -192,12 +192,13 @@ set route_layers         Metal2-Metal5
 
 # Crowding Metal2 slows detailed routing most, so it keeps the most room.
 # The channel mouths between the macro pairs are the narrowest passages,
-# and larger cuts overflowed there.
+# and larger cuts overflowed there. Metal4 and Metal5 keep 5%, because the
+# incremental route of setup repair stopped on GRT-0232 at 10% (run 16).
 set route_adjustments {
   Metal2 0.40
   Metal3 0.30
-  Metal4 0.10
-  Metal5 0.10
+  Metal4 0.05
+  Metal5 0.05
 }
 set antenna_iterations   5
 set antenna_margin       10

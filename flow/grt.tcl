@@ -58,6 +58,17 @@ global_route -end_incremental -congestion_report_file $report_dir/grt_congestion
 
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
+
+# The diodes and the nets rerouted by repair load the long nets between the
+# tower channels further. Run 14 left two of them over 3.7 ns of slew here,
+# so the electrical repair runs once more on the final global route.
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
+
 check_antennas -report_file $report_dir/grt_antennas.rpt
 
 filler_placement $fill_cells

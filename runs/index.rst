@@ -39,6 +39,10 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 11     scan, clock tree       glob. rt.  -0.020    -0.020    -0.100    not conv.   n/a    n/a        n/a
 12     wider channels         glob. rt.  -3.602    -442.7    n/a       0           n/a    716,029    0.573
 13     gate clones            routed     -1.984    -176.5    met       0           0 (r)  782,377    0.594
+14     run 13 rebuilt         glob. rt.  -0.357    -7.938    0.062     0           n/a    n/a        n/a
+15     channel fences         glob. rt.  -1.023    -69.39    n/a       19          n/a    755,201    0.582
+16     Metal5 estimate        routed     -1.294    -27.18    met       0           0 (r)  n/a        n/a
+17     repair after diodes    routed     -0.681    -26.73    met       0           0 (r)  800,724    0.597
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
@@ -49,7 +53,12 @@ is at placement, and that of run 13 routed, with the tree, hold buffers and
 diodes. Run 13's slack is the sign-off command's, with its own extraction,
 and its DRC count is the router's (r); the KLayout deck's result is in
 ``r13_routed.rst``. Run 07 is the integrated RTL with the settings of
-run 06. Run 13 is the current design.
+run 06. Run 14 is run 13's RTL and flow rebuilt to global route on a new
+machine. From run 15 the RTL has the reset flags, the first-cycle bus
+transfer and the protected burst of the second review. Run 15 shows its
+best fence variant (setup after the tree, overflow at global route), with
+placed cell area. Runs 16 and 17 show the sign-off command's slack, run 16
+from a sign-off run without DRC and LVS. Run 17 is the current design.
 
 2 Records
 =========
@@ -75,6 +84,11 @@ The runs that decided something have a record of their own:
 - ``r13_routed.rst``: the first routed design, its timing misses, the timing
   ECO that did not converge, and the sign-off run. Its layout is shown in
   ``r13_final.png``.
+- ``r14_channel_detours.rst``: nets between tower channels routed round the
+  macros, the channel fences that did not serve, Metal4 and Metal5 in the
+  estimate, the electrical repair after the diodes, and the routed runs 16
+  and 17. Run 17's layout is shown in ``r17_final.png`` and its sign-off run
+  in ``r17_signoff.txt``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 
