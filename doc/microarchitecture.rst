@@ -192,6 +192,9 @@ Signal                    Dir   Meaning
                                 the A pass of block 3
 ``hyp_done``              out   pulse after each recorded hypothesis
 ``search_done``           out   pulse at the end of the search
+``start_rejected``        out   pulse, a ``search_start`` that started
+                                nothing (busy, or owner empty or
+                                capturing); sets ``START_REJECTED``
 ``search_aborted``        out   level, last search ended by abort
 ``hyp_index[5:0]``        out   current hypothesis
 ``last_*``, ``best_*``    out   index[5:0], peak_mant[31:0],
