@@ -132,6 +132,13 @@ The antenna repair at global route belongs after the last electrical
 repair, and the electrical repair needs a margin for the 1.12 capacitance
 factor of the slow corner.
 
+The rotator's word comes from the capture flops of all four burst store
+macros, in both channels of the west tower, and enters the multiplier's
+Booth rows in the same cycle as the two selects. Registering the selected
+sample breaks that path but adds a cycle to the rotator's latency, which
+the model and the issue trace must then take as well. That is an RTL change
+and needs a new run.
+
 The word select can be registered in the rotator, since it changes only
 between passes and every read of a pass comes several cycles after it. That
 is an RTL change and needs a new run.

@@ -18,9 +18,10 @@ and the logic between them. Fill cells and the supply grid are hidden.
 ## Targets and results
 
 The design is not signed off. Run 17 is routed to GDS, and the sign-off
-command was run on it in both modes (`runs/r17_signoff.txt`). It misses
-setup at the slow corner, a few slew and capacitance limits and three
-antenna ratios. Every miss stands in `signoff/pending` with its figure.
+command was run on it in both modes (`runs/r17_signoff.txt`). Of its 34
+checks, 26 pass, 5 are not applicable, and `slack`, `electrical` and
+`antenna` fail: setup at the slow corner, a few slew and capacitance limits
+and three antenna ratios. Every miss stands in `signoff/pending` with its figure.
 Figures are from run 17, built with the flow of this commit, at the slow
 corner (1.08 V, 125 C) with 5% OCV unless stated.
 
@@ -35,10 +36,10 @@ corner (1.08 V, 125 C) with 5% OCV unless stated.
 | Starting utilization | 56%, 1.5:1, wider than tall | 55.8% at synthesis, 2,183.0 x 1,455.3 um core; 59.7% routed | run 17 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations | sign-off `routing` |
 | Macro clock lead | about 0.7 ns at the slow corner | 0.60 to 0.89 ns, `u_bs0` 1.13 ns (open) | `make clock-report` |
-| Static IR drop | 3% per rail, fed at TopMetal2 crossings | IR_FIGURE | sign-off `power`, `ir` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.06% (0.77 mV) at 35.0 mW of the workload run | sign-off `power`, `ir` |
 | Slew, capacitance, fanout | Liberty limits | 5 pins over slew, 40 over capacitance at the slow corner (open) | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 682 or 683, 467 and 107 flops, shift simulation passes | `make scan-sim` |
-| DRC, LVS, antennas | clean | DRC_FIGURE; 3 nets over the antenna ratio (open) | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | DRC (862 rules of the kit) and LVS clean; 3 nets over the antenna ratio (open) | sign-off `drc`, `lvs`, `antenna` |
 | Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | `make reset-domains` |
 | Early exit (revision B) | ECO of at most 200 cells | not started | open |
 
