@@ -94,10 +94,10 @@ Path                                   Value  Notes
 =====================================  =====  ==================================
 ``pass_start`` to first issue          1      later when a hold term is set
 Issue to ``src_req``                   1      from a flop, ``src_index`` = n
-``src_req`` to ``src_valid``           6      every source
+``src_req`` to ``src_valid``           7      every source
 Issue to write, stages 2 to 9          7      read-to-write latency 8
-Issue to write, stage 1                11     waits for the source
-Last stage 1 issue to first stage 2    11
+Issue to write, stage 1                12     waits for the source
+Last stage 1 issue to first stage 2    12
 issue
 Last issue to first issue of the next  7      stages 2 to 9
 stage
@@ -105,7 +105,7 @@ Issue to ``snk_valid``                 7      stage 9 of kinds B and inverse
 Issue to ``bs_abin_wr``                7, 8   kind A, bins bitrev9(2m), then
                                               bitrev9(2m) + 256
 Last stage 9 issue to ``pass_done``    9
-First ``seq_stop`` cycle to            11     pass still issuing
+First ``seq_stop`` cycle to            12     pass still issuing
 ``pass_done``
 ``det_rd_en`` to ``det_rd_data0/1``    2
 Burst store request to ``bs_rdata``    3
@@ -148,7 +148,7 @@ hypothesis are its ``hyp_done`` cycle minus its ``hyp_load`` cycle, and
 stored only for A passes that end without a stop.
 
 The units rely on the following timing rules, and assertions check the
-first two:
+first three:
 
 - ``src_req`` of kinds A and B comes at most every other cycle and never in
   the cycle after a B ``pass_start``. The NCO shares one phase adder and one
@@ -156,6 +156,9 @@ first two:
   ``pass_start`` takes two cycles.
 - The inverse ``src_req`` never comes while ``comb_busy`` is high, and no
   accumulator port reads and writes in one cycle.
+- ``pass_kind`` and ``pass_block`` do not change from a rotator read
+  request until its word has been selected three cycles later. The rotator
+  selects the word with its own copies of both, taken one cycle late.
 - ``det_search_start`` comes at least one cycle after the last inverse
   ``snk_valid``. The sequencer gives three.
 - The detector reads the FFT memory only while no pass runs.
@@ -234,7 +237,7 @@ The engine's source, sink and detector read ports are listed below.
 Signal                              Dir   Meaning
 ==================================  ====  =====================================
 ``src_req``, ``src_index[7:0]``     out   pair n and n+256 of the block
-``src_valid``                       in    six cycles after ``src_req``
+``src_valid``                       in    seven cycles after ``src_req``
 ``src_x0[31:0]``, ``src_x1[31:0]``  in    samples n and n+256 (kind A, B) or
                                           bins n and n+256 (inverse)
 ``snk_valid``                       out   one stage-9 butterfly of kind B or
@@ -247,6 +250,29 @@ Signal                              Dir   Meaning
 ``det_rd_en``, ``det_rd_row0/1``    in    detector reads of bank 0 and 1
 ``det_rd_data0/1[31:0]``            out   two cycles after ``det_rd_en``
 ==================================  ====  =====================================
+
+Both sources drive zero outside their own pass kinds and are ORed at the
+top, so they must have the same latency. The registers that each source loads
+at the end of a cycle, counted from the ``src_req`` cycle, are listed below.
+
+=====  ========================================  =================================
+Cycle  Rotator, kinds A and B                    Combiner, inverse
+=====  ========================================  =================================
+0      burst store read of row n, NCO phase      request index
+       of n (``phase``)
+1      read of row n+256, phasor stage 1         index delay
+2      ``bs_rdata`` of row n, phasor stage 2     index delay
+3      ``sample_i``, ``sample_q`` of row n,      accumulator read enables and
+       ``cos_p3``, ``sin_p3``                    addresses
+4      ``partial_i``, ``partial_q`` of row n     macro access, bins n and n+256
+5      ``low_result``                            read data at the macro pins
+6      ``src_x0``, ``src_x1``                    ``src_x0``, ``src_x1`` normalized
+=====  ========================================  =================================
+
+``src_valid`` is high in cycle 7. The rotator's word select, driven by the
+local registers ``select_block`` and ``rotate_off``, sits between the burst
+store capture flops and ``sample_i`` and ``sample_q``, and the Booth rows of
+the multiplier start from these two registers.
 
 The engine writes the A bins itself through ``bs_abin_wr``,
 ``bs_abin_block[1:0]``, ``bs_abin_addr[8:0]`` and ``bs_abin_data[31:0]``,

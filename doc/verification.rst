@@ -67,8 +67,8 @@ Run                      Scenarios
                          (DR-17)
 =======================  =====================================================
 
-The workload run measures 13,904 cycles per hypothesis and 11,515 reference
-cycles at the ports. ``CYCLES_HYP`` and ``CYCLES_REF`` read 13,903 and 11,505,
+The workload run measures 13,908 cycles per hypothesis and 11,517 reference
+cycles at the ports. ``CYCLES_HYP`` and ``CYCLES_REF`` read 13,908 and 11,509,
 equal to the model.
 
 3 Other checks

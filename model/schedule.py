@@ -14,11 +14,11 @@ KIND_INVERSE = 2
 # ----------------------------------------------------------------------------
 
 FIRST_ISSUE = 1      # pass_start to the first issue
-FUSED_GAP   = 11     # last stage 1 issue to the first stage 2 issue
+FUSED_GAP   = 12     # last stage 1 issue to the first stage 2 issue
 STAGE_GAP   = 7      # last issue of stages 2 to 8 to the next first issue
 SINK_DELAY  = 7      # stage 9 issue to snk_valid
 PASS_TAIL   = 9      # last stage 9 issue to pass_done
-STOP_TAIL   = 11     # first cycle of seq_stop to pass_done
+STOP_TAIL   = 12     # first cycle of seq_stop to pass_done
 
 # ----------------------------------------------------------------------------
 # Sequencer timing

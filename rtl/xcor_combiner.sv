@@ -61,7 +61,7 @@ module xcor_combiner (
   logic        magnitude_valid;
   logic        first_pending;
   logic        exponent_valid;
-  logic [2:1]  load_pipe;
+  logic [3:1]  load_pipe;
   logic        read_valid;
   logic        dout_valid;
   logic        data_valid;
@@ -104,8 +104,8 @@ module xcor_combiner (
       end
       comb_busy <= take | bin_valid | (|delay_valid) | m1_valid | m2_valid
                  | shift_valid | write_valid | magnitude_valid;
-      load_pipe  <= {load_pipe[1], load};
-      read_valid <= load_pipe[2];
+      load_pipe  <= {load_pipe[2:1], load};
+      read_valid <= load_pipe[3];
       dout_valid <= read_valid;
       data_valid <= dout_valid;
       src_valid  <= data_valid;
@@ -349,7 +349,7 @@ module xcor_combiner (
   logic [31:0]        im_a_data;
   logic [31:0]        re_b_data;
   logic [31:0]        im_b_data;
-  logic [7:0]         load_index [1:2];
+  logic [7:0]         load_index [1:3];
   logic               acc_keep;
   logic signed [31:0] acc_re_shifted;
   logic signed [31:0] acc_im_shifted;
@@ -359,10 +359,12 @@ module xcor_combiner (
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
 
-  // Inverse reads wait two cycles, so that the data meets the six-cycle latency
+  // Inverse reads wait three cycles, so that the data meet the seven-cycle
+  // source latency
   always_ff @(posedge gclk) begin
     load_index[1] <= src_index;
     load_index[2] <= load_index[1];
+    load_index[3] <= load_index[2];
   end
 
   // Port A reads a sum three cycles after its bin request, or bin n of the
@@ -374,16 +376,16 @@ module xcor_combiner (
       acc_b_wen <= 1'b0;
       acc_b_ren <= 1'b0;
     end else begin
-      acc_a_men <= (delay_valid[2] & ~block_zero) | load_pipe[2];
-      acc_b_men <= shift_valid | load_pipe[2];
+      acc_a_men <= (delay_valid[2] & ~block_zero) | load_pipe[3];
+      acc_b_men <= shift_valid | load_pipe[3];
       acc_b_wen <= shift_valid;
-      acc_b_ren <= load_pipe[2];
+      acc_b_ren <= load_pipe[3];
     end
   end
 
   always_ff @(posedge gclk) begin
-    acc_a_addr <= load_pipe[2] ? {1'b0, load_index[2]} : delay_index[2];
-    acc_b_addr <= load_pipe[2] ? {1'b1, load_index[2]} : shift_index;
+    acc_a_addr <= load_pipe[3] ? {1'b0, load_index[3]} : delay_index[2];
+    acc_b_addr <= load_pipe[3] ? {1'b1, load_index[3]} : shift_index;
     acc_b_re   <= sum_re[31:0];
     acc_b_im   <= sum_im[31:0];
   end

@@ -173,7 +173,7 @@ module xcor_fft #(
   // ==========================================================================
 
   // Stage 2 to 9 butterflies reach the pre-add at issue + 3 with memory data.
-  // Fused stage 1 butterflies wait for the source and arrive at issue + 7.
+  // Fused stage 1 butterflies wait for the source and arrive at issue + 8.
   logic       valid_2;
   logic       fused_2;
   logic       last_2;
@@ -201,26 +201,27 @@ module xcor_fft #(
     row1_2    <= rd_row1;
   end
 
-  logic [3:0] fused_valid;
-  logic [3:0] fused_first;
-  logic [3:0] fused_swap;
-  logic [7:0] fused_index [4];
+  logic [4:0] fused_valid;
+  logic [4:0] fused_first;
+  logic [4:0] fused_swap;
+  logic [7:0] fused_index [5];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      fused_valid <= 4'd0;
+      fused_valid <= 5'd0;
     end else begin
-      fused_valid <= {fused_valid[2:0], valid_2 & fused_2};
+      fused_valid <= {fused_valid[3:0], valid_2 & fused_2};
     end
   end
 
   always_ff @(posedge gclk) begin
-    fused_first    <= {fused_first[2:0], first_2};
-    fused_swap     <= {fused_swap[2:0], swap_2};
+    fused_first    <= {fused_first[3:0], first_2};
+    fused_swap     <= {fused_swap[3:0], swap_2};
     fused_index[0] <= twiddle_2;
     fused_index[1] <= fused_index[0];
     fused_index[2] <= fused_index[1];
     fused_index[3] <= fused_index[2];
+    fused_index[4] <= fused_index[3];
   end
 
   // ==========================================================================
@@ -234,10 +235,10 @@ module xcor_fft #(
   logic       enter_first;
   logic [7:0] source_index;
 
-  assign enter_source = fused_valid[3];
+  assign enter_source = fused_valid[4];
   assign enter_valid  = enter_source | (valid_2 & ~fused_2);
-  assign enter_first  = enter_source ? fused_first[3] : first_2;
-  assign source_index = fused_index[3];
+  assign enter_first  = enter_source ? fused_first[4] : first_2;
+  assign source_index = fused_index[4];
 
   logic       add_valid;
   logic       add_source;
@@ -267,10 +268,10 @@ module xcor_fft #(
   always_ff @(posedge gclk) begin
     add_source  <= enter_source;
     add_last    <= ~enter_source & last_2;
-    add_swap    <= enter_source ? fused_swap[3] : swap_2;
+    add_swap    <= enter_source ? fused_swap[4] : swap_2;
     add_twiddle <= enter_source ? source_index : twiddle_2;
-    add_row0    <= enter_source ? {fused_swap[3], source_index[7:1]} : row0_2;
-    add_row1    <= enter_source ? {~fused_swap[3], source_index[7:1]} : row1_2;
+    add_row0    <= enter_source ? {fused_swap[4], source_index[7:1]} : row0_2;
+    add_row1    <= enter_source ? {~fused_swap[4], source_index[7:1]} : row1_2;
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin

@@ -35,12 +35,12 @@ module xcor_fft_issue (
   localparam logic [1:0] KIND_INVERSE = 2'd2;
 
   // Hold cycles after the last butterfly of a stage. Stage 1 writes at
-  // issue + 11 and the other stages at issue + 7. The pass ends at issue + 9,
-  // one cycle after the second A bin, and a stop drains for 11 cycles.
-  localparam logic [3:0] WAIT_FUSED = 4'd10;
+  // issue + 12 and the other stages at issue + 7. The pass ends at issue + 9,
+  // one cycle after the second A bin, and a stop drains for 12 cycles.
+  localparam logic [3:0] WAIT_FUSED = 4'd11;
   localparam logic [3:0] WAIT_STAGE = 4'd6;
   localparam logic [3:0] WAIT_PASS  = 4'd8;
-  localparam logic [3:0] WAIT_STOP  = 4'd10;
+  localparam logic [3:0] WAIT_STOP  = 4'd11;
 
   // ==========================================================================
   // Issue-side state

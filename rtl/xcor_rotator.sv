@@ -35,8 +35,9 @@ module xcor_rotator (
 
   logic               gclk;
   logic               take;
-  logic [5:1]         req_pipe;
+  logic [6:1]         req_pipe;
   logic               rotate_off;
+  logic [1:0]         select_block;
   logic [7:0]         index_d1;
   logic [31:0]        phase_low;
   logic [31:0]        phase_high;
@@ -53,9 +54,21 @@ module xcor_rotator (
       src_valid  <= 1'b0;
       rotate_off <= 1'b0;
     end else begin
-      req_pipe   <= {req_pipe[4:1], take};
-      src_valid  <= req_pipe[5];
+      req_pipe   <= {req_pipe[5:1], take};
+      src_valid  <= req_pipe[6];
       rotate_off <= pass_kind == 2'd0;
+    end
+  end
+
+  // The word select uses rotate_off and this local copy of pass_block, both
+  // one cycle behind the sequencer. They are right only because pass_block
+  // and pass_kind hold for the whole pass, which the assertion at the end
+  // checks for every read in flight.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_block <= 2'd0;
+    end else begin
+      select_block <= pass_block;
     end
   end
 
@@ -93,10 +106,10 @@ module xcor_rotator (
   );
 
   // ==========================================================================
-  // Phasor, three stages
+  // Phasor, four stages
   // ==========================================================================
 
-  logic [31:0]        phase;
+  logic [31:14]       phase;
   logic [2:0]         octant;
   logic [14:0]        position;
   logic signed [9:0]  offset;
@@ -130,8 +143,11 @@ module xcor_rotator (
   logic signed [15:0] sin_p3;
 
   // The NCO shows the lower phase in the request cycle and the upper one
-  // in the next
-  assign phase = phase_low;
+  // in the next. Only the top 18 bits are used, and they are registered so
+  // that the phasor meets the registered sample.
+  always_ff @(posedge gclk) begin
+    phase <= phase_low[31:14];
+  end
 
   // Octant fold on the top 18 bits
   assign octant   = phase[31:29];
@@ -377,10 +393,15 @@ module xcor_rotator (
   logic [31:0]        rotated;
   logic [31:0]        low_result;
 
-  assign word     = bs_rdata[pass_block];
-  assign sample   = rotate_off ? word[63:32] : word[31:0];
-  assign sample_i = sample[27:16];
-  assign sample_q = sample[11:0];
+  // Word select between the burst store capture flops and a local sample
+  // register, so that the Booth rows start from flops
+  assign word   = bs_rdata[select_block];
+  assign sample = rotate_off ? word[63:32] : word[31:0];
+
+  always_ff @(posedge gclk) begin
+    sample_i <= sample[27:16];
+    sample_q <= sample[11:0];
+  end
 
   // I = i*cos + q*sin and Q = q*cos - i*sin as carry-save sums, rounded half
   // up at 2^14; the minus is taken on the Booth digits of i
@@ -398,7 +419,7 @@ module xcor_rotator (
   assign rotated = {i_sum[29:14], q_sum[29:14]};
 
   always_ff @(posedge gclk) begin
-    if (req_pipe[4]) begin
+    if (req_pipe[5]) begin
       low_result <= rotated;
     end
   end
@@ -408,7 +429,7 @@ module xcor_rotator (
     if (!rst_n) begin
       src_x0 <= 32'd0;
       src_x1 <= 32'd0;
-    end else if (req_pipe[5]) begin
+    end else if (req_pipe[6]) begin
       src_x0 <= low_result;
       src_x1 <= rotated;
     end else begin
@@ -425,6 +446,10 @@ module xcor_rotator (
     if (rst_n) begin
       assert (!(take && req_pipe[1]))
         else $error("source requests closer than every other cycle");
+      if (|req_pipe[3:1]) begin
+        assert (select_block == pass_block && rotate_off == (pass_kind == 2'd0))
+          else $error("pass_block or pass_kind changed while a burst store read is in flight");
+      end
     end
   end
 

@@ -102,7 +102,7 @@ module comb_tb;
       last_sink <= cycle;
     end
     if (src_req && pass_kind == 2'd2) begin
-      due.push_back(cycle + 6);
+      due.push_back(cycle + 7);
       due_index.push_back(src_index);
     end
     if (due.size() > 0 && due[0] == cycle) begin
@@ -115,7 +115,7 @@ module comb_tb;
       void'(due.pop_front());
       void'(due_index.pop_front());
     end else if (src_valid || src_x0 != 0 || src_x1 != 0) begin
-      $display("ERROR source active without a request 6 cycles before, cycle %0d", cycle);
+      $display("ERROR source active without a request 7 cycles before, cycle %0d", cycle);
       errors++;
     end
     if (comb_rd && comb_block != pass_block) begin

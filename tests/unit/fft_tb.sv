@@ -90,21 +90,21 @@ module fft_tb;
   logic [31:0] stimulus [WORDS];
   int          base;
 
-  // Source stub, six cycles from request to data
-  logic [5:0]  req_line = 6'd0;
-  logic [7:0]  index_line [6];
+  // Source stub, seven cycles from request to data
+  logic [6:0]  req_line = 7'd0;
+  logic [7:0]  index_line [7];
 
   always_ff @(posedge clk) begin
-    req_line      <= {req_line[4:0], src_req};
+    req_line      <= {req_line[5:0], src_req};
     index_line[0] <= src_index;
-    for (int stage = 1; stage < 6; stage++) begin
+    for (int stage = 1; stage < 7; stage++) begin
       index_line[stage] <= index_line[stage - 1];
     end
   end
 
-  assign src_valid = req_line[5];
-  assign src_x0    = req_line[5] ? stimulus[base + HEADER + int'(index_line[5])] : 32'd0;
-  assign src_x1    = req_line[5] ? stimulus[base + HEADER + 256 + int'(index_line[5])] : 32'd0;
+  assign src_valid = req_line[6];
+  assign src_x0    = req_line[6] ? stimulus[base + HEADER + int'(index_line[6])] : 32'd0;
+  assign src_x1    = req_line[6] ? stimulus[base + HEADER + 256 + int'(index_line[6])] : 32'd0;
 
   // ==========================================================================
   // Observation

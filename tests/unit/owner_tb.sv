@@ -11,7 +11,7 @@ module owner_tb;
 
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_DELAYS   = 4096;
-  localparam int STOP_TAIL    = 11;
+  localparam int STOP_TAIL    = 12;
 
   // Sample side commands
   localparam logic [3:0] SMP_BURST  = 4'd1;

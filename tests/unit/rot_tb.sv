@@ -86,7 +86,7 @@ module rot_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (src_req) begin
-      due.push_back(cycle + 6);
+      due.push_back(cycle + 7);
       due_index.push_back(src_index);
       due_kind.push_back(pass_kind);
       due_block.push_back(pass_block);
@@ -117,7 +117,7 @@ module rot_tb;
       void'(due_kind.pop_front());
       void'(due_block.pop_front());
     end else if (src_valid) begin
-      $display("ERROR src_valid without a request 6 cycles before, cycle %0d", cycle);
+      $display("ERROR src_valid without a request 7 cycles before, cycle %0d", cycle);
       errors++;
     end else if (src_x0 != 0 || src_x1 != 0) begin
       $display("ERROR source data not zero while idle, cycle %0d", cycle);
@@ -140,7 +140,9 @@ module rot_tb;
     hyp_rate <= $urandom;
   endtask
 
-  // Requests every other cycle, with random extra gaps when asked
+  // Requests every other cycle, with random extra gaps when asked. A gap of
+  // four or more leaves a request alone in the pipeline, so that every
+  // term of the clock gate enable is needed.
   task automatic run_pass(input logic [1:0] kind, input logic [1:0] block, input int spacing);
     @(posedge clk);
     pass_start <= 1'b1;
@@ -157,7 +159,7 @@ module rot_tb;
       @(posedge clk);
       src_req   <= 1'b0;
       src_index <= $urandom;
-      repeat ((kind == 2'd2 ? 0 : 1) + (spacing < 0 ? $urandom_range(2) : spacing)) @(posedge clk);
+      repeat ((kind == 2'd2 ? 0 : 1) + (spacing < 0 ? $urandom_range(6) : spacing)) @(posedge clk);
     end
     repeat (10) @(posedge clk);
     pass_kind <= 2'd3;

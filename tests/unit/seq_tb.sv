@@ -101,14 +101,14 @@ module seq_harness #(
     .det_edge_lag      (peak_mant[17:9])
   );
 
-  // Source stub, zero samples after six cycles
-  logic [5:0] request_line;
+  // Source stub, zero samples after seven cycles
+  logic [6:0] request_line;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      request_line <= 6'd0;
+      request_line <= 7'd0;
     end else begin
-      request_line <= {request_line[4:0], src_req};
+      request_line <= {request_line[5:0], src_req};
     end
   end
 
@@ -124,7 +124,7 @@ module seq_harness #(
     .pass_exponent (pass_exponent),
     .src_req       (src_req),
     .src_index     (src_index),
-    .src_valid     (request_line[5]),
+    .src_valid     (request_line[6]),
     .src_x0        ({24'd0, src_index}),
     .src_x1        (32'd0),
     .snk_valid     (snk_valid),
