@@ -46,10 +46,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $core_aspect / $site_width) * $site_width}]
 set core_lx     [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_ly     [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_ux     [expr {$core_lx + $core_width}]

@@ -83,13 +83,19 @@ for inst in planned.getInsts():
     else:
         cell_area += area
 utilization = (cell_area + macro_area) / (core_width * core_height)
-target = setting_float("core_utilization")
-check("utilization", abs(utilization - target) <= 0.01,
-      f"{utilization:.3f} at floorplan, target {target:.2f}")
+check("utilization", utilization >= 0.55,
+      f"{utilization:.3f} at floorplan, outline set for 0.56 at RTL freeze")
+
+fixed_width = setting_float("core_width")
+fixed_height = setting_float("core_height")
+check("outline", abs(core_width - fixed_width) < 0.01 and abs(core_height - fixed_height) < 0.01,
+      f"core {core_width:.2f} x {core_height:.2f} um, fixed {fixed_width:.2f} x {fixed_height:.2f} um")
+
+die_area = (die[2] - die[0]) * (die[3] - die[1])
+check("die area", die_area <= 3261000.0, f"{die_area:,.0f} um2, at most 3,261,000 um2")
 
 aspect = core_width / core_height
-wanted = setting_float("core_aspect")
-check("aspect", abs(aspect - wanted) <= 0.01 and core_width > core_height,
+check("aspect", abs(aspect - 1.5) <= 0.01 and core_width > core_height,
       f"{core_width:.1f} x {core_height:.1f} um, ratio {aspect:.3f}")
 
 # ============================================================================

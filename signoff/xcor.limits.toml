@@ -77,3 +77,11 @@ max    = 16000
 figure = "grid_cycles"
 value  = "bench_reference_cycles + 32 * bench_hypothesis_cycles"
 max    = 590000
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze: 56% starting utilization, 1.5:1
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3261000
