@@ -22,7 +22,7 @@ set corner_libs {
 lassign [dict get $corner_libs $corner] cell_corner macro_corner
 
 read_db $odb
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
+read_liberty $platform_lib/sg13g2_stdcell_${cell_corner}.lib
 foreach master $macro_masters {
   read_liberty $kit_ref/sg13g2_sram/lib/${master}_${macro_corner}.lib
 }

@@ -14,9 +14,15 @@ set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS
 set kit_ref       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef      $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib_slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib_fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Cell timing from the flow platform's copy of the kit's Liberty, which the
+# sign-off command reads too. The kit's own files are a later
+# characterization, and timing from them read 0.23 ns worse on run 17's
+# worst path.
+set platform_lib  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib_slow $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script     [file join [file dirname [info script]] rc.tcl]
+set rc_corner_scale {slow 1.12 fast 0.88}
 set rcx_rules     $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 set macro_masters {
@@ -66,8 +72,10 @@ set scan_flop_map {
 # Floorplan
 # ============================================================================
 
-set core_utilization  0.56
-set core_aspect       1.5
+# Outline fixed at RTL freeze: 56% of the synthesized design at 1.5:1,
+# 385 rows by 4,548 sites
+set core_width        2183.04
+set core_height       1455.30
 set core_margin       11.34
 set site_width        0.48
 set row_height        3.78
@@ -130,6 +138,32 @@ set scan_chains {
 set scan_band         40.0
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters for the revision B change: the early exit register and its read
+# path in the register block, the stop and skip in the sequencer, the
+# threshold comparison at the detector, and the hold in the issue stage.
+# Every flop has a load-enable mux beside it.
+set spare_clusters {
+  regs       u_regs.*          10
+  sequencer  u_sequencer.*      4
+  detector   u_detector.*       4
+  issue      u_fft.u_issue.*    2
+}
+set spare_flop        sg13g2_sdfrbpq_1
+set spare_clock_port  clk_core
+set spare_enable_mux  sg13g2_mux2_1
+set spare_gates {
+  sg13g2_nand2_1  2
+  sg13g2_nor2_1   2
+  sg13g2_inv_1    2
+  sg13g2_xnor2_1  2
+  sg13g2_a21oi_1  1
+  sg13g2_o21ai_1  1
+}
+
+# ============================================================================
 # Power grid
 # ============================================================================
 
@@ -176,12 +210,31 @@ set macro_clock_window   0.15
 # after routing in run 13.
 set macro_clock_candidates 8
 
+# Delay buffers added at global route to a macro that leads too far
+set macro_clock_pad        sg13g2_buf_2
+set macro_clock_pad_rounds 4
+
 # ============================================================================
 # Timing repair
 # ============================================================================
 
 set setup_margin         0.05
 set hold_margin          0.08
+
+# Electrical margins in percent, over the slow corner's scaled estimate,
+# for the gap to routed wires and the antenna diodes added after repair
+set repair_slew_margin   10
+set repair_cap_margin    15
+
+# Flops whose OR is the FFT issue hold, reported for its setup slack
+set hold_network_flops {
+  u_fft.u_issue.waiting$*
+  u_fft.u_issue.pace$*
+  u_fft.u_issue.comb_gate$*
+  u_fft.u_issue.comb_busy_q$*
+  u_fft.u_issue.issuing$*
+  u_sequencer.stop$*
+}
 
 # ============================================================================
 # Routing
@@ -202,6 +255,8 @@ set route_adjustments {
 }
 set antenna_iterations   5
 set antenna_margin       10
+set antenna_rounds       3
+set reroute_attempts     4
 
 # Decap cells break Metal1 rules beside some cells, so fill only
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

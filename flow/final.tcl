@@ -12,7 +12,7 @@ foreach lib [concat $cell_lib_slow $macro_libs_slow] {
 foreach lib [concat $cell_lib_fast $macro_libs_fast] {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_fix.odb
 
 global_connect
 foreach net {VDD VSS} {
@@ -28,25 +28,14 @@ write_verilog -remove_cells $fill_cells $build_dir/8_final.v
 # Routed timing
 # ============================================================================
 
-# Nominal extraction rules, so these figures lie between sign-off's corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/8_final.spef
-read_spef $build_dir/8_final.spef
+set spef_base $build_dir/8_final
+source [file join [file dirname [info script]] extract.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-set handle [open $report_dir/final_summary.txt w]
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-    puts $handle [format "%-22s %10s" "$corner $delay slack ns" $slack]
-  }
-}
-puts $handle [format "%-22s %10.3f" "tns ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $handle
+source [file join [file dirname [info script]] summary.tcl]
+write_summary $report_dir/final_summary.txt
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded -digits 3 > $report_dir/final_setup.txt

@@ -21,6 +21,7 @@ read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_routing_layers -signal $route_layers -clock $route_layers
 set_dont_use $dont_use_cells
+source [file join [file dirname [info script]] summary.tcl]
 
 set block [ord::get_db_block]
 
@@ -28,70 +29,70 @@ set block [ord::get_db_block]
 # Extracted timing
 # ============================================================================
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/7_fix_before.spef
-read_spef $build_dir/7_fix_before.spef
+set spef_base $build_dir/7_fix_before
+source [file join [file dirname [info script]] extract.tcl]
+write_summary $report_dir/fix_before.txt
 
-proc slack_line {label} {
-  set line $label
+proc violation_count {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   foreach corner {slow fast} {
     foreach delay {max min} {
-      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
-      append line [format "  %s %s %7.3f" $corner $delay [get_property $path slack]]
+      set slack [worst_slack $corner $delay]
+      if {$slack ne "none" && $slack < 0.0} {
+        incr count
+      }
     }
   }
-  return $line
+  return $count
 }
-set before [slack_line "before"]
-puts "fix: $before"
 
 # A clean routed design passes through unchanged
-set worst 0.0
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-}
-if {$worst >= 0.0} {
-  set handle [open $report_dir/fix_summary.txt w]
-  puts $handle $before
+if {[violation_count] == 0} {
+  file copy -force $report_dir/fix_before.txt $report_dir/fix_summary.txt
+  set handle [open $report_dir/fix_summary.txt a]
   puts $handle "no violations, nothing repaired"
   close $handle
   write_db $build_dir/7_fix.odb
   exit
 }
 
-# Pins and places of every net, so that the nets this stage touches lose
-# their old wires
-proc net_shapes {block} {
-  set shapes [dict create]
+# ============================================================================
+# Repair with every placed cell locked
+# ============================================================================
+
+# Only new and resized cells may move in legalization. A moved neighbour
+# would lose its wires, and run 13 rerouted 1,446 nets that way.
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+# Pins of every signal net, so that a net whose pins change loses its wires
+proc net_pins {block} {
+  set pins [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    set pins {}
+    set names {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]/[[$iterm getInst] getOrient]"
     }
-    dict set shapes [$net getName] [lsort $pins]
+    dict set pins [$net getName] [lsort $names]
   }
-  return $shapes
+  return $pins
 }
-set shapes_before [net_shapes $block]
-
-# ============================================================================
-# Repair
-# ============================================================================
 
 remove_fillers
+set cells_before [cell_state $block]
+set pins_before  [net_pins $block]
+
 global_route -start_incremental
 
-# Weak gates on long routed nets first, then the paths. The rebuffering of
-# repair_timing can stop on a net whose global route it cannot rebuild
-# (RSZ-0074), and what it repaired until then is kept.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set repair_notes {}
 foreach {kind margin} [list setup $setup_margin hold $hold_margin] {
   if {[catch {repair_timing -$kind -${kind}_margin $margin -skip_last_gasp} message]} {
@@ -99,49 +100,58 @@ foreach {kind margin} [list setup $setup_margin hold $hold_margin] {
     puts "fix: $kind repair stopped: $message"
   }
 }
-detailed_placement
-check_placement -verbose
 
-set touched 0
-dict for {name pins} [net_shapes $block] {
-  if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-# The router cannot read back some of its own off-grid accesses to macro
-# pins (DRT-1010), so every net on a macro pin is routed again as well
+set added   0
+set resized 0
+set locked  {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "fix: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/fix_congestion.rpt
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "fix: $added cells added, $resized resized"
 
 # ============================================================================
 # Routing the changes
 # ============================================================================
 
-detailed_route \
-  -output_drc $report_dir/fix_drc.rpt \
-  -verbose 1
+set touched 0
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "fix: $touched nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/fix_congestion.rpt
 
-if {[check_antennas -report_file $report_dir/fix_antennas.rpt]} {
+source [file join [file dirname [info script]] reroute.tcl]
+set reread [reroute_changed $report_dir/fix_drc.rpt]
+
+set antenna_round 0
+while {[check_antennas -report_file $report_dir/fix_antennas.rpt] && $antenna_round < $antenna_rounds} {
   repair_antennas -ratio_margin $antenna_margin
-  detailed_route \
-    -output_drc $report_dir/fix_drc.rpt \
-    -verbose 1
+  reroute_changed $report_dir/fix_drc.rpt
+  incr antenna_round
 }
 
 filler_placement $fill_cells
@@ -152,9 +162,8 @@ check_placement -verbose
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/7_fix_after.spef
-read_spef $build_dir/7_fix_after.spef
+set spef_base $build_dir/7_fix_after
+source [file join [file dirname [info script]] extract.tcl]
 
 set violations 0
 if {[file exists $report_dir/fix_drc.rpt]} {
@@ -162,14 +171,16 @@ if {[file exists $report_dir/fix_drc.rpt]} {
   set violations [regexp -all -line {^violation type} [read $handle]]
   close $handle
 }
-set handle [open $report_dir/fix_summary.txt w]
-puts $handle $before
-puts $handle [slack_line "after "]
-puts $handle [format "%-22s %10d" "nets rerouted" $touched]
+set lines [list \
+  [format "%-26s %10d" "cells added" $added] \
+  [format "%-26s %10d" "cells resized" $resized] \
+  [format "%-26s %10d" "nets rerouted" $touched] \
+  [format "%-26s %10d" "nets unread, rerouted" [llength $reread]] \
+  [format "%-26s %10d" "antenna rounds" $antenna_round] \
+  [format "%-26s %10d" "router violations" $violations]]
 foreach note $repair_notes {
-  puts $handle $note
+  lappend lines $note
 }
-puts $handle [format "%-22s %10d" "router violations" $violations]
-close $handle
+write_summary $report_dir/fix_summary.txt $lines
 
 write_db $build_dir/7_fix.odb

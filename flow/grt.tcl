@@ -38,11 +38,78 @@ global_route -congestion_iterations 100 \
 # ============================================================================
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
+
+# ============================================================================
+# Macro clock leads
+# ============================================================================
+
+# The tree stage picks each macro's branch from placement estimates, which
+# left u_bs0 1.13 ns ahead after routing (run 17). A macro that leads by
+# more than the window gets delay buffers in front of its clock buffer.
+proc register_mean_arrival {} {
+  set period [get_property [get_clocks clk_core] period]
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $period} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set block [ord::get_db_block]
+set macro_pads 0
+for {set round 0} {$round < $macro_clock_pad_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  set register_mean [register_mean_arrival]
+  set padded 0
+  foreach buffer [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set branch [[$buffer findITerm X] getNet]
+    set sink ""
+    foreach iterm [$branch getITerms] {
+      if {[[$iterm getInst] getMaster] isBlock} {
+        set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set lead [expr {$register_mean - [get_property [get_pins $sink] arrival_max_rise]}]
+    puts [format "grt: round %d %-34s lead %.3f ns" $round $sink $lead]
+    if {$lead <= $macro_clock_lead + $macro_clock_window} {
+      continue
+    }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_pad] \
+      "[$buffer getName]_pad_$round"]
+    set pad_net [odb::dbNet_create $block "[$branch getName]_pad_$round"]
+    set feed [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $pad_net
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $pad_net
+    $pad setLocation {*}[$buffer getLocation]
+    $pad setPlacementStatus PLACED
+    incr padded
+  }
+  if {!$padded} {
+    break
+  }
+  incr macro_pads $padded
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_clock.rpt
+}
+puts "grt: $macro_pads delay buffers on macro clock branches"
+
+# ============================================================================
+# Timing repair
+# ============================================================================
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
@@ -53,22 +120,21 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
 
 # ============================================================================
-# Antennas and fill
+# Electrical repair, then antennas
 # ============================================================================
 
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
-
-# The diodes and the nets rerouted by repair load the long nets between the
-# tower channels further. Run 14 left two of them over 3.7 ns of slew here,
-# so the electrical repair runs once more on the final global route.
+# The last repair sees the nets rerouted by timing repair. Its margins cover
+# the difference to the routed wires and the diodes added below, which load
+# the nets they protect after this repair.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_final.rpt
 
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
 check_antennas -report_file $report_dir/grt_antennas.rpt
 
 filler_placement $fill_cells
@@ -80,17 +146,8 @@ check_placement -verbose
 # ============================================================================
 
 estimate_parasitics -global_routing
-
-set handle [open $report_dir/grt_summary.txt w]
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-    puts $handle [format "%-22s %10s" "$corner $delay slack ns" $slack]
-  }
-}
-puts $handle [format "%-22s %10.3f" "tns ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $handle
+source [file join [file dirname [info script]] summary.tcl]
+write_summary $report_dir/grt_summary.txt [list [format "%-26s %10d" "macro clock delay buffers" $macro_pads]]
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded -digits 3 > $report_dir/grt_setup.txt

@@ -32,9 +32,10 @@ global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad -pad_right $place_pad
 
 # ============================================================================
-# Scan chains and port buffers
+# Spare cells, scan chains and port buffers
 # ============================================================================
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 buffer_ports -inputs -outputs
@@ -83,6 +84,7 @@ puts $handle [format "%-22s %12.3f" "tns ns" [sta::time_sta_ui [sta::total_negat
 puts $handle [format "%-22s %12.3f" "hold wns ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $handle [format "%-22s %12.1f" "cell area um2" $cell_area]
 puts $handle [format "%-22s %12.3f" "utilization" [expr {($cell_area + $macro_area) / $core_area}]]
+puts $handle [format "%-22s %12d" "spare cells" $spare_count]
 close $handle
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \

@@ -16,18 +16,21 @@ detailed_route \
 
 write_db $build_dir/7_route_first.odb
 
-# Diodes for what routing left, then the changed nets again. The fill cells
-# make way for the diodes and return afterwards.
-if {[check_antennas -report_file $report_dir/route_antennas.rpt]} {
+# Diodes for what routing left, then the changed nets again. The router
+# repairs one round at a time, so rounds repeat until the check is clean.
+# The fill cells make way for the diodes and return afterwards.
+set antenna_round 0
+while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $antenna_round < $antenna_rounds} {
   remove_fillers
-  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+  repair_antennas -ratio_margin $antenna_margin
   detailed_route \
     -output_drc $report_dir/route_drc.rpt \
     -verbose 1
   filler_placement $fill_cells
   global_connect
-  check_antennas -report_file $report_dir/route_antennas.rpt
+  incr antenna_round
 }
+puts "route: $antenna_round antenna repair rounds"
 
 # ============================================================================
 # Reports
@@ -41,6 +44,7 @@ if {[file exists $report_dir/route_drc.rpt]} {
 }
 set handle [open $report_dir/route_summary.txt w]
 puts $handle [format "%-22s %10d" "router violations" $violations]
+puts $handle [format "%-22s %10d" "antenna rounds" $antenna_round]
 close $handle
 
 write_db $build_dir/7_route.odb
