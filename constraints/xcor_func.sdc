@@ -143,9 +143,11 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_cl
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 
 # The capture FIFO's Gray read pointer and the core reset state enter
-# two-stage synchronizers on the sample side. These paths are bounded by one
-# clk_smp period and have no hold check.
-set_max_delay 25.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
+# synchronizers on the sample side. The pointer can step on consecutive
+# clk_core edges, so its bits are bounded by one clk_core period, the source
+# period. A wider spread could show the sample side a code that is neither
+# of two successive pointer values. No hold check.
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
 # The bridge's request toggle enters a synchronizer in the core, and the
@@ -156,8 +158,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
 # The acknowledge toggle, the interrupt level and the core reset state enter
 # synchronizers on the bus side, and the held read data is taken only after
-# the toggle. These paths are bounded by one hclk period and have no hold
+# the toggle. These paths are bounded by one clk_core period, the source
+# period, so the held data lands before the toggle can change again. No hold
 # check.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
