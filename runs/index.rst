@@ -20,30 +20,33 @@ last stage reached, setup at the slow corner and hold at the fast corner,
 with placement parasitics after the tree and global-route parasitics after
 global routing. Cell area excludes the macros (1,094,243 um2).
 
-The table gives the stage that each run reached and its figures there.
+The table gives the stage that each run reached, its figures there, and the
+commit that recorded it. From run 17 on, the commit named holds every file
+the run was built from. Earlier runs were entered after the fact, and runs
+14 to 16 were built from flow states that no commit keeps.
 
-=====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
-Run    Change                 Stage      Setup     Setup     Hold      Overflow    DRC    Cell area  Util.
+=====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
+Run    Change                 Stage      Setup     Setup     Hold      Overflow    DRC    Cell area  Util.  Commit
                                          WNS (ns)  TNS (ns)  WNS (ns)                      (um2)
-=====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
-01     grid and mouths        placement  n/a       n/a       n/a       not routed  n/a    n/a        n/a
-02     first full RTL         placement  -1.904    -150.390  -0.634    not routed  n/a    883,537    0.590
-03     second RTL             placement  -1.374    -616.248  -0.636    not routed  n/a    741,032    0.581
-04     no scan enable budget  placement  -0.384    -0.764    -0.633    not routed  n/a    740,763    0.581
-05     prefix adders          placement  -0.407    -5.449    -0.635    0 (trial)   n/a    752,165    0.578
-06     density 0.70           placement  -0.364    -2.023    -0.640    0 (trial)   n/a    734,562    0.573
-07     integrated top         placement  0.239     0.000     -0.641    0 (trial)   n/a    733,870    0.572
-08     FFT_WIDTH 14           placement  -0.307    -0.307    -0.641    not routed  n/a    717,717    0.573
-09     negation registered    placement  -0.658    -2.095    -0.642    not routed  n/a    725,941    0.573
-10     carry-free magnitude   placement  -0.142    -0.426    -0.642    not routed  n/a    711,640    0.571
-11     scan, clock tree       glob. rt.  -0.020    -0.020    -0.100    not conv.   n/a    n/a        n/a
-12     wider channels         glob. rt.  -3.602    -442.7    n/a       0           n/a    716,029    0.573
-13     gate clones            routed     -1.984    -176.5    met       0           0 (r)  782,377    0.594
-14     run 13 rebuilt         glob. rt.  -0.357    -7.938    0.062     0           n/a    n/a        n/a
-15     channel fences         glob. rt.  -1.023    -69.39    n/a       19          n/a    755,201    0.582
-16     Metal5 estimate        routed     -1.294    -27.18    met       0           0 (r)  n/a        n/a
-17     repair after diodes    routed     -0.681    -26.73    met       0           0 (r)  800,724    0.597
-=====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====
+=====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
+01     grid and mouths        placement  n/a       n/a       n/a       not routed  n/a    n/a        n/a    9c4f7db
+02     first full RTL         placement  -1.904    -150.390  -0.634    not routed  n/a    883,537    0.590  9c4f7db
+03     second RTL             placement  -1.374    -616.248  -0.636    not routed  n/a    741,032    0.581  9c4f7db
+04     no scan enable budget  placement  -0.384    -0.764    -0.633    not routed  n/a    740,763    0.581  9c4f7db
+05     prefix adders          placement  -0.407    -5.449    -0.635    0 (trial)   n/a    752,165    0.578  9c4f7db
+06     density 0.70           placement  -0.364    -2.023    -0.640    0 (trial)   n/a    734,562    0.573  9c4f7db
+07     integrated top         placement  0.239     0.000     -0.641    0 (trial)   n/a    733,870    0.572  9c4f7db
+08     FFT_WIDTH 14           placement  -0.307    -0.307    -0.641    not routed  n/a    717,717    0.573  cc624c6
+09     negation registered    placement  -0.658    -2.095    -0.642    not routed  n/a    725,941    0.573  cc624c6
+10     carry-free magnitude   placement  -0.142    -0.426    -0.642    not routed  n/a    711,640    0.571  cc624c6
+11     scan, clock tree       glob. rt.  -0.020    -0.020    -0.100    not conv.   n/a    n/a        n/a    04f55fe
+12     wider channels         glob. rt.  -3.602    -442.7    n/a       0           n/a    716,029    0.573  04f55fe
+13     gate clones            routed     -1.984    -176.5    met       0           0 (r)  782,377    0.594  04f55fe
+14     run 13 rebuilt         glob. rt.  -0.357    -7.938    0.062     0           n/a    n/a        n/a    4deb5c0
+15     channel fences         glob. rt.  -1.023    -69.39    n/a       19          n/a    755,201    0.582  4deb5c0
+16     Metal5 estimate        routed     -1.294    -27.18    met       0           0 (r)  n/a        n/a    4deb5c0
+17     repair after diodes    routed     -0.681    -26.73    met       0           0 (r)  800,724    0.597  4deb5c0
+=====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
 recorded. Run 11 shows its figures after the tree, since its global route was
