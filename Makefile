@@ -79,7 +79,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; false; }
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Scan Placement))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl flow/scan.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Scan "Spare cells" Placement))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; false; }
@@ -93,7 +93,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/grt.tcl flow/rc.tcl flow/summary.tcl $(FUNC_SDC),$(call settings,Floorplan "Clock tree" Routing "Timing repair"))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/grt.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/grt.tcl > $(LOGS)/6_grt.log 2>&1 || { tail -20 $(LOGS)/6_grt.log; false; }
@@ -106,17 +106,16 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; false; }
 	@cat $(BUILD_DIR)/reports/route_summary.txt
 
-# Timing ECO on the routed database. It is not yet part of the chain: its
-# reroute of run 13 did not converge (runs/r13_routed.rst).
+# Timing ECO on the routed database, judged on sign-off's scaled parasitics
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
 
 $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }
 	@cat $(BUILD_DIR)/reports/fix_summary.txt
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/final.tcl $(FUNC_SDC),$(call settings,Floorplan Routing))
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_fix.odb FORCE
+	$(call stamp,$< flow/final.tcl flow/extract.tcl flow/summary.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
 
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/final.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; false; }
@@ -306,3 +305,61 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+# The early-exit ECO changes a copy of the sources by the patches in eco/,
+# applied in name order, so rtl/ and tb/ still build revision A. The copy
+# must stay at build/revb, where eco/design.json names its files.
+REVB_DIR     ?= build/revb
+REVB_CONFIG  ?= eco/design.json
+REVB_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: revb-src trace-revb
+
+revb-src:
+	rm -rf $(REVB_DIR)/src
+	mkdir -p $(REVB_DIR)/src
+	cp -r rtl tb tests $(REVB_DIR)/src/
+	for patch in $(REVB_PATCHES); do \
+	  echo "revb-src: $$patch"; \
+	  patch -p1 -d $(REVB_DIR)/src --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch || { rm -rf $(REVB_DIR)/src; exit 1; }; \
+	done
+
+# Issue and hold trace of every revision B bench run, with each early-exit
+# comparison and the first cycle of the exit stop
+trace-revb: revb-src
+	python3 scripts/trace_compare.py --config $(REVB_CONFIG) --monitor $(REVB_DIR)/src/tb/xcor_trace_mon.sv \
+	  --early-exit --work $(REVB_DIR)/trace
+
+# Revision B layout, made by hand on revision A's final database
+ECO_DIR      ?= build/xcor_eco
+ECO_SOURCES   = $(shell python3 -c 'import json; print(" ".join("$(REVB_DIR)/src/" + name for name in json.load(open("design.json"))["files"]))')
+
+.PHONY: eco eco-synth eco-gds
+
+# The sub-makes below run with BUILD_DIR set to the ECO folder, where these
+# rules would replace the ones of revision A's final stage
+ifneq ($(ECO_DIR),$(BUILD_DIR))
+eco: $(ECO_DIR)/8_final.odb
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/8_final.odb FORCE
+	$(call stamp,$< flow/eco.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Floorplan Routing "Timing repair"))
+
+$(ECO_DIR)/8_final.odb: $(ECO_DIR)/eco.stamp
+	@mkdir -p $(ECO_DIR)/logs
+	FLOW_ECO=$(ECO_DIR) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; false; }
+	@cat $(ECO_DIR)/reports/eco_summary.txt
+endif
+
+# Reference netlist of the equivalence proof, from the patched sources
+eco-synth: revb-src
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) SOURCES="$(ECO_SOURCES)"
+
+# The database is taken as it stands, so that the sub-make never looks for
+# revision A's earlier stages in the ECO folder
+eco-gds: eco
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/8_final.odb gds BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_DIR)/8_final.odb

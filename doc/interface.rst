@@ -189,7 +189,8 @@ Reset values apply after ``rst_core_n``.
 =======  =================  ====  ============  ===================================
 Offset   Name               Type  Reset         Fields
 =======  =================  ====  ============  ===================================
-0x000    ``ID``             RO    0x58430001    block identifier and revision
+0x000    ``ID``             RO    0x58430001    block identifier and revision,
+                                                0x58430002 in revision B
 0x004    ``CTRL``           WO    n/a           [0] START, [1] ABORT, [2] RELEASE;
                                                 reads 0
 0x008    ``STATUS``         RO    0             [0] BUSY, [2:1] OWNER, [3] ABORTED,
@@ -205,7 +206,9 @@ Offset   Name               Type  Reset         Fields
 0x020    ``RATE_START``     RW    0             rate word of hypothesis 0
 0x024    ``RATE_STEP``      RW    0             rate increment per hypothesis
 0x028    ``DETECT``         RW    0             [7:0] FRACTION, [15:8] WINDOW
-0x02C    ``EARLY_EXIT``     RO    0             reserved in revision A
+0x02C    ``EARLY_EXIT``     RO    0             reserved in revision A, RW in
+                                                revision B with [0] ENABLE
+                                                and [15:8] THRESHOLD (4.4)
 0x030    ``CYCLES_REF``     RO    0             [19:0] cycles from start to the
                                                 first hypothesis
 0x034    ``CYCLES_HYP``     RO    0             [15:0] largest cycles of one
@@ -272,3 +275,51 @@ are always answered OKAY, and a set of ``LAST_*`` registers read after
 ``HYP_DONE`` belongs to one hypothesis as long as the reads end before the
 next hypothesis ends, at least 13,800 core cycles later. ``IRQ_ENABLE`` and
 ``IRQ_STATUS`` may be written during a search.
+
+4.4 Early exit (revision B)
+---------------------------
+
+In revision B a search can end before the last grid point. The comparison
+is made in the core cycle in which a hypothesis is recorded. When
+``EARLY_EXIT.ENABLE`` is 1 in that cycle and the hypothesis's peak code
+(``LAST_CODE``) is greater than ``EARLY_EXIT.THRESHOLD``, the remaining grid
+points are skipped. The hypothesis still loads ``LAST_*``, enters ``BEST_*``
+by the rule of 4.3 and sets ``HYP_DONE``, and ``SEARCH_DONE`` is set in the
+same core cycle as ``HYP_DONE``. ``STATUS.EARLY_EXIT`` is 1 from then until
+the next accepted ``CTRL.START``, and ``STATUS.HYP_INDEX`` keeps the index of
+the exiting hypothesis. The comparison and the stop that it sets are
+specified in the Sinope-XCOR specification, section 13.
+
+``EARLY_EXIT`` lies outside the range ``GRID_COUNT`` to ``DETECT`` of 3.1,
+so a write to it during a search is answered OKAY. The outcomes where an exit
+meets another request or a reset are listed below. The abort's own timing is
+given in the Sinope-XCOR specification, section 2.7.
+
+==================================  ===========================================
+Case                                Outcome
+==================================  ===========================================
+``ENABLE`` 0, or every code at or   the search runs the whole grid and
+below ``THRESHOLD``                 ``STATUS.EARLY_EXIT`` stays 0
+Exit on the last grid point         as any exit, ``STATUS.EARLY_EXIT`` is set
+``EARLY_EXIT`` written during a     the new value applies from the next
+search                              comparison. A comparison in the core cycle
+                                    in which the write completes uses the old
+                                    value
+Abort whose stop flop is set        the hypothesis is not recorded, the search
+before the comparison cycle         ends with ``ABORTED`` and
+                                    ``SEARCH_DONE``, ``STATUS.EARLY_EXIT``
+                                    stays 0
+Abort whose stop flop is set at     the hypothesis is recorded with
+the end of the comparison cycle     ``HYP_DONE``, and the search ends with
+                                    both ``ABORTED`` and ``STATUS.EARLY_EXIT``
+                                    set
+``CTRL.ABORT`` after an exit        no effect, ``STATUS.EARLY_EXIT`` stays 1
+``CTRL.START`` accepted             ``STATUS.EARLY_EXIT`` is cleared and
+                                    ``EARLY_EXIT`` is kept
+``CTRL.START`` rejected             ``STATUS.EARLY_EXIT`` is kept
+``rst_core_n``                      ``EARLY_EXIT`` and ``STATUS.EARLY_EXIT``
+                                    take their reset value 0, and a search in
+                                    progress is lost as in revision A
+``hresetn`` or ``rst_smp_n`` alone  no effect on an exit. A write to
+                                    ``EARLY_EXIT`` follows the rule of 3.2
+==================================  ===========================================

@@ -33,11 +33,12 @@ Sample clock ``clk_smp``   40 MHz
 AHB clock ``hclk``         50 MHz, all three clocks mutually asynchronous
 Burst                      2,048 sample pairs of 12-bit I/Q per channel
 Transform                  512 points, radix 2, block-scaled 16-bit I/Q
-Hypothesis                 13,911 ``clk_core`` cycles at ``WINDOW`` 40,
+Hypothesis                 13,916 ``clk_core`` cycles at ``WINDOW`` 40,
                            limit 16,000
 32-point grid              3.87 ms at ``WINDOW`` 40, limit 5 ms
 SRAM macros                eight, 1.094 mm2
-Core                       2,189 x 1,459 um in run 05 (section 10)
+Core                       2,183.0 x 1,455.3 um, fixed (section 10.1)
+Size                       about 41,000 logic cells and 4,700 scan flops
 Timing corners             slow 1.08 V 125 C with 5% OCV, hold also fast
 =========================  ================================================
 
@@ -137,7 +138,14 @@ cycle in place in two two-port 256x32 macros. The inverse uses the conjugate
 twiddles and no 1/512 factor, since the exponent carries the scale. The
 twiddle and multiplier operand width is the parameter ``FFT_WIDTH``, which
 is 14. Trial synthesis at 14, 16 and 18 gave 41,282, 42,966 and 45,390 logic
-cells (run 08), and 14 comes nearest the planned count. The memory word
+cells (run 08), and 14 comes nearest the planned count.
+
+The requirements plan about 32,000 standard cells. Trial synthesis at every
+accepted width shows that about 41,000 logic cells at width 14 is the size
+of the function as specified, since the rotator, combiner and detector
+alone are larger than the plan allowed for. The planned count is therefore
+corrected to about 41,000 logic cells, buffers and tie cells aside. No
+function was cut and no logic added to reach a count. The memory word
 stays 16-bit I/Q at every setting, so throughput does not depend on it. The
 arithmetic of a stage is defined in section 4.1.
 
@@ -160,7 +168,7 @@ Inverse    both accumulators through the           detector and FFT memory, full
 
 A butterfly passes through eight pipeline cycles from issue to write, listed
 below. This is the read-to-write latency of 8. A stage 1 butterfly spends
-four more cycles waiting for its source data, which arrive six cycles after
+five more cycles waiting for its source data, which arrive seven cycles after
 the request.
 
 =====  =========  ==========================================================
@@ -177,6 +185,30 @@ Cycle  Step       Work
 7      write      write on port B or sink output
 =====  =========  ==========================================================
 
+The stage 1 butterfly of an A or B pass takes its source path through the
+burst store and the rotator, listed below. The rotator registers the selected
+sample, and its word select uses its own registered copies of ``pass_block``
+and the pass kind. The word select from the burst store capture flops and the
+complex multiplier are therefore in different cycles. The sample of row n+256
+follows one cycle behind that of row n. The inverse source reads both
+accumulators three cycles after the request, so that its data arrive in the
+same cycle.
+
+=====  =========  ==========================================================
+Cycle  Step       Work
+=====  =========  ==========================================================
+0      issue      as above
+1      request    ``src_req``, read of row n sent to the burst store
+2      macro      read access of row n, row n+256 requested
+3      capture    DOUT of row n captured by the flops at the pins
+4      select     block and half selected into the sample register
+5      multiply   Booth rows and carry-save sums of the rotation
+6      add        rotated sample n held
+7      output     rotated samples n and n+256 registered as the source
+8      pre-add    ``src_valid``, then cycles 3 to 7 above with the write
+                  at cycle 12
+=====  =========  ==========================================================
+
 Butterflies within a stage never depend on each other, so the engine holds
 only at stage boundaries. The first butterfly of a stage depends on every
 write of the stage before, because its shift is set by all of them, so it
@@ -187,7 +219,7 @@ Butterflies already issued always drain. The macros may be read while held,
 because the valid bit and not the read enable carries the decision. The hold
 is the OR of four registered terms:
 
-- the wait after the last butterfly of a stage, 10 cycles after stage 1 and
+- the wait after the last butterfly of a stage, 11 cycles after stage 1 and
   6 cycles after stages 2 to 8.
 - the pacing of the fused stages of the A and B passes, which holds the
   cycle after every issue.
@@ -278,7 +310,7 @@ last hypothesis.
 
 An abort sets the stop flop in the next cycle, and the flop drives
 ``seq_stop``. Issue stops at once, the butterflies in flight drain, and a
-pass that is still issuing ends 11 cycles after the first cycle of
+pass that is still issuing ends 12 cycles after the first cycle of
 ``seq_stop``. Every pass start, NCO load or search start that would follow
 the stop is dropped, and the sequencer ends the search with ``ABORTED`` and
 ``SEARCH_DONE``. A
@@ -492,53 +524,53 @@ Event                         A or B      Inverse
 ============================  ==========  ==========
 First stage 1 issue           1           1
 Last stage 1 issue            511         256
-First stage 2 issue           522         267
-First stage 9 issue           2,356       2,101
-Last stage 9 issue            2,866       2,356
-``pass_done``                 2,875       2,365
-Next step starts              2,876       2,366
+First stage 2 issue           523         268
+First stage 9 issue           2,357       2,102
+Last stage 9 issue            2,867       2,357
+``pass_done``                 2,876       2,366
+Next step starts              2,877       2,367
 ============================  ==========  ==========
 
 The fused stages of the A and B passes issue every other cycle and span 511
 cycles each, and the seven inner stages take 256 cycles each. The stage
-gaps of section 2.4 (11 cycles from the last issue of stage 1 to the first
+gaps of section 2.4 (12 cycles from the last issue of stage 1 to the first
 of stage 2, 7 between later stages) and the 9 cycles from the last issue to
 ``pass_done`` make up the rest.
 
 In a hypothesis the first inverse butterfly also waits for the combiner. The
-last sink output of block 3 comes 2,873 cycles after its ``pass_start``, and
+last sink output of block 3 comes 2,874 cycles after its ``pass_start``, and
 ``comb_busy`` falls 12 cycles later. The first inverse issue is therefore the
-10th cycle of the inverse pass instead of the first, and the pass takes 2,374
+10th cycle of the inverse pass instead of the first, and the pass takes 2,375
 cycles. The steps of one hypothesis are listed below.
 
 ======================================  ==============================
 Step                                    Cycles
 ======================================  ==============================
 ``hyp_load`` to first ``pass_start``    1
-Four B passes                           4 x 2,876 = 11,504
-Inverse pass to ``pass_done``           2,374
+Four B passes                           4 x 2,877 = 11,508
+Inverse pass to ``pass_done``           2,375
 To ``det_search_start``                 1
 Leading-edge search                     (``WINDOW`` + 1) / 2 + 10,
                                         30 at ``WINDOW`` 40
 To ``hyp_done``                         1
-Hypothesis                              13,911 at ``WINDOW`` 40,
-                                        14,019 at ``WINDOW`` 255
+Hypothesis                              13,916 at ``WINDOW`` 40,
+                                        14,024 at ``WINDOW`` 255
 ======================================  ==============================
 
 A hypothesis is counted from its ``hyp_load`` cycle to its ``hyp_done``
 cycle (``CYCLES_HYP``). A search from samples is accepted in cycle 0, runs
 its four A passes from cycle 1 and loads the first hypothesis in cycle
-1 + 4 x 2,876 = 11,505 (``CYCLES_REF``). A search from spectra loads it in
+1 + 4 x 2,877 = 11,509 (``CYCLES_REF``). A search from spectra loads it in
 cycle 1. A 32-point grid from samples then takes
 
 .. math::
 
-   11{,}505 + 32 \times 13{,}911 = 456{,}657 \ \text{cycles}
+   11{,}509 + 32 \times 13{,}916 = 456{,}821 \ \text{cycles}
 
 or 3.87 ms at 118 MHz, against 5 ms (590,000 cycles). At ``WINDOW`` 255 it
-takes 460,113 cycles (3.90 ms), and at the hypothesis limit of 16,000 cycles
-523,505 cycles (4.44 ms). The reference model gives ``CYCLES_REF`` 11,505 and
-``CYCLES_HYP`` 13,911 for a two-hypothesis search at ``WINDOW`` 40, and an RTL
+takes 460,277 cycles (3.90 ms), and at the hypothesis limit of 16,000 cycles
+523,509 cycles (4.44 ms). The reference model gives ``CYCLES_REF`` 11,509 and
+``CYCLES_HYP`` 13,916 for a two-hypothesis search at ``WINDOW`` 40, and an RTL
 trace run gave the same figures.
 
 The workload run of the testbench captures one burst, searches a grid of two
@@ -564,25 +596,29 @@ Clock         ``func``      ``shift``   Setup uncertainty  Logic
                                                            ``irq``
 ============  ============  ==========  =================  ===========================
 
-The crossings are listed below. Each is bounded by a maximum delay of one
-destination period, measured without clock latency, and has no hold check.
-The bound lets the data settle before its qualifier arrives, which takes at
-least two destination periods through the synchronizer.
+The crossings are listed below. Each is bounded by a maximum delay of the
+shorter of the source and destination periods, measured without clock
+latency, and has no hold check. A Gray pointer can step on consecutive
+source edges, so the spread between its bits must stay within one source
+period, or the destination could sample a code that is neither of two
+successive values. Held data is bounded the same way against its toggle, so
+it settles before its qualifier arrives, which takes at least two
+destination periods through the synchronizer.
 
 ======================================  ============  ============  ==========================  =========
 Signal                                  From          To            Scheme                      Bound
 ======================================  ============  ============  ==========================  =========
 Capture FIFO write pointer (Gray)       ``clk_smp``   ``clk_core``  three-stage synchronizer    8.474 ns
-Capture FIFO read pointer (Gray)        ``clk_core``  ``clk_smp``   three-stage synchronizer    25 ns
+Capture FIFO read pointer (Gray)        ``clk_core``  ``clk_smp``   three-stage synchronizer    8.474 ns
 Capture FIFO words                      ``clk_smp``   ``clk_core``  qualified by the            8.474 ns
                                                                     synchronized write pointer
 Bridge request toggle, address and      ``hclk``      ``clk_core``  three-stage toggle          8.474 ns
 write data                                                          synchronizer, data
                                                                     qualified
-Bridge acknowledge toggle, read data    ``clk_core``  ``hclk``      three-stage toggle          20 ns
+Bridge acknowledge toggle, read data    ``clk_core``  ``hclk``      three-stage toggle          8.474 ns
                                                                     synchronizer, data
                                                                     qualified
-Interrupt level                         ``clk_core``  ``hclk``      two-stage synchronizer      20 ns
+Interrupt level                         ``clk_core``  ``hclk``      two-stage synchronizer      8.474 ns
 ``rst_core_n``                          port          ``hclk``,     reset flag: catch and       8.474 ns
                                                       ``clk_smp``   two-stage synchronizer
 ``rst_smp_n``                           port          ``clk_core``  reset flag                  8.474 ns
@@ -808,12 +844,15 @@ Instances               Macro               Size (um)         Area (mm2)
 Total                                                         1.094
 ======================  ==================  ================  =============
 
-Utilization counts cells plus macros over the core. The floorplan derives
-the core from the area of the synthesized netlist, which already holds the
-scan flops and tie cells, at the starting utilization of 56% and 1.5:1, wider
-than tall, rounded up to whole rows and sites. The figures of run 10 at
-``FFT_WIDTH`` 14, and those of run 17, the current routed design, are listed
-below.
+Utilization counts cells plus macros over the core. The outline was set at
+RTL freeze from the synthesized netlist of run 17, which already holds the
+scan flops and tie cells: 56% starting utilization at 1.5:1, wider than
+tall, rounded up to whole rows and sites. It is now fixed at a core of
+2,183.04 x 1,455.30 um (4,548 sites by 385 rows) in a die of 2,206.08 x
+1,477.98 um (3,260,544 um2, limit 3,261,000 um2). Utilization is measured
+in every run, and later cells such as the spare clusters and repair buffers
+raise it above 56%. The figures of run 10 at ``FFT_WIDTH`` 14, and those of
+run 17, are listed below.
 
 ==============================  ======================  ======================
 Figure                          Run 10                  Run 17
@@ -979,9 +1018,10 @@ rechecked with it.
 
 Revision B adds early exit as a functional ECO on the frozen revision A
 database. It awaits the ground operator's acquisition qualification, so both
-revisions are delivered. With early exit enabled, a
-hypothesis whose peak code exceeds the programmed threshold ends the
-search. The register that revision A reserves becomes the one listed below.
+revisions are delivered. With early exit enabled, a hypothesis whose peak
+code exceeds the programmed threshold ends the search. The register that
+revision A reserves becomes the one listed below, and ``ID`` reads
+0x58430002.
 
 ======  ==============  ====  =====  ===========================================
 Offset  Name            Type  Reset  Fields
@@ -989,16 +1029,77 @@ Offset  Name            Type  Reset  Fields
 0x02C   ``EARLY_EXIT``  RW    0      [0] ENABLE, [15:8] THRESHOLD
 ======  ==============  ====  =====  ===========================================
 
-Once the peak search of a hypothesis has ended, its 8-bit peak code is
-compared with ``THRESHOLD``. When ``ENABLE`` is 1 and the code is greater, a
-stop flop is set. It joins the issue hold through ``seq_stop``, so issue
-stops the next cycle and no butterfly of a later hypothesis issues. The
-exiting hypothesis still runs its leading-edge search, loads ``LAST_*``,
-enters ``BEST_*`` by the usual rule and sets ``HYP_DONE``. The sequencer then
-skips the remaining grid points, sets ``STATUS.EARLY_EXIT`` and ends the
-search with ``SEARCH_DONE``. The next accepted start clears the stop flop
-and ``STATUS.EARLY_EXIT``. A write to ``EARLY_EXIT`` is accepted during a
-search and applies from the next comparison. ``ID`` reads 0x58430002.
+13.1 Comparison and stop
+------------------------
+
+The comparison is made once the peak search and the leading-edge search of a
+hypothesis have ended, in the cycle of ``det_search_done`` in which the
+sequencer records the hypothesis. It takes the peak code that is loaded into
+``LAST_CODE`` and the ``EARLY_EXIT`` value of that cycle. When ``ENABLE`` is
+1 and the code is greater than ``THRESHOLD``, both unsigned, a stop flop is
+set at the end of the cycle. It joins the issue hold through ``seq_stop``, so
+issue stops the next cycle and no butterfly of a later hypothesis issues.
+In normal operation the engine is already idle at that point, and the stop
+only guarantees that no pass can follow. A ``THRESHOLD`` of 255 never exits.
+
+The exiting hypothesis loads ``LAST_*``, enters ``BEST_*`` by the usual rule
+and sets ``HYP_DONE``. The sequencer skips the remaining grid points and goes
+straight to its end state, so ``SEARCH_DONE`` is set in the same cycle as
+``HYP_DONE`` and ``BUSY`` falls one cycle later. ``STATUS.EARLY_EXIT`` reads
+the stop flop, so it is 1 from the cycle after the comparison.
+``STATUS.HYP_INDEX`` keeps the index of the exiting hypothesis, and
+``CYCLES_REF`` and ``CYCLES_HYP`` cover the hypotheses that ran. A search
+that exits on hypothesis h therefore has the cycles of a grid of h + 1
+hypotheses (section 5). An exit on the last hypothesis of the grid sets
+``STATUS.EARLY_EXIT`` as well, although nothing is left to skip.
+
+When ``THRESHOLD`` is not changed during the search, every earlier
+hypothesis had a code at or below it. The code rises with the peak power, so
+the exiting hypothesis then has the largest peak so far and is the one kept
+in ``BEST_*``.
+
+The stop flop stays set after the search and is cleared by the next accepted
+start, together with ``STATUS.EARLY_EXIT``. A rejected start leaves both
+set. While the block is idle the stop holds nothing, because no pass is
+issuing, and it is clear again before the first pass start of the next
+search. The outcome of an abort, a reset or a register write that meets an
+exit is given in the Sinope-XCOR interface, section 4.4.
+
+13.2 Implementation
+-------------------
+
+The change is confined to the register block, the sequencer and the top
+level. The signals it adds are listed below.
+
+========================  ==================  ==================  ==========================
+Signal                    From                To                  Function
+========================  ==================  ==================  ==========================
+``cfg_exit_enable``       ``xcor_regs``       ``xcor_sequencer``  ``EARLY_EXIT.ENABLE``
+``cfg_exit_threshold``    ``xcor_regs``       ``xcor_sequencer``  ``EARLY_EXIT.THRESHOLD``
+``early_exit``            ``xcor_sequencer``  ``xcor_regs``       stop flop, read as
+                                                                  ``STATUS.EARLY_EXIT``
+========================  ==================  ==================  ==========================
+
+The nine register bits are written on the register block's gated clock like
+the other configuration registers, but also while ``BUSY`` is 1. The stop
+flop is on the sequencer's gated clock. Both gates are already enabled for
+every register access and every search, so no clock gate is added. The
+comparator is 8 bits wide. ``seq_stop`` becomes the OR of the abort stop and
+the exit stop, one gate more on the hold network, which the 0.5 ns of setup
+slack of section 12 is kept for. Synthesis of both revisions from the same
+sources gave the figures below. The logic cells exclude buffers and ties,
+and their difference also holds remapping elsewhere in the netlist.
+
+===============================  ============  ============  ==========
+Figure                           Revision A    Revision B    Change
+===============================  ============  ============  ==========
+Logic cells                      41,424        41,489        +65
+Flops                            4,732         4,742         +10
+===============================  ============  ============  ==========
+
+The reference model has early exit as an option that is off for revision A.
+The trace comparison of revision B (``make trace-revb``) also places every
+comparison and the first cycle of the exit stop against the model.
 
 The ECO keeps the clock tree, macro placement and pins as they are. At most
 200 cells are added or moved, new flops join existing clock leaves and scan

@@ -13,7 +13,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import combiner, detector, schedule  # noqa: E402
+from model import combiner, detector, early_exit, schedule  # noqa: E402
 
 PDK = os.environ.get("PDK_ROOT", "/opt/pdk")
 LIB = os.path.join(PDK, "ihp-sg13g2", "libs.ref")
@@ -58,14 +58,14 @@ def substitute(text):
     return text.format(**values)
 
 
-def build(bench, work):
+def build(bench, work, monitor):
     target = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTITOP", "+define+FUNCTIONAL", "-Mdir", target, "-o", "trace_bench"]
     command += ["+define+" + substitute(define) for define in bench["defines"]]
     command += ["-I" + os.path.join(ROOT, path) for path in bench["inc"]]
     command += [os.path.join(ROOT, path) for path in bench["files"]]
-    command += [os.path.join(ROOT, MONITOR)]
+    command += [os.path.join(ROOT, monitor)]
     for library in bench["macros"] + MODELS:
         command += ["-v", library]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -84,6 +84,8 @@ LINE = re.compile(r"XTRACE (\d+) (issue|hold) (\d+) (\d+)")
 ABORT = re.compile(r"XTRACE abort (\d+)")
 DONE = re.compile(r"XTRACE done (\d+) ref=(\d+) hyp=(\d+)")
 RESET = re.compile(r"XTRACE reset (\d+)")
+RECORD = re.compile(r"XTRACE record (\d+) (\d+) code=(\d+) enable=(\d+) threshold=(\d+)")
+EXIT = re.compile(r"XTRACE exit (\d+)")
 
 
 def searches(text):
@@ -93,7 +95,7 @@ def searches(text):
         if match:
             found.append({"grid": int(match.group(1)), "window": int(match.group(2)),
                           "apass": match.group(3) == "1", "trace": [], "abort": None, "done": None,
-                          "reset": None})
+                          "reset": None, "records": [], "exit": None})
             continue
         if not found:
             continue
@@ -113,11 +115,24 @@ def searches(text):
         match = RESET.search(line)
         if match:
             found[-1]["reset"] = int(match.group(1))
+            continue
+        match = RECORD.search(line)
+        if match:
+            found[-1]["records"].append(tuple(int(value) for value in match.groups()))
+            continue
+        match = EXIT.search(line)
+        if match:
+            found[-1]["exit"] = int(match.group(1))
     return found
 
 
-def compare(search):
-    model = schedule.search(search["grid"], search["window"], search["apass"], search["abort"])
+def compare(search, revision_b=False):
+    if revision_b:
+        exit_index = early_exit.exit_hypothesis([line[1:] for line in search["records"]])
+        model = early_exit.search(search["grid"], search["window"], search["apass"], search["abort"],
+                                  exit_index)
+    else:
+        model = schedule.search(search["grid"], search["window"], search["apass"], search["abort"])
     rtl = search["trace"]
     expected = model["trace"]
 
@@ -131,6 +146,20 @@ def compare(search):
     if len(rtl) != len(expected):
         extra = rtl[len(expected)] if len(rtl) > len(expected) else expected[len(rtl)]
         return "rtl has %d lines, model %d, first unmatched %s" % (len(rtl), len(expected), extra)
+
+    # Revision B also places every comparison and the rise of the exit stop
+    if revision_b:
+        records = [line[0] for line in search["records"]]
+        expected = model["record_cycles"]
+        stop = model["stop_cycle"]
+        if search["reset"] is not None:
+            records = [cycle for cycle in records if cycle < search["reset"]]
+            expected = [cycle for cycle in expected if cycle < search["reset"]]
+            stop = stop if stop is not None and stop < search["reset"] else None
+        if records != expected:
+            return "comparison cycles: rtl %s, model %s" % (records, expected)
+        if search["exit"] != stop:
+            return "exit stop from cycle: rtl %s, model %s" % (search["exit"], stop)
     if search["reset"] is not None:
         return None
     if search["done"] is None:
@@ -147,6 +176,9 @@ def main():
                         help="design.json, or a unit bench description of the same form")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "trace"))
     parser.add_argument("--log", help="compare an existing run log instead of running")
+    parser.add_argument("--monitor", default=MONITOR, help="trace monitor compiled beside the bench")
+    parser.add_argument("--early-exit", action="store_true",
+                        help="revision B: check the early-exit comparisons and stop as well")
     arguments = parser.parse_args()
 
     if arguments.log:
@@ -154,7 +186,7 @@ def main():
     else:
         bench = load_bench(arguments.config)
         os.makedirs(arguments.work, exist_ok=True)
-        binary = build(bench, arguments.work)
+        binary = build(bench, arguments.work, arguments.monitor)
         logs = []
         for plusargs in bench["plusargs"]:
             command = [binary] + substitute(plusargs).split() + [PERIOD]
@@ -176,11 +208,13 @@ def main():
                 failures += 1
             continue
         for index, search in enumerate(found):
-            problem = compare(search)
+            problem = compare(search, arguments.early_exit)
             compared += 1
-            label = "%s search %d (grid %d, window %d, A passes %s, abort %s, %d lines)" % (
-                name, index, search["grid"], search["window"], search["apass"],
-                search["abort"], len(search["trace"]))
+            details = "grid %d, window %d, A passes %s, abort %s" % (
+                search["grid"], search["window"], search["apass"], search["abort"])
+            if arguments.early_exit:
+                details += ", exit stop %s" % search["exit"]
+            label = "%s search %d (%s, %d lines)" % (name, index, details, len(search["trace"]))
             if problem:
                 print("FAIL %s: %s" % (label, problem))
                 failures += 1
