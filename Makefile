@@ -332,7 +332,7 @@ revb-src:
 # Issue and hold trace of every revision B bench run, with each early-exit
 # comparison and the first cycle of the exit stop
 trace-revb: revb-src
-	python3 scripts/trace_compare.py --config $(REVB_CONFIG) --monitor $(REVB_DIR)/src/tb/xcor_trace_mon.sv \
+	python3 scripts/trace_compare.py --config $(REVB_CONFIG) --monitor $(REVB_DIR)/src/tb/xcor_trace_mon.sv $(REVB_DIR)/src/tb/xcor_exit_mon.sv \
 	  --early-exit --work $(REVB_DIR)/trace
 
 # Revision B layout, made by hand on revision A's final database

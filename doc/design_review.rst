@@ -179,3 +179,38 @@ handled by the design. The results are listed below.
 |       | it were burst 1.                         |          | wins over a burst start in the     |                                |
 |       |                                          |          | same cycle (section 7).            |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+
+
+4 Review of run 17
+==================
+
+A review of the routed layout of run 17 and its documents found three more
+faults. Each was fixed in the flow or the documents, and the fix is shown by
+a run. The results are listed below.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Severity | Fix                                | Covered by                     |
++=======+==========================================+==========+====================================+================================+
+| RV-01 | The capture FIFO read pointer steps on   | high     | Every crossing that leaves         | Sign-off ``constrained`` and   |
+|       | consecutive ``clk_core`` edges, 8.474 ns |          | ``clk_core`` is bounded by one     | ``exceptions`` on run 18 at    |
+|       | apart, but its Gray bits into            |          | ``clk_core`` period, the source    | the 8.474 ns bound             |
+|       | ``clk_smp`` were bounded by 25 ns. With  |          | period, with its reason in the     | (``runs/r18_correlation.rst``) |
+|       | up to 25 ns between its bits the sample  |          | constraints. The same holds for    |                                |
+|       | side can see a code that is neither of   |          | the acknowledge toggle, held read  |                                |
+|       | two successive values, and decide full   |          | data and interrupt level into      |                                |
+|       | or overrun wrongly.                      |          | ``hclk`` (specification, 6).       |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-02 | The specification promises spare-cell    | medium   | ``flow/spares.tcl`` places four    | Placement of run 18: 160 spare |
+|       | clusters for revision B and 0.5 ns of    |          | clusters after global placement,   | and tie cells, 20 flops in the |
+|       | setup slack on the hold network, but no  |          | found by query beside the          | chains and on clock leaves;    |
+|       | script placed a spare cell and no run    |          | registers, sequencer, detector and | hold-network slack in every    |
+|       | reported that slack. New flops of        |          | issue stage, with flops on the     | stage summary of run 18        |
+|       | revision B would have added sinks to a   |          | ungated clock and in the chains.   |                                |
+|       | frozen clock tree.                       |          | Every stage summary reports the    |                                |
+|       |                                          |          | slack of the hold network.         |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-03 | The README and the run table gave        | low      | The run table names the commit     | ``runs/index.rst``, README     |
+|       | figures without the commit they came     |          | that recorded each run, and the    |                                |
+|       | from.                                    |          | README names the run and commit of |                                |
+|       |                                          |          | every figure.                      |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+

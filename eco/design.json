@@ -69,7 +69,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/revb/src/tests/cases"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -82,7 +83,10 @@
       "+test=bus_reset",
       "+test=smp_reset_capture",
       "+test=core_reset_capture",
-      "+test=burst_owner"
+      "+test=burst_owner",
+      "+test=early_exit +cases=build/revb/src/tests/cases",
+      "+test=early_exit_control +cases=build/revb/src/tests/cases",
+      "+test=early_exit_reset +cases=build/revb/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

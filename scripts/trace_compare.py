@@ -65,7 +65,7 @@ def build(bench, work, monitor):
     command += ["+define+" + substitute(define) for define in bench["defines"]]
     command += ["-I" + os.path.join(ROOT, path) for path in bench["inc"]]
     command += [os.path.join(ROOT, path) for path in bench["files"]]
-    command += [os.path.join(ROOT, monitor)]
+    command += [os.path.join(ROOT, path) for path in monitor]
     for library in bench["macros"] + MODELS:
         command += ["-v", library]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -176,7 +176,7 @@ def main():
                         help="design.json, or a unit bench description of the same form")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "trace"))
     parser.add_argument("--log", help="compare an existing run log instead of running")
-    parser.add_argument("--monitor", default=MONITOR, help="trace monitor compiled beside the bench")
+    parser.add_argument("--monitor", nargs="+", default=[MONITOR], help="monitors compiled beside the bench")
     parser.add_argument("--early-exit", action="store_true",
                         help="revision B: check the early-exit comparisons and stop as well")
     arguments = parser.parse_args()
