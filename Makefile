@@ -286,12 +286,38 @@ ci:
 
 # The sign-off command on the final layout, then the project's own checks.
 # Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS ?= signoff-run scan-sim reset-check reset-domains clock-report trace
+SIGNOFF_STEPS ?= signoff-run scan-sim reset-check reset-domains clock-report trace \
+                 signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb
 
 .PHONY: signoff signoff-run
 
 signoff-run: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
 	signoff run $(SIGNOFF_CFG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/xcor
+
+# Revision B: the ECO on revision A's final database, its reference netlist
+# and the patched sources that its bench and proofs read
+.PHONY: signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco
+
+signoff-run-eco: eco-gds eco-synth
+	signoff run signoff/xcor_eco.toml -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) --out $(SIGNOFF_OUT)/xcor_eco
+
+scan-sim-eco: eco
+	python3 scripts/scan_shift.py --netlist $(ECO_DIR)/8_final.v --chains $(SCAN_CHAINS) --work $(SCAN_WORK)_eco
+
+reset-check-eco: revb-src
+	python3 scripts/reset_check.py --config $(REVB_CONFIG) --work $(RESET_WORK)_eco
+
+reset-domains-eco: eco-synth
+	python3 scripts/reset_domains.py --netlist $(ECO_DIR)/1_synth.v --config $(REVB_CONFIG)
+
+clock-report-eco: eco
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/8_final.odb clock-report BUILD_DIR=$(ECO_DIR) CLOCK_ODB=$(ECO_DIR)/8_final.odb
+
+# Hand-off views of revision B, built like revision A's
+.PHONY: views-eco
+
+views-eco: eco
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/8_final.odb views BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_DIR)/8_final.odb
 
 signoff:
 	@passed=0; failed=0; \
@@ -347,7 +373,7 @@ ifneq ($(ECO_DIR),$(BUILD_DIR))
 eco: $(ECO_DIR)/8_final.odb
 
 $(ECO_DIR)/eco.stamp: $(BUILD_DIR)/8_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/eco.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Routing "Timing repair"))
 
 $(ECO_DIR)/8_final.odb: $(ECO_DIR)/eco.stamp
 	@mkdir -p $(ECO_DIR)/logs

@@ -71,6 +71,37 @@ The workload run measures 13,908 cycles per hypothesis and 11,517 reference
 cycles at the ports. ``CYCLES_HYP`` and ``CYCLES_REF`` read 13,908 and 11,509,
 equal to the model.
 
+Revision B adds three runs, which the test patch ``eco/xcor_revb_tb.patch``
+puts into the copy of the testbench that ``make revb-src`` builds. The nine
+runs above also run on revision B, with ``ID`` 0x58430002 and ``EARLY_EXIT``
+read and written as a register. The three runs are listed below. Each fails
+on revision A with "SEARCH_DONE not set with the HYP_DONE of hypothesis 0".
+
+=======================  =====================================================
+Run                      Scenarios
+=======================  =====================================================
+``early_exit``           thresholds 191, 192 and 193 against a peak code of
+                         192 (DR-09), 255 never and 0 always; exit on the
+                         first and on the last grid point; ENABLE clear gives
+                         revision A's results and cycles; ABORT, RELEASE, a
+                         rejected START and a new capture after an exit; the
+                         next accepted START clears ``STATUS.EARLY_EXIT``
+``early_exit_control``   ENABLE written during a search, before a comparison
+                         and between hypotheses; ABORT one cycle before and
+                         in the comparison cycle
+``early_exit_reset``     ``rst_smp_n`` and ``hresetn`` across an exit, with a
+                         STATUS read in the first ``hclk`` cycle after
+                         release; ``rst_core_n`` two cycles before a
+                         comparison and while idle after an exit
+=======================  =====================================================
+
+A monitor of the issue stage (``tb/xcor_exit_mon.sv`` in the copy), compiled
+by ``make trace-revb`` beside the trace monitor, requires that no butterfly
+issues and no pass starts after a stop. It was seen to fail with
+``seq_stop`` taken out of the issue hold, on the ``registers`` abort. The
+exit runs cannot show that case, because the engine is already idle when an
+exit's stop rises.
+
 3 Other checks
 ==============
 
@@ -82,6 +113,9 @@ Check                       Command                          Seen to fail on
 ==========================  ===============================  ===========================================
 Issue and hold trace        ``make trace``                   a trace line changed from issue to hold, a
                                                              run with no search traced
+Revision B trace and exit   ``make trace-revb``              ``>=`` in place of ``>``, ENABLE ignored,
+                                                             grid points not skipped, the status bit
+                                                             kept at START
 FFT engine against model    ``tests/unit/fft_run.py``        a wrong model width, a corrupted trace
                                                              line, a shifted done cycle
 Rotator and NCO             ``tests/unit/rot_check.py``      a one-state NCO (4,096 mismatches)
