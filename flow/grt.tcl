@@ -64,46 +64,47 @@ proc register_mean_arrival {} {
 }
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set macro_pads 0
 for {set round 0} {$round < $macro_clock_pad_rounds} {incr round} {
   estimate_parasitics -global_routing
   set register_mean [register_mean_arrival]
-  set padded 0
+  set early {}
   foreach buffer [$block getInsts] {
     if {![string match macro_clock_buffer_* [$buffer getName]]} {
       continue
     }
-    set branch [[$buffer findITerm X] getNet]
     set sink ""
-    foreach iterm [$branch getITerms] {
-      if {[[$iterm getInst] getMaster] isBlock} {
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         set sink "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
-    set lead [expr {$register_mean - [get_property [get_pins $sink] arrival_max_rise]}]
-    puts [format "grt: round %d %-34s lead %.3f ns" $round $sink $lead]
-    if {$lead <= $macro_clock_lead + $macro_clock_window} {
+    if {$sink eq ""} {
       continue
     }
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_pad] \
-      "[$buffer getName]_pad_$round"]
-    set pad_net [odb::dbNet_create $block "[$branch getName]_pad_$round"]
-    set feed [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $pad_net
-    [$pad findITerm A] connect $feed
-    [$pad findITerm X] connect $pad_net
-    $pad setLocation {*}[$buffer getLocation]
-    $pad setPlacementStatus PLACED
-    incr padded
+    set lead [expr {$register_mean - [get_property [get_pins $sink] arrival_max_rise]}]
+    puts [format "grt: round %d %-34s lead %.3f ns" $round $sink $lead]
+    if {$lead > $macro_clock_lead + $macro_clock_window} {
+      lappend early $buffer
+    }
   }
-  if {!$padded} {
+  if {![llength $early]} {
     break
   }
-  incr macro_pads $padded
+
   global_route -start_incremental
+  foreach buffer $early {
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell $macro_clock_pad \
+      -load_pins [get_pins "[$buffer getName]/A"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name "[$buffer getName]_pad_$round" \
+      -net_name "[$buffer getName]_pad_net_$round"
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_clock.rpt
+  incr macro_pads [llength $early]
 }
 puts "grt: $macro_pads delay buffers on macro clock branches"
 
