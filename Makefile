@@ -313,6 +313,12 @@ reset-domains-eco: eco-synth
 clock-report-eco: eco
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/8_final.odb clock-report BUILD_DIR=$(ECO_DIR) CLOCK_ODB=$(ECO_DIR)/8_final.odb
 
+# Picture of the area that the ECO changed
+.PHONY: eco-image
+
+eco-image: eco
+	FLOW_ECO=$(ECO_DIR) openroad -python -exit flow/eco_image.py
+
 # Hand-off views of revision B, built like revision A's
 .PHONY: views-eco
 

@@ -14,7 +14,21 @@ foreach lib [concat $cell_lib_fast $macro_libs_fast] {
 }
 read_db $build_dir/7_fix.odb
 
+# global_connect passes over dont_touch cells, which the spare gates are,
+# so their supply pins are joined with the flag cleared for a moment
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "final: supply pins of [llength $held] dont_touch cells joined"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $report_dir/final_grid_$net.rpt
 }
