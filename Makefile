@@ -305,7 +305,7 @@ scan-sim-eco: eco
 	python3 scripts/scan_shift.py --netlist $(ECO_DIR)/8_final.v --chains $(SCAN_CHAINS) --work $(SCAN_WORK)_eco
 
 reset-check-eco: revb-src
-	python3 scripts/reset_check.py --config $(REVB_CONFIG) --work $(RESET_WORK)_eco
+	python3 scripts/reset_check.py --config $(REVB_CONFIG) --bench $(REVB_DIR)/src/tests/reset/xcor_reset_tb.sv --work $(RESET_WORK)_eco
 
 reset-domains-eco: eco-synth
 	python3 scripts/reset_domains.py --netlist $(ECO_DIR)/1_synth.v --config $(REVB_CONFIG)

@@ -94,20 +94,20 @@ belongs to a later stage of the flow.
 |       | again.                                   |          | the A passes.                      |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-09 | Block scaling puts every peak between    | medium   | Revision A forms and reports an    | Bench run ``early_exit`` of    |
-|       | 2^26 and 2^31, so an 8-bit threshold on  |          | 8-bit floating peak code. The ECO  | revision B (planned), with     |
-|       | the top bits of the peak fires on noise  |          | adds only the comparator, skip,    | thresholds below and above the |
-|       | as readily as on signal. Forming a code  |          | stop flop and status bit, and the  | true code, an exit on          |
-|       | in the ECO would use most of its 200     |          | next start clears the stop.        | hypothesis 1 of 32 and then a  |
-|       | cells.                                   |          |                                    | new start.                     |
+|       | 2^26 and 2^31, so an 8-bit threshold on  |          | 8-bit floating peak code. The ECO  | revision B: thresholds 191,    |
+|       | the top bits of the peak fires on noise  |          | adds only the comparator, skip,    | 192 and 193 against code 192,  |
+|       | as readily as on signal. Forming a code  |          | stop flop and status bit, and the  | exits on the first and last    |
+|       | in the ECO would use most of its 200     |          | next start clears the stop.        | grid point, then a new start.  |
+|       | cells.                                   |          |                                    | ECO of run 18: 70 cells added. |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-10 | Macro inputs need 1.05 ns of hold at the | high     | The macro clock pins are clocked   | Clock tree report of macro pin |
 |       | slow corner and 0.41 ns at the fast      |          | early, by about 0.7 ns at the slow | against register arrival at    |
 |       | corner, and a nearby launching flop      |          | corner, on their own branch. This  | every corner (``make           |
-|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 17: 0.60   |
-|       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.89 ns at the slow corner, |
-|       | 770 delay cells.                         |          | about 1.6 ns.                      | u_bs0 1.13 ns, open), and      |
+|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 18: 0.59   |
+|       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.88 ns at the slow corner, |
+|       | 770 delay cells.                         |          | about 1.6 ns.                      | u_bs0 0.94 ns, open), and      |
 |       |                                          |          |                                    | sign-off hold at the slow and  |
-|       |                                          |          |                                    | fast corners (run 17: met).    |
+|       |                                          |          |                                    | fast corners (run 18: met).    |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-11 | A 220 um butterfly channel holds 140,600 | medium   | The channel is sized from the      | Run 08 (width trial) and the   |
 |       | um2 of rows. The butterfly and issue     |          | engine's trial synthesis at        | placement run of the CI flow   |

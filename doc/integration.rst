@@ -194,16 +194,38 @@ block size and pin coordinates, the clock insertion delay, the TopMetal2
 pitch assumed and the static IR drop measured, and the sign-off status of
 each revision.
 
-The clock insertion delay of run 17, the current routed design, is listed
-below as the mean arrival at the registers from the clock pin, with the
-spread from the earliest to the latest register (``make clock-report``,
-extracted with the flow's nominal rules). Revision A is not yet signed off.
+The clock insertion delay of run 18, revision A, is listed below as the
+mean arrival at the registers from the clock pin, with the spread from the
+earliest to the latest register (``make clock-report``, extracted with the
+nominal rules at every corner). Revision B keeps revision A's clock tree.
 
 ============  ====================  ====================  ====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============  ====================  ====================  ====================
-``clk_core``  2.000 (1.763-2.216)   1.318 (1.169-1.439)   0.928 (0.809-1.015)
-``clk_smp``   1.142 (1.115-1.159)   0.740 (0.716-0.754)   0.505 (0.494-0.516)
-``hclk``      1.030 (1.003-1.043)   0.665 (0.644-0.676)   0.455 (0.443-0.462)
+``clk_core``  2.104 (1.795-2.513)   1.380 (1.181-1.717)   0.966 (0.829-1.255)
+``clk_smp``   1.143 (1.128-1.151)   0.740 (0.725-0.750)   0.505 (0.497-0.515)
+``hclk``      1.048 (1.002-1.069)   0.676 (0.642-0.694)   0.463 (0.442-0.475)
 ============  ====================  ====================  ====================
 
+10 Revisions
+============
+
+Revisions A and B have the same outline, pins, macro placement, clock tree
+and supply grid, so one floorplan slot and one clock budget serve both. The
+differences seen by the chip are listed below.
+
+=======================  ====================================  ====================================
+Item                     Revision A                            Revision B
+=======================  ====================================  ====================================
+``ID``                   0x58430001                            0x58430002
+``EARLY_EXIT`` (0x02C)   reads 0, writes ignored               ENABLE [0] and THRESHOLD [15:8],
+                                                               read and write
+``STATUS[4]``            0                                     EARLY_EXIT
+Search with ENABLE 0     as specified                          cycle for cycle as revision A
+Port timing              @PORTA                                @PORTB
+Power, workload run      @POWA                                 @POWB
+Sign-off                 @SOA                                  @SOB
+=======================  ====================================  ====================================
+
+Software that never writes ``EARLY_EXIT`` sees the two revisions alike
+except for ``ID``.

@@ -655,10 +655,12 @@ from the tree net that brings its arrival nearest 0.7 ns ahead of the mean
 register arrival at the slow corner. The offset comes from the macro input
 hold derived in section 12. It is measured at every corner by ``make
 clock-report``, which holds it between 0.5 and 0.9 ns at the slow corner and
-above 0.27 ns at the fast corner. In run 17 the leads were 0.60 to 0.89 ns at
-the slow corner and 0.275 to 0.49 ns at the fast corner, except for
-``u_bs0`` at 1.13 ns (slow), which is still open. Eight tree nets are tried
-for each macro buffer.
+above 0.27 ns at the fast corner. Eight tree nets are tried for each macro
+buffer. Global route then measures each lead on the routed estimate and puts
+delay buffers in front of a macro that leads by more than 0.85 ns. In run 18
+the leads were 0.59 to 0.88 ns at the slow corner and 0.23 to 0.39 ns at the
+fast corner, except for ``u_bs0`` at 0.94 ns (slow) and ``u_acc_re`` at
+0.23 ns (fast), which are still open. Sign-off hold passes at every corner.
 
 7 Burst store ownership
 =======================
@@ -811,14 +813,14 @@ asynchronous reset and its scan enable on ``scan_en``. The scan ports are
 declared in the RTL with ``scan_out`` tied low, and the chains are stitched
 after global placement. Each domain's flops are ordered along a serpentine
 over horizontal bands of 40 um and cut into equal parts, so that neighbours
-in a chain are neighbours on the die. The chain lengths of run 17 are listed
-below.
+in a chain are neighbours on the die. The chain lengths of run 18, with the
+20 spare flops, are listed below.
 
 ======  ============  ======  ================================
 Chain   Domain        Flops   Shift cycles at 25 MHz
 ======  ============  ======  ================================
-0 to 5  ``clk_core``  682     683 (27.3 us)
-        or 683
+0 to 5  ``clk_core``  696     697 (27.9 us)
+        or 697
 6       ``clk_smp``   467     467
 7       ``hclk``      107     107
 ======  ============  ======  ================================
@@ -852,19 +854,19 @@ tall, rounded up to whole rows and sites. It is now fixed at a core of
 1,477.98 um (3,260,544 um2, limit 3,261,000 um2). Utilization is measured
 in every run, and later cells such as the spare clusters and repair buffers
 raise it above 56%. The figures of run 10 at ``FFT_WIDTH`` 14, and those of
-run 17, are listed below.
+run 18, are listed below.
 
 ==============================  ======================  ======================
-Figure                          Run 10                  Run 17
+Figure                          Run 10                  Run 18
 ==============================  ======================  ======================
-Cell area after synthesis       670,758 um2             678,627 um2
-Core area                       (1.094 + 0.671) / 0.56  3.177 mm2
+Cell area after synthesis       670,758 um2             681,217 um2
+Core area                       (1.094 + 0.671) / 0.56  3.177 mm2, fixed
                                 = 3.15 mm2
 Core                            2,177.3 x 1,451.5 um    2,183.0 x 1,455.3 um
 Die                             2,200.3 x 1,474.2 um    2,206.1 x 1,478.0 um
-Cell area after placement       711,640 um2             723,452 um2
-Cell area routed                n/a                     800,724 um2
-Utilization                     0.571 (placed)          0.597 (routed)
+Cell area after placement       711,640 um2             722,456 um2
+Cell area routed                n/a                     799,791 um2
+Utilization                     0.571 (placed)          0.596 (routed)
 ==============================  ======================  ======================
 
 The routed cell area holds the clock trees, the clock gate clones, the hold

@@ -46,6 +46,7 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 15     channel fences         glob. rt.  -1.023    -69.39    n/a       19          n/a    755,201    0.582  4deb5c0
 16     Metal5 estimate        routed     -1.294    -27.18    met       0           0 (r)  n/a        n/a    4deb5c0
 17     repair after diodes    routed     -0.681    -26.73    met       0           0 (r)  800,724    0.597  4deb5c0
+18     sign-off correlation   routed     0.138     0.000     met       0           fail   799,791    0.596  0c3463d
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
@@ -61,7 +62,11 @@ machine. From run 15 the RTL has the reset flags, the first-cycle bus
 transfer and the protected burst of the second review. Run 15 shows its
 best fence variant (setup after the tree, overflow at global route), with
 placed cell area. Runs 16 and 17 show the sign-off command's slack, run 16
-from a sign-off run without DRC and LVS. Run 17 is the current design.
+from a sign-off run without DRC and LVS. Run 18 shows the sign-off
+command's slack, and its routing check failed on 9,609 minimum-area and
+spacing violations that the timing ECO stage left (``r18_correlation.rst``).
+Its routed database before that stage passes the routing check. Run 18 is the current design, and revision
+B is the ECO on its final database (``r18_eco.rst``).
 
 2 Records
 =========
@@ -92,6 +97,15 @@ The runs that decided something have a record of their own:
   estimate, the electrical repair after the diodes, and the routed runs 16
   and 17. Run 17's layout is shown in ``r17_final.png`` and its sign-off run
   in ``r17_signoff.txt``.
+
+- ``r18_correlation.rst``: the flow's timing matched to sign-off (Liberty
+  and capacitance scaling), the rotator's registered sample, spare clusters,
+  the macro clock trim, the timing ECO stage in the chain, and run 18's
+  sign-off. Its layout is shown in ``r18_final.png`` and its sign-off run in
+  ``r18_signoff.txt``.
+- ``r18_eco.rst``: revision B, the early-exit ECO on run 18's final
+  database, with its sign-off run in ``r18_eco_signoff.txt`` and the changed
+  area in ``r18_eco_area.png``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--config", default="design.json", help="design description, relative to --root")
     parser.add_argument("--root", default=ROOT, help="folder that the design's file list is relative to")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "reset"))
+    parser.add_argument("--bench", default=BENCH, help="reset bench, by default the revision A one")
     arguments = parser.parse_args()
 
     # Tools and inputs
@@ -62,7 +63,7 @@ def main():
     with open(config_path) as handle:
         config = json.load(handle)
     sources = [os.path.join(arguments.root, path) for path in config["files"]]
-    missing = [path for path in sources + [BENCH] if not os.path.isfile(path)]
+    missing = [path for path in sources + [arguments.bench] if not os.path.isfile(path)]
     if missing:
         return fail("missing source " + ", ".join(missing))
     try:
@@ -78,7 +79,7 @@ def main():
         os.remove(binary)
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", TOP, "-o", binary]
     command += [f"-I{os.path.join(arguments.root, path)}" for path in config.get("inc", [])]
-    command += [BENCH] + sources + models
+    command += [arguments.bench] + sources + models
     build = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(arguments.work, "compile.log"), "w") as handle:
         handle.write(build.stdout + build.stderr)

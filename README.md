@@ -7,72 +7,88 @@ rotates channel B with a second-order NCO, transforms it in four 512-point
 blocks, multiplies by the conjugate A spectra, accumulates coherently,
 transforms back and reports the correlation peak and its leading edge. It is a
 flat block in IHP SG13G2 at 118 MHz with eight SRAM macros, controlled through
-an AHB-Lite slave with one interrupt.
+an AHB-Lite slave with one interrupt. Revision A is the block as frozen.
+Revision B adds early exit as a functional ECO on revision A's layout.
 
-![Routed layout, run 17](doc/layout.png)
+![Routed layout, run 18](doc/layout.png)
 
-The picture is the routed layout of run 17 (made by `make image`): the burst
-store tower on the west edge, the FFT and accumulator tower on the east edge,
-and the logic between them. Fill cells and the supply grid are hidden.
+The picture is the routed layout of run 18, revision A (made by `make
+image`): the burst store tower on the west edge, the FFT and accumulator
+tower on the east edge, and the logic between them. Fill cells and the
+supply grid are hidden.
+
+## Status
+
+Neither revision is signed off. Revision A (run 18) meets setup and hold in
+both modes at every corner, and passes 26 of the sign-off command's 34
+checks, LVS, antennas and IR drop among them. Its verdict is SIGNOFF FAIL on
+`routing` and `drc`: the timing ECO stage that closed setup lost the
+router's minimum-area patches on nets it did not change (45,346 deck
+violations), while the routed database before that stage passes the routing
+check. `electrical` is open on one slew and four capacitance pins, and the
+project's clock report fails on two macro clock leads. Revision B (the
+early-exit ECO on run 18's final database) is proved equivalent to the
+changed RTL, keeps the frozen layout and meets timing; its sign-off run left
+out the DRC deck for time and is PARTIAL. Every miss stands in
+`signoff/pending` with its figure and cause, and `runs/r18_correlation.rst`
+and `runs/r18_eco.rst` give the runs.
 
 ## Targets and results
 
-The design is not signed off. Run 17 is routed to GDS, and the sign-off
-command was run on it in both modes (`runs/r17_signoff.txt`). Of its 34
-checks, 26 pass, 5 are not applicable, and `slack`, `electrical` and
-`antenna` fail: setup at the slow corner, a few slew and capacitance limits
-and three antenna ratios. Every miss stands in `signoff/pending` with its figure.
-Figures are from run 17, built with the flow of this commit, at the slow
-corner (1.08 V, 125 C) with 5% OCV unless stated.
+Figures are from run 18, built from commit `0c3463d`, at the slow corner (1.08
+V, 125 C) with 5% OCV unless stated. Revision B is the ECO run on run 18's
+final database (`runs/r18_eco.rst`).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) | WNS -0.681 ns, 91 of 9,996 endpoints (open) | sign-off `slack` |
-| Hold, slow and fast | met | met in both modes at every corner | sign-off `slack` |
-| Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | sign-off `sdc`, `clocks` |
-| Hypothesis | at most 16,000 cycles | 13,904 cycles | bench run `workload` |
-| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,904 = 456,445 cycles (3.87 ms) | bench run `workload` |
-| Standard cells | about 32,000 | 41,346 logic cells at `FFT_WIDTH` 14 (open) | synthesis |
-| Starting utilization | 56%, 1.5:1, wider than tall | 55.8% at synthesis, 2,183.0 x 1,455.3 um core; 59.7% routed | run 17 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations | sign-off `routing` |
-| Macro clock lead | about 0.7 ns at the slow corner | 0.60 to 0.89 ns, `u_bs0` 1.13 ns (open) | `make clock-report` |
-| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.06% (0.77 mV) at 35.0 mW of the workload run | sign-off `power`, `ir` |
-| Slew, capacitance, fanout | Liberty limits | 5 pins over slew, 40 over capacitance at the slow corner (open) | sign-off `electrical` |
-| Full scan, 25 MHz shift | eight chains | 6 x 682 or 683, 467 and 107 flops, shift simulation passes | `make scan-sim` |
-| DRC, LVS, antennas | clean | DRC (862 rules of the kit) and LVS clean; 3 nets over the antenna ratio (open) | sign-off `drc`, `lvs`, `antenna` |
-| Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | `make reset-domains` |
-| Early exit (revision B) | ECO of at most 200 cells | not started | open |
+| Target | Specification | Revision A (run 18) | Revision B (run 18 ECO) | Source |
+|---|---|---|---|---|
+| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.138 ns | met, WNS +0.134 ns | sign-off `slack` |
+| Hold, slow and fast | met | met in both modes at every corner | met in both modes at every corner | sign-off `slack` |
+| Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | sign-off `sdc`, `clocks` |
+| Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | bench run `workload` |
+| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | as revision A; an exit ends the grid early | bench run `workload` |
+| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 70 cells added, 36 spare cells taken over | synthesis, `eco_summary.txt` |
+| Outline and utilization | 56% at RTL freeze, 1.5:1, die at most 3,261,000 um2 | die 2,206.1 x 1,478.0 um (3,260,544 um2); 57.2% placed, 59.6% routed | same outline | sign-off `goals`, `make clock-report` |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations | met, 0 router violations | sign-off `routing` |
+| Macro clock lead | 0.5 to 0.9 ns at the slow corner | 0.59 to 0.88 ns, `u_bs0` 0.94 ns (open); `u_acc_re` 0.23 ns at the fast corner (open) | clock tree of revision A | `make clock-report` |
+| Hold network slack | at least 0.5 ns at the slow corner | 1.608 ns | 1.336 ns | `final_summary.txt`, `eco_summary.txt` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.080% (VSS), 0.060% (VDD) at 35.4 mW of the workload run | @IRB | sign-off `power`, `ir` |
+| Slew, capacitance, fanout | Liberty limits | 1 pin over slew and 4 over capacitance at the slow corner (open) | 1 pin over slew and 5 over capacitance at the slow corner (open) | sign-off `electrical` |
+| Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | `make scan-sim` |
+| DRC, LVS, antennas | clean | LVS and antennas clean; 9,609 routing-rule and 45,346 deck violations of minimum area from the timing ECO stage (open) | @DRCB | sign-off `drc`, `lvs`, `antenna` |
+| Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | `make reset-domains` |
+| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 70 cells added (57 of the patch, 4 fanout buffers, 9 diodes), 36 spare cells taken over, 0 moved; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
+
+## Release 1.0
+
+Release 1.0 is not marked. It needs a `make signoff` from a clean checkout
+that builds both revisions and gives their figures, and that run has not
+been made: the figures above come from the stages of run 18 run one by one
+in a build folder, whose every stage stamp matches commit `0c3463d`.
+`signoff run --release` was not run either, since both levels have failing
+or open checks. The verdicts of the run 18 sign-off runs are quoted as they
+are:
+
+- Revision A, `signoff run signoff/xcor.toml` (`runs/r18_signoff.txt`):
+  `SIGNOFF FAIL xcor (not signed off): 26 passed; failed: routing, drc; open:
+  electrical; not applicable: frozen, rebuilt, levels, faults, record`
+- Revision B, `signoff run signoff/xcor_eco.toml --only` every check but
+  `drc` (`runs/r18_eco_signoff.txt`): @VERDICTB
+- Revision B, `--only lock,drc`: @DRCVERDICTB
 
 ## RTL freeze
 
 The RTL was frozen at commit `740e53d`. It was changed after the freeze for
 the four cases of the second design review (`doc/design_review.rst`, DR-15
-to DR-17): the reset flags that let a running domain see another domain's
-reset only on its own edges, the bus-facing flops reset by `hresetn` so that
-a transfer in the first cycle after the reset is recorded, and the burst
-store rules that keep an unsearched burst. Each change came with a directed
-test that failed on the frozen RTL. The RTL now has 41,346 logic cells after
-synthesis and 4,667 scan flops at `FFT_WIDTH` 14, which give a core of
-2,183.0 x 1,455.3 um and a die of 2,206.1 x 1,478.0 um. Later RTL changes
-need a reason from a report, a review finding or a failing test.
-
-## Closed and open
-
-Closed: specification and review tables (`doc/`), reference model (`model/`,
-including the burst store owner), full RTL, the self-checking testbench (nine
-runs, all pass on the RTL and on the synthesized and routed netlists),
-coverage of 98.9% of lines and 96.8% of branches, mutant bars, the issue and
-hold trace equal to the model in every bench run, constraints for the `func`
-and `shift` modes, the flow from synthesis to GDS with scan stitching, clock
-trees with the early macro branch, two-corner repair, routing, antenna
-repair and fill, the hand-off views, and the project's own checks.
-`doc/verification.rst` lists the checks, the surviving mutants and the known
-weaknesses.
-
-Open, with figures in `signoff/pending`: setup at the slow corner, a few
-slew and capacitance limits, three antenna ratios, the lead of `u_bs0`'s
-clock, the cell count, and revision B. The timing ECO stage (`make fix`)
-does not yet converge and is left out of the chain (`runs/r13_routed.rst`).
+to DR-17), each with a directed test that failed on the frozen RTL, and once
+more for the setup miss of run 17 in the rotator (`runs/r14_channel_detours.rst`,
+section 5): the selected burst store sample is now registered in front of the
+multiplier, which adds one cycle to the stage-1 source latency. The RTL has
+41,611 logic cells after synthesis and 4,752 scan flops with the spare
+flops at `FFT_WIDTH` 14. The requirements planned about 32,000 cells. Trial
+synthesis at every accepted width (run 08) shows that about 41,000 logic cells
+is the size of the function as specified, so the planned count is corrected
+to that figure (specification, section 2.4). The outline was fixed at the
+freeze: a core of 2,183.04 x 1,455.30 um in a die of 2,206.08 x 1,477.98 um.
 
 ## Test
 
@@ -95,30 +111,35 @@ The full run is
 make signoff
 ```
 
-which builds every stage from synthesis to GDS (`synth floorplan pdn place
-cts grt route final gds`), runs `signoff run signoff/xcor.toml` on it, and
-then the project's own checks: the scan shift simulation, the four-state
-reset check, the reset-domain check, the clock tree report at every corner
-and the trace comparison. Run 17 took about 25 minutes from synthesis to the
-clock tree, 35 minutes of global routing and repair, 50 minutes of detailed
-routing and about 75 minutes of sign-off (most of it the DRC deck), on 6 to
-12 threads. Each stage keeps its database in
-`build/xcor/` and is redone only when the content of its inputs or of its
-own settings changes.
+which builds revision A from synthesis to GDS (`synth floorplan pdn place
+cts grt route fix final gds`), runs `signoff run signoff/xcor.toml` on it and
+the project's own checks (scan shift simulation, four-state reset check,
+reset-domain check, clock tree report at every corner, trace comparison),
+then builds revision B by the ECO stage on revision A's final database
+(`make eco eco-gds eco-synth`), runs `signoff run signoff/xcor_eco.toml` and
+the same checks on it (`make trace-revb` for its trace). `make views` and
+`make views-eco` build the hand-off views. Run 18 took about 15 minutes to placement, 12 for the clock tree, 40 for
+global routing and repair, 45 for detailed routing, 50 for the timing ECO
+stage and 70 for the sign-off run of revision A, most of it the DRC deck,
+on 6 threads; the revision B ECO took about 70 minutes with its GDS and
+reference netlist. Each stage keeps its
+database in `build/xcor/` (revision B in `build/xcor_eco/`) and is redone
+only when the content of its inputs or of its own settings changes.
 
 ## Tools
 
 | Tool | Use |
 |---|---|
 | `signoff` (1.6) | the project's sign-off command; only its SIGNOFF PASS signs the design off |
-| Yosys 0.69 with `read_slang` | synthesis |
-| OpenROAD 26Q2 | floorplan, power grid, placement, scan stitching, clock tree, routing, views |
+| Yosys 0.69 with `read_slang` | synthesis, and the revision B patch logic |
+| OpenROAD 26Q2 | floorplan, power grid, placement, scan stitching, clock tree, routing, timing ECO, revision B ECO, views |
 | KLayout 0.30 (Python module in `$PYTHON_EXE`) | GDS stream-out |
 | Verilator 5.046 | testbench, unit benches, trace |
 | Icarus Verilog 13 | unit benches, four-state reset check, scan shift simulation |
 | Python 3.11 with NumPy | reference model, case generator, scripts |
+| GNU patch | the revision B sources, applied to a copy |
 | IHP SG13G2 PDK 0.3.0 in `$PDK_ROOT` | cells, SRAM macros, technology |
-| OpenROAD flow scripts in `$FLOW_HOME` | the platform's RC settings and extraction rules, read where they lie |
+| OpenROAD flow scripts in `$FLOW_HOME` | the platform's cell Liberty (which sign-off reads too), RC settings and extraction rules, read where they lie |
 | ImageMagick `convert` | the README picture (`make image` only) |
 
 ## Layout of the repository
@@ -126,13 +147,14 @@ own settings changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; wrappers for the macros, clock gates and synchronizers |
-| `model/` | Python reference model, bit-accurate, cycle-accurate for FFT issue and hold |
+| `eco/` | revision B: the RTL, testbench and trace patches, the patch logic of the ECO, the design description of the patched copy |
+| `model/` | Python reference model, bit-accurate, cycle-accurate for FFT issue and hold, with early exit |
 | `tb/` | top-level testbench and the trace monitor |
 | `tests/cases/` | generated stimulus and expected results, with `gen_cases.py` |
 | `tests/unit/`, `tests/reset/`, `tests/scan/` | unit benches, the four-state reset bench, the scan shift bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
+| `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
 | `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points |
-| `doc/` | specification, interface, microarchitecture, review table, integration notes |
+| `doc/` | specification, interface, microarchitecture, review table, integration notes, verification |
 | `runs/` | run table and records |
