@@ -222,9 +222,9 @@ Item                     Revision A                            Revision B
                                                                read and write
 ``STATUS[4]``            0                                     EARLY_EXIT
 Search with ENABLE 0     as specified                          cycle for cycle as revision A
-Port timing              @PORTA                                @PORTB
-Power, workload run      @POWA                                 @POWB
-Sign-off                 @SOA                                  @SOB
+Port timing              met at every corner (run 18)          met at every corner (run 18 ECO)
+Power, workload run      35.4 mW (run 18)                      35.4 mW (run 18 ECO)
+Sign-off                 not signed off (run 18)               not signed off (run 18 ECO)
 =======================  ====================================  ====================================
 
 Software that never writes ``EARLY_EXIT`` sees the two revisions alike

@@ -81,4 +81,24 @@ read back (``make views-eco``).
 3 Sign-off
 ==========
 
-@ECOSIGNOFF
+The sign-off command ran on revision B with every check but the DRC deck,
+which was started after it on its own (``r18_eco_signoff.txt``). Of the 33
+checks run, 28 pass and 4 are not applicable. Among them: ``frozen`` (ports,
+clock tree, placement, pins, pin order and outline unchanged against run
+18's final database), ``equiv`` (4,742 of 4,742 registers, 35 outputs and
+2,376 macro inputs proved equal to the resynthesized revision B RTL),
+``goals`` (61 cells added or moved, at most 200), the bench (17 of 17),
+gate-level runs (24 of 24), ``routing`` (0 violations on 56,208 nets),
+``antenna``, ``lvs``, setup and hold at every corner in both modes (setup
+WNS 0.134 ns, hold 0.076 ns) and IR drop (0.080% on VSS, 0.060% on VDD at
+35.4 mW). The verdict was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL xcor_eco (not signed off): 28 passed; failed: electrical;
+   not applicable: rebuilt, levels, faults, record; not run: drc
+
+``electrical`` failed on one slew pin and five capacitance pins, revision
+A's nets, because the pending rows of revision B were written after the run
+started. With them in place, a run of ``lock`` and ``electrical`` alone
+reads OPEN (``SIGNOFF PARTIAL xcor_eco``, electrical open). The DRC deck on revision B's GDS gave @DRCB.
