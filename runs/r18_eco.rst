@@ -101,4 +101,4 @@ WNS 0.134 ns, hold 0.076 ns) and IR drop (0.080% on VSS, 0.060% on VDD at
 ``electrical`` failed on one slew pin and five capacitance pins, revision
 A's nets, because the pending rows of revision B were written after the run
 started. With them in place, a run of ``lock`` and ``electrical`` alone
-reads OPEN (``SIGNOFF PARTIAL xcor_eco``, electrical open). The DRC deck on revision B's GDS gave @DRCB.
+reads OPEN (``SIGNOFF PARTIAL xcor_eco``, electrical open). The DRC deck on revision B's GDS, run on its own (``--only lock,drc``, 41 minutes), found no violation; its only failed item was a pending row written before it ended, which had nothing under it and is removed. With the rows as they now stand, revision B is open only on ``electrical``, one slew and five capacitance pins that it keeps from revision A.

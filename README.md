@@ -30,7 +30,7 @@ project's clock report fails on two macro clock leads. Revision B (the
 early-exit ECO on run 18's final database) is proved equivalent to the
 changed RTL, keeps every frozen item, meets timing and passes the routing
 check, whose patches its own reroute restored. It passed 28 checks with
-`electrical` open on revision A's pins; @DRCSTATUS Every miss stands in
+`electrical` open on revision A's pins; the DRC deck, run on its own, finds its GDS clean, so with the pending rows in place revision B would read SIGNOFF OPEN, open only on `electrical`. Every miss stands in
 `signoff/pending` with its figure and cause, and `runs/r18_correlation.rst`
 and `runs/r18_eco.rst` give the runs.
 
@@ -47,15 +47,15 @@ final database (`runs/r18_eco.rst`).
 | Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | sign-off `sdc`, `clocks` |
 | Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | bench run `workload` |
 | 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | as revision A; an exit ends the grid early | bench run `workload` |
-| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 70 cells added, 36 spare cells taken over | synthesis, `eco_summary.txt` |
+| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 70 cells added (61 counted by sign-off, 9 diodes), 36 spare cells taken over | synthesis, `eco_summary.txt` |
 | Outline and utilization | 56% at RTL freeze, 1.5:1, die at most 3,261,000 um2 | die 2,206.1 x 1,478.0 um (3,260,544 um2); 57.2% placed, 59.6% routed | same outline | sign-off `goals`, `make clock-report` |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met, 0 router violations | met, 0 router violations | sign-off `routing` |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | layers met; 0 violations by the router, 9,609 minimum-area and spacing by sign-off's rule check (open) | met, 0 violations by sign-off's rule check | sign-off `routing` |
 | Macro clock lead | 0.5 to 0.9 ns at the slow corner | 0.59 to 0.88 ns, `u_bs0` 0.94 ns (open); `u_acc_re` 0.23 ns at the fast corner (open) | clock tree of revision A | `make clock-report` |
 | Hold network slack | at least 0.5 ns at the slow corner | 1.608 ns | 1.336 ns | `final_summary.txt`, `eco_summary.txt` |
 | Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.080% (VSS), 0.060% (VDD) at 35.4 mW of the workload run | 0.080% (VSS), 0.060% (VDD) at 35.4 mW | sign-off `power`, `ir` |
 | Slew, capacitance, fanout | Liberty limits | 1 pin over slew and 4 over capacitance at the slow corner (open) | 1 pin over slew and 5 over capacitance at the slow corner (open) | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | `make scan-sim` |
-| DRC, LVS, antennas | clean | LVS and antennas clean; 9,609 routing-rule and 45,346 deck violations of minimum area from the timing ECO stage (open) | @DRCB | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | LVS and antennas clean; 9,609 routing-rule and 45,346 deck violations of minimum area from the timing ECO stage (open) | DRC (deck), LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` |
 | Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | `make reset-domains` |
 | Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added or moved by sign-off's count (57 of the patch and 4 fanout buffers; 9 diodes besides), 36 spare cells taken over; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
 
@@ -74,7 +74,7 @@ are:
   electrical; not applicable: frozen, rebuilt, levels, faults, record`
 - Revision B, `signoff run signoff/xcor_eco.toml --only` every check but
   `drc` (`runs/r18_eco_signoff.txt`): `SIGNOFF FAIL xcor_eco (not signed off): 28 passed; failed: electrical; not applicable: rebuilt, levels, faults, record; not run: drc`, where `electrical` fails on revision A's pins because their pending rows for revision B were added after the run started
-- Revision B, `--only lock,drc`: @DRCVERDICTB
+- Revision B, `--only lock,drc`: the deck finds nothing in the GDS; the check read `SIGNOFF FAIL xcor_eco (not signed off): 1 passed; failed: drc` only because a pending row written before it ended had nothing left under it, and that row is removed
 
 ## RTL freeze
 
