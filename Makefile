@@ -108,7 +108,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database, judged on sign-off's scaled parasitics
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
 
 $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }

@@ -237,6 +237,18 @@ set hold_network_flops {
 }
 
 # ============================================================================
+# Routed repair
+# ============================================================================
+
+# Rounds of the timing ECO stage: repair, reroute, extract, judge again
+set fix_rounds           2
+
+# A net still over slew or capacitance on routed wires gets a buffer for
+# its loads farther than this from the driver, half-way to them (um)
+set fix_split_reach      100
+set fix_split_buffer     sg13g2_buf_4
+
+# ============================================================================
 # Routing
 # ============================================================================
 

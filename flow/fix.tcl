@@ -57,7 +57,7 @@ if {[violation_count] == 0} {
 }
 
 # ============================================================================
-# Repair with every placed cell locked
+# Repair rounds with every placed cell locked
 # ============================================================================
 
 # Only new and resized cells may move in legalization. A moved neighbour
@@ -86,72 +86,213 @@ proc net_pins {block} {
   return $pins
 }
 
+# Pins over the slew or capacitance limit with the extracted parasitics, as
+# the report names them. A line of the report that is not understood stops
+# the stage.
+proc electrical_pins {} {
+  set file [file join $::report_dir fix_electrical.txt]
+  report_check_types -max_slew -max_capacitance -violators -digits 4 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "fix: unparsed electrical report line: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# The database pin behind a reported name. Instance names keep brackets
+# escaped in the database.
+proc db_iterm {block name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set term [string range $name [expr {$slash + 1}] end]
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $term]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  error "fix: pin $name not found in the database"
+}
+
+# A net over its slew or capacitance limit on routed wires is longer than
+# the placement estimate that repair_design buffers by (run 18: a nor2_2
+# reaching a register 490 um away, a buf_1 reaching a macro pin 500 um
+# away). Its far loads get a buffer half-way between the driver and them,
+# which halves the driven wire.
+proc split_far_loads {block pins} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set reach [expr {$::fix_split_reach * $dbu}]
+  set nets {}
+  foreach name $pins {
+    set net [[db_iterm $block $name] getNet]
+    if {$net eq "NULL"} {
+      error "fix: pin $name has no net"
+    }
+    lappend nets $net
+  }
+  set split 0
+  foreach net [lsort -unique $nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      puts "fix: net [$net getName] has no cell driver or no load, left as it is"
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far $load
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {![llength $far]} {
+      puts "fix: net [$net getName] has no load beyond [expr {$::fix_split_reach}] um, left to repair_design"
+      continue
+    }
+    set x [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    set load_pins {}
+    foreach load $far {
+      lappend load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    incr split
+    incr ::split_serial
+    insert_buffer -buffer_cell $::fix_split_buffer \
+      -load_pins $load_pins \
+      -location [list $x $y] \
+      -buffer_name "fix_split_$::split_serial" \
+      -net_name "fix_split_net_$::split_serial"
+    puts "fix: net [$net getName] split, [llength $far] far loads on fix_split_$::split_serial at ($x, $y)"
+  }
+  return $split
+}
+
 remove_fillers
-set cells_before [cell_state $block]
-set pins_before  [net_pins $block]
-
-global_route -start_incremental
-
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set repair_notes {}
-foreach {kind margin} [list setup $setup_margin hold $hold_margin] {
-  if {[catch {repair_timing -$kind -${kind}_margin $margin -skip_last_gasp} message]} {
-    lappend repair_notes "$kind repair stopped: $message"
-    puts "fix: $kind repair stopped: $message"
-  }
-}
-
-set added   0
-set resized 0
-set locked  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "fix: $added cells added, $resized resized"
-
-# ============================================================================
-# Routing the changes
-# ============================================================================
-
-set touched 0
-dict for {name pins} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
-puts "fix: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/fix_congestion.rpt
-
 source [file join [file dirname [info script]] reroute.tcl]
-set reread [reroute_changed $report_dir/fix_drc.rpt]
+set ::split_serial 0
 
+set added     0
+set resized   0
+set touched   0
+set split     0
+set rounds    0
 set antenna_round 0
-while {[check_antennas -report_file $report_dir/fix_antennas.rpt] && $antenna_round < $antenna_rounds} {
-  repair_antennas -ratio_margin $antenna_margin
-  reroute_changed $report_dir/fix_drc.rpt
-  incr antenna_round
+set reread    {}
+set repair_notes {}
+while {$rounds < $fix_rounds} {
+  if {$rounds > 0} {
+    set spef_base $build_dir/7_fix_round$rounds
+    source [file join [file dirname [info script]] extract.tcl]
+    write_summary $report_dir/fix_round$rounds.txt
+    if {[violation_count] == 0} {
+      break
+    }
+  }
+  incr rounds
+  set electrical [electrical_pins]
+  puts "fix: round $rounds, [llength $electrical] pins over slew or capacitance"
+
+  set cells_before [cell_state $block]
+  set pins_before  [net_pins $block]
+
+  global_route -start_incremental
+
+  incr split [split_far_loads $block $electrical]
+  if {$rounds == 1} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  }
+  foreach {kind margin} [list setup $setup_margin hold $hold_margin] {
+    if {[catch {repair_timing -$kind -${kind}_margin $margin -skip_last_gasp} message]} {
+      lappend repair_notes "round $rounds $kind repair stopped: $message"
+      puts "fix: $kind repair stopped: $message"
+    }
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "fix: round $rounds, $added cells added, $resized resized so far"
+
+  set changed 0
+  dict for {name pins} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  incr touched $changed
+  puts "fix: round $rounds, $changed nets rerouted"
+  global_route -end_incremental -congestion_report_file $report_dir/fix_congestion.rpt
+
+  # The router's first call in a session routes every net again from the
+  # guides, and it cannot read back some of its own wires at off-grid macro
+  # pins (DRT-1010). A session whose first call stopped on that lost the
+  # min-area patches of nets it did not change (run 18). So the first
+  # round takes every signal wire off, and the call starts clean.
+  if {$rounds == 1} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "fix: $cleared signal nets lose their wires before the first detailed route"
+  }
+  lappend reread {*}[reroute_changed $report_dir/fix_drc.rpt]
+
+  while {[check_antennas -report_file $report_dir/fix_antennas.rpt] && $antenna_round < $antenna_rounds} {
+    repair_antennas -ratio_margin $antenna_margin
+    lappend reread {*}[reroute_changed $report_dir/fix_drc.rpt]
+    incr antenna_round
+  }
 }
 
 filler_placement $fill_cells
@@ -172,6 +313,8 @@ if {[file exists $report_dir/fix_drc.rpt]} {
   close $handle
 }
 set lines [list \
+  [format "%-26s %10d" "repair rounds" $rounds] \
+  [format "%-26s %10d" "nets split" $split] \
   [format "%-26s %10d" "cells added" $added] \
   [format "%-26s %10d" "cells resized" $resized] \
   [format "%-26s %10d" "nets rerouted" $touched] \
