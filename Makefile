@@ -33,10 +33,12 @@ LOGS         := $(BUILD_DIR)/logs
 
 # A stage's stamp file is rewritten only when the content of its inputs or
 # its settings change, so a stage is redone on content and not on dates.
+# The sign-off lanes evaluate the same stamps at once, so each make writes
+# its own temporary file and the stamp is replaced by a rename.
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ echo "$(2)"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Each stage's stamp holds only the settings of its own sections
@@ -108,7 +110,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database, judged on sign-off's scaled parasitics
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
+	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
 
 $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }
@@ -285,9 +287,12 @@ ci:
 # ============================================================================
 
 # The sign-off command on the final layout, then the project's own checks.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_STEPS ?= signoff-run scan-sim reset-check reset-domains clock-report trace \
-                 signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb
+# Both revisions need the same flow, which is built first. Revision A's and
+# revision B's steps then run in two lanes side by side, each step in turn,
+# and the target fails if any step failed.
+SIGNOFF_PREP   ?= $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
+SIGNOFF_LANE_A ?= signoff-run scan-sim reset-check reset-domains clock-report trace
+SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb
 
 .PHONY: signoff signoff-run
 
@@ -326,17 +331,29 @@ views-eco: eco
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/8_final.odb views BUILD_DIR=$(ECO_DIR) FINAL_ODB=$(ECO_DIR)/8_final.odb
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: running $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: building $(SIGNOFF_PREP)"
+	@$(if $(SIGNOFF_PREP),$(MAKE) --no-print-directory $(SIGNOFF_PREP),true) || { echo "signoff: flow FAILED"; exit 1; }
+	@lane() { \
+	  name=$$1; shift; \
+	  for step in "$$@"; do \
+	    echo "signoff: lane $$name running $$step"; \
+	    if $(MAKE) --no-print-directory $$step >> $(SIGNOFF_OUT)/lane_$$name.log 2>&1; then \
+	      echo "signoff: $$step passed" | tee -a $(SIGNOFF_OUT)/lane_$$name.result; \
+	    else \
+	      echo "signoff: $$step FAILED" | tee -a $(SIGNOFF_OUT)/lane_$$name.result; \
+	    fi; \
+	  done; \
+	}; \
+	rm -f $(SIGNOFF_OUT)/lane_*.log $(SIGNOFF_OUT)/lane_*.result; \
+	lane a $(SIGNOFF_LANE_A) & \
+	lane b $(SIGNOFF_LANE_B) & \
+	wait; \
+	passed=$$(cat $(SIGNOFF_OUT)/lane_*.result | grep -c " passed$$"); \
+	failed=$$(cat $(SIGNOFF_OUT)/lane_*.result | grep -c " FAILED$$"); \
+	steps=$$(echo $(SIGNOFF_LANE_A) $(SIGNOFF_LANE_B) | wc -w); \
+	echo "signoff: $$passed passed, $$failed failed of $$steps steps (logs in $(SIGNOFF_OUT)/lane_a.log and lane_b.log)"; \
+	test $$failed -eq 0 -a $$passed -eq $$steps
 
 # ============================================================================
 # Revision B

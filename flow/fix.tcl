@@ -29,8 +29,24 @@ set block [ord::get_db_block]
 # Extracted timing
 # ============================================================================
 
-set spef_base $build_dir/7_fix_before
-source [file join [file dirname [info script]] extract.tcl]
+# Extraction orders every wire again and drops the router's min-area
+# patches, which cost run 18 its routing and DRC checks. It runs on a copy
+# of the database in a session of its own, and only the SPEF comes back.
+proc read_extracted {base} {
+  write_db $base.odb
+  set ::env(FLOW_ODB) $base.odb
+  set ::env(FLOW_SPEF_BASE) $base
+  if {[catch {exec openroad -no_init -exit [file join $::flow_dir extract_copy.tcl] > $base.log 2>@1} message]} {
+    error "fix: extraction of $base failed: $message"
+  }
+  foreach {corner scale} $::rc_corner_scale {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+  file delete $base.odb
+}
+
+set flow_dir [file dirname [file normalize [info script]]]
+read_extracted $build_dir/7_fix_before
 write_summary $report_dir/fix_before.txt
 
 proc violation_count {} {
@@ -205,8 +221,7 @@ set reread    {}
 set repair_notes {}
 while {$rounds < $fix_rounds} {
   if {$rounds > 0} {
-    set spef_base $build_dir/7_fix_round$rounds
-    source [file join [file dirname [info script]] extract.tcl]
+    read_extracted $build_dir/7_fix_round$rounds
     write_summary $report_dir/fix_round$rounds.txt
     if {[violation_count] == 0} {
       break
@@ -303,8 +318,7 @@ check_placement -verbose
 # Reports
 # ============================================================================
 
-set spef_base $build_dir/7_fix_after
-source [file join [file dirname [info script]] extract.tcl]
+read_extracted $build_dir/7_fix_after
 
 set violations 0
 if {[file exists $report_dir/fix_drc.rpt]} {
