@@ -7,11 +7,11 @@ xcor,die_area_um2,3.26054e+06
 xcor,excepted_endpoints,596
 xcor,exceptions,26
 xcor,grid_cycles,456573
-xcor,hold_slack_ns,0.073292
+xcor,hold_slack_ns,0.080036
 xcor,max_delays_ns,67.948
 xcor,period_ns,8.474
 xcor,power_mw,35.4362
-xcor,setup_slack_ns,0.138415
+xcor,setup_slack_ns,0.32382
 xcor,synth_cells,86545
 xcor,timed_endpoints,21494
 xcor,wire_length_um,2.67601e+06
@@ -24,11 +24,11 @@ xcor_eco,eco_cells,61
 xcor_eco,excepted_endpoints,596
 xcor_eco,exceptions,26
 xcor_eco,grid_cycles,456576
-xcor_eco,hold_slack_ns,0.07591
+xcor_eco,hold_slack_ns,0.0779
 xcor_eco,max_delays_ns,67.948
 xcor_eco,period_ns,8.474
 xcor_eco,power_mw,35.424
-xcor_eco,setup_slack_ns,0.133514
+xcor_eco,setup_slack_ns,0.326214
 xcor_eco,synth_cells,86011
 xcor_eco,timed_endpoints,21514
 xcor_eco,wire_length_um,2.69119e+06
