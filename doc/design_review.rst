@@ -98,16 +98,16 @@ belongs to a later stage of the flow.
 |       | the top bits of the peak fires on noise  |          | adds only the comparator, skip,    | 192 and 193 against code 192,  |
 |       | as readily as on signal. Forming a code  |          | stop flop and status bit, and the  | exits on the first and last    |
 |       | in the ECO would use most of its 200     |          | next start clears the stop.        | grid point, then a new start.  |
-|       | cells.                                   |          |                                    | ECO of run 18: 70 cells added. |
+|       | cells.                                   |          |                                    | ECO of run 20: 62 cells added. |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-10 | Macro inputs need 1.05 ns of hold at the | high     | The macro clock pins are clocked   | Clock tree report of macro pin |
 |       | slow corner and 0.41 ns at the fast      |          | early, by about 0.7 ns at the slow | against register arrival at    |
 |       | corner, and a nearby launching flop      |          | corner, on their own branch. This  | every corner (``make           |
-|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 18: 0.59   |
+|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 20: 0.58   |
 |       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.88 ns at the slow corner, |
 |       | 770 delay cells.                         |          | about 1.6 ns.                      | u_bs0 0.94 ns, open), and      |
 |       |                                          |          |                                    | sign-off hold at the slow and  |
-|       |                                          |          |                                    | fast corners (run 18: met).    |
+|       |                                          |          |                                    | fast corners (run 20: met).    |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-11 | A 220 um butterfly channel holds 140,600 | medium   | The channel is sized from the      | Run 08 (width trial) and the   |
 |       | um2 of rows. The butterfly and issue     |          | engine's trial synthesis at        | placement run of the CI flow   |

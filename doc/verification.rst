@@ -171,11 +171,11 @@ shift timing, which sign-off times in the ``shift`` mode.
 ==================================
 
 Every run passes on the synthesized netlist and on the final netlist of
-run 18, from three random starts and from all ones (``signoff run
+run 20, from three random starts and from all ones (``signoff run
 signoff/xcor.toml``, ``gatesim``, 18 of 18 items), and every revision B run
 on revision B's netlists (``signoff/xcor_eco.toml``, 24 of 24 items). All
 runs together reach 98.9% of the RTL's lines and 96.8% of its branches,
-against a bar of 90% (``coverage``, 3 of 3 items, run 18). Coverage and mutants run in ``make ci`` from
+against a bar of 90% (``coverage``, 3 of 3 items, run 20). Coverage and mutants run in ``make ci`` from
 the RTL freeze on.
 
 The register comparison of the routed netlist of run 13 with the RTL
@@ -187,9 +187,9 @@ synthesis ties or merges. They are listed under ``[[retimed]]`` in
 ``signoff/xcor.toml``, so that what they feed rests on the check's random
 runs. The check then passed on the placed netlist of the previous RTL, with
 50 of 16,694 compare points resting on 20,000 random cycles, and on the
-routed netlist of run 17 and the final netlist of run 18 (7 of 7 items).
+routed netlist of run 17 and the final netlists of runs 18 and 20 (7 of 7 items).
 
-The sign-off command's mutant check passes its bars on the RTL of run 18:
+The sign-off command's mutant check passes its bars on the RTL of run 20:
 27 of 30 mutants are caught over all modules (bar 26) and 16 of 20 in
 control logic (bar 14).
 The survivors are listed below with the reason no test at the ports can

@@ -47,6 +47,8 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 16     Metal5 estimate        routed     -1.294    -27.18    met       0           0 (r)  n/a        n/a    4deb5c0
 17     repair after diodes    routed     -0.681    -26.73    met       0           0 (r)  800,724    0.597  4deb5c0
 18     sign-off correlation   routed     0.138     0.000     met       0           fail   799,791    0.596  0c3463d
+19     patches kept           routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
+20     clean checkout         routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
@@ -65,8 +67,14 @@ placed cell area. Runs 16 and 17 show the sign-off command's slack, run 16
 from a sign-off run without DRC and LVS. Run 18 shows the sign-off
 command's slack, and its routing check failed on 9,609 minimum-area and
 spacing violations that the timing ECO stage left (``r18_correlation.rst``).
-Its routed database before that stage passes the routing check. Run 18 is the current design, and revision
-B is the ECO on its final database (``r18_eco.rst``).
+Its routed database before that stage passes the routing check. Run 19 is
+the timing ECO stage of commit ``3b8084a`` on run 18's routed database, with
+the final stages and both sign-off lanes after it (``r19_patches.rst``).
+Run 20 is ``make signoff`` from a clean checkout of the same commit, which
+built both revisions from synthesis. Its final database is byte for byte
+the same as run 19's. Run 20 is the current design and release 1.0, and
+revision B is the ECO on its final database (``r20_release.rst``). The DRC
+column of runs 19 and 20 is the sign-off deck's count.
 
 2 Records
 =========
@@ -106,6 +114,13 @@ The runs that decided something have a record of their own:
 - ``r18_eco.rst``: revision B, the early-exit ECO on run 18's final
   database, with its sign-off run in ``r18_eco_signoff.txt`` and the changed
   area in ``r18_eco_area.png``.
+
+- ``r19_patches.rst``: the router's minimum-area patches lost to parasitic
+  extraction in the timing ECO stage, extraction on a database copy, repair
+  rounds and the split of long nets.
+- ``r20_release.rst``: ``make signoff`` of both revisions from a clean
+  checkout, release 1.0. Its layout is shown in ``r20_final.png`` and the
+  area of revision B's change in ``r20_eco_area.png``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 

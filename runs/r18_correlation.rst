@@ -159,10 +159,9 @@ the routed database and a single path and no patch after the stage. The
 routed database before the stage passes the sign-off routing check (6 of 6
 items), as run 17's did. A plain detailed route of the routed database in a
 session of its own, with no change, kept every patch of five such nets, so
-the loss follows the stage's first detailed route, which stopped on DRT-1010
-while reading the design, and the retry after it. The next step is to find
-the unreadable nets in a scratch session and remove their wires before the
-stage's only detailed route. Electrical
+the loss was taken to follow the stage's first detailed route, which
+stopped on DRT-1010 while reading the design. Run 19 found the actual cause,
+the stage's own parasitic extraction (``r19_patches.rst``). Electrical
 is open on one slew pin at a macro input and four capacitance pins of
 0.31 to 0.34 pF.
 

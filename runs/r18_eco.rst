@@ -28,7 +28,10 @@ goes to FINISH and the hypothesis index holds on an exit, and ``seq_stop`` is
 lead only into the issue stage.
 
 Every cell of revision A is locked while the new cells are legalized, so
-none moves, and only the nets whose pins changed are routed again.
+none moves, and only the nets whose pins changed lose their wires. The
+router then routed every net again from the guides, because the database
+it read had lost its minimum-area patches in the timing ECO stage
+(``r19_patches.rst``, section 4).
 
 2 Figures
 =========

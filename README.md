@@ -10,71 +10,78 @@ flat block in IHP SG13G2 at 118 MHz with eight SRAM macros, controlled through
 an AHB-Lite slave with one interrupt. Revision A is the block as frozen.
 Revision B adds early exit as a functional ECO on revision A's layout.
 
-![Routed layout, run 18](doc/layout.png)
+![Routed layout, run 20](doc/layout.png)
 
-The picture is the routed layout of run 18, revision A (made by `make
+The picture is the routed layout of run 20, revision A (made by `make
 image`): the burst store tower on the west edge, the FFT and accumulator
 tower on the east edge, and the logic between them. Fill cells and the
 supply grid are hidden.
 
 ## Status
 
-Neither revision is signed off. Revision A (run 18) meets setup and hold in
-both modes at every corner, and passes 26 of the sign-off command's 34
-checks, LVS, antennas and IR drop among them. Its verdict is SIGNOFF FAIL on
-`routing` and `drc`: the timing ECO stage that closed setup lost the
-router's minimum-area patches on nets it did not change (45,346 deck
-violations), while the routed database before that stage passes the routing
-check. `electrical` is open on one slew and four capacitance pins, and the
-project's clock report fails on two macro clock leads. Revision B (the
-early-exit ECO on run 18's final database) is proved equivalent to the
-changed RTL, keeps every frozen item, meets timing and passes the routing
-check, whose patches its own reroute restored. It passed 28 checks with
-`electrical` open on revision A's pins; the DRC deck, run on its own, finds its GDS clean, so with the pending rows in place revision B would read SIGNOFF OPEN, open only on `electrical`. Every miss stands in
-`signoff/pending` with its figure and cause, and `runs/r18_correlation.rst`
-and `runs/r18_eco.rst` give the runs.
+Run 20 is `make signoff` from a clean checkout. It built both revisions and
+ran the sign-off command and the project's own checks on each. The sign-off
+command gives SIGNOFF PASS for revision A
+(`signoff/xcor.toml`) and for revision B (`signoff/xcor_eco.toml`, the
+early-exit ECO on revision A's final database). The project's own checks
+pass on both revisions except the clock tree report. Two macro clock leads
+stay outside the report's targets: `u_bs0` leads the `clk_core` registers by
+0.942 ns at the slow corner (window 0.5 to 0.9 ns), and `u_acc_re` by
+0.221 ns at the fast corner (at least 0.27 ns asked). Sign-off hold passes
+at every corner in both modes. Three attempts have missed this target, so
+it stands in `signoff/pending` with its figures and cause, and the design
+is therefore not signed off as a whole. `runs/r19_patches.rst` gives the
+fix of the timing ECO stage that cleared run 18's routing, DRC and
+electrical misses, and `runs/r20_release.rst` gives run 20.
 
 ## Targets and results
 
-Figures are from run 18, built from commit `0c3463d`, at the slow corner (1.08
-V, 125 C) with 5% OCV unless stated. Revision B is the ECO run on run 18's
-final database (`runs/r18_eco.rst`).
+Figures are from run 20, built by `make signoff` from a clean checkout of
+commit `3b8084a`, at the slow corner (1.08 V, 125 C) with 5% OCV unless
+stated.
 
-| Target | Specification | Revision A (run 18) | Revision B (run 18 ECO) | Source |
+| Target | Specification | Revision A (run 20) | Revision B (run 20) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.138 ns | met, WNS +0.134 ns | sign-off `slack` |
-| Hold, slow and fast | met | met in both modes at every corner | met in both modes at every corner | sign-off `slack` |
+| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.324 ns | met, WNS +0.326 ns | sign-off `slack` |
+| Hold, slow and fast | met | met in both modes at every corner, WNS +0.080 ns (fast) | met in both modes at every corner, WNS +0.078 ns (fast) | sign-off `slack` |
 | Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | sign-off `sdc`, `clocks` |
 | Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | bench run `workload` |
 | 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | as revision A; an exit ends the grid early | bench run `workload` |
-| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 70 cells added (61 counted by sign-off, 9 diodes), 36 spare cells taken over | synthesis, `eco_summary.txt` |
+| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 62 cells added (57 of the patch, 4 fanout buffers, 1 diode), 36 spare cells taken over, none moved | synthesis, `eco_summary.txt` |
 | Outline and utilization | 56% at RTL freeze, 1.5:1, die at most 3,261,000 um2 | die 2,206.1 x 1,478.0 um (3,260,544 um2); 57.2% placed, 59.6% routed | same outline | sign-off `goals`, `make clock-report` |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | layers met; 0 violations by the router, 9,609 minimum-area and spacing by sign-off's rule check (open) | met, 0 violations by sign-off's rule check | sign-off `routing` |
-| Macro clock lead | 0.5 to 0.9 ns at the slow corner | 0.59 to 0.88 ns, `u_bs0` 0.94 ns (open); `u_acc_re` 0.23 ns at the fast corner (open) | clock tree of revision A | `make clock-report` |
-| Hold network slack | at least 0.5 ns at the slow corner | 1.608 ns | 1.336 ns | `final_summary.txt`, `eco_summary.txt` |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | sign-off `routing` |
+| Macro clock lead | 0.5 to 0.9 ns at the slow corner | 0.58 to 0.88 ns, `u_bs0` 0.94 ns (open); `u_acc_re` 0.22 ns at the fast corner (open) | clock tree of revision A | `make clock-report` |
+| Hold network slack | at least 0.5 ns at the slow corner | 1.606 ns | 1.315 ns | `final_summary.txt`, `eco_summary.txt` |
 | Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.080% (VSS), 0.060% (VDD) at 35.4 mW of the workload run | 0.080% (VSS), 0.060% (VDD) at 35.4 mW | sign-off `power`, `ir` |
-| Slew, capacitance, fanout | Liberty limits | 1 pin over slew and 4 over capacitance at the slow corner (open) | 1 pin over slew and 5 over capacitance at the slow corner (open) | sign-off `electrical` |
+| Slew, capacitance, fanout | Liberty limits | met at every corner | met at every corner | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | `make scan-sim` |
-| DRC, LVS, antennas | clean | LVS and antennas clean; 9,609 routing-rule and 45,346 deck violations of minimum area from the timing ECO stage (open) | DRC (deck), LVS and antennas clean | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean (862 deck rules) | clean | sign-off `drc`, `lvs`, `antenna` |
 | Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | `make reset-domains` |
-| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added or moved by sign-off's count (57 of the patch and 4 fanout buffers; 9 diodes besides), 36 spare cells taken over; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
+| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count, 411 nets rerouted; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
 
 ## Release 1.0
 
-Release 1.0 is not marked. It needs a `make signoff` from a clean checkout
-that builds both revisions and gives their figures, and that run has not
-been made: the figures above come from the stages of run 18 run one by one
-in a build folder, whose every stage stamp matches commit `0c3463d`.
-`signoff run --release` was not run either, since both levels have failing
-or open checks. The verdicts of the run 18 sign-off runs are quoted as they
-are:
+Release 1.0 is commit `464ef2c`. Run 20 was `make signoff` in a clean clone
+of commit `3b8084a`. That clone was moved to `464ef2c`, which changes only
+the recorded sign-off figures in `runs/signoff.csv`, as its sign-off lanes
+began, after the flow had finished, so every stage stamp is the same at both
+commits (`runs/r20_release.rst`). The sign-off runs of run 20 ended as
+follows. In the clone there is no `../shared/lock`, so `lock` reads not
+applicable there; in the project's checkout it passes.
 
-- Revision A, `signoff run signoff/xcor.toml` (`runs/r18_signoff.txt`):
-  `SIGNOFF FAIL xcor (not signed off): 26 passed; failed: routing, drc; open:
-  electrical; not applicable: frozen, rebuilt, levels, faults, record`
-- Revision B, `signoff run signoff/xcor_eco.toml --only` every check but
-  `drc` (`runs/r18_eco_signoff.txt`): `SIGNOFF FAIL xcor_eco (not signed off): 28 passed; failed: electrical; not applicable: rebuilt, levels, faults, record; not run: drc`, where `electrical` fails on revision A's pins because their pending rows for revision B were added after the run started
-- Revision B, `--only lock,drc`: the deck finds nothing in the GDS; the check read `SIGNOFF FAIL xcor_eco (not signed off): 1 passed; failed: drc` only because a pending row written before it ended had nothing left under it, and that row is removed
+- Revision A, `signoff run signoff/xcor.toml`: `SIGNOFF PASS xcor: 29
+  passed; not applicable: lock, frozen, rebuilt, levels, faults`
+- Revision A, the same with `--release`: `SIGNOFF PASS xcor: 29 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults`
+- Revision B, `signoff run signoff/xcor_eco.toml`: `SIGNOFF PASS xcor_eco: 30 passed; not applicable: lock, rebuilt,
+  levels, faults`
+- Revision B, the same with `--release`: `SIGNOFF PASS xcor_eco: 30 passed; not applicable: lock, rebuilt,
+  levels, faults`
+
+`make signoff` itself ended with `signoff: 10 passed, 2 failed of 12
+steps`, the two failures being the clock tree report of each revision.
+The design is therefore not signed off as a whole, and the two macro clock
+leads stand in `signoff/pending`.
 
 ## RTL freeze
 
@@ -113,17 +120,20 @@ make signoff
 ```
 
 which builds revision A from synthesis to GDS (`synth floorplan pdn place
-cts grt route fix final gds`), runs `signoff run signoff/xcor.toml` on it and
-the project's own checks (scan shift simulation, four-state reset check,
-reset-domain check, clock tree report at every corner, trace comparison),
-then builds revision B by the ECO stage on revision A's final database
-(`make eco eco-gds eco-synth`), runs `signoff run signoff/xcor_eco.toml` and
-the same checks on it (`make trace-revb` for its trace). `make views` and
-`make views-eco` build the hand-off views. Run 18 took about 15 minutes to placement, 12 for the clock tree, 40 for
-global routing and repair, 45 for detailed routing, 50 for the timing ECO
-stage and 70 for the sign-off run of revision A, most of it the DRC deck,
-on 6 threads; the revision B ECO took about 70 minutes with its GDS and
-reference netlist. Each stage keeps its
+cts grt route fix final gds`) and then runs two lanes side by side. The
+first runs `signoff run signoff/xcor.toml` on revision A and the project's
+own checks (scan shift simulation, four-state reset check, reset-domain
+check, clock tree report at every corner, trace comparison). The second
+builds revision B by the ECO stage on revision A's final database (`make eco
+eco-gds eco-synth`), runs `signoff run signoff/xcor_eco.toml` and the same
+checks on it (`make trace-revb` for its trace). It ends with a line
+`signoff: N passed, N failed of N steps`, and each lane's log is in
+`build/signoff/`. `make views` and `make views-eco` build the hand-off
+views. Run 20 took 7 minutes to placement, 12 for the clock tree, 12 for
+global routing and repair, 37 for detailed routing, 61 for the timing ECO
+stage and 2 for the final and GDS stages, on 8 threads (`make signoff
+THREADS=8`). The lanes then took 68 minutes for revision A and 110 for
+revision B (its ECO stage 27), and the whole run 4 hours. Each stage keeps its
 database in `build/xcor/` (revision B in `build/xcor_eco/`) and is redone
 only when the content of its inputs or of its own settings changes.
 
