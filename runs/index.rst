@@ -119,8 +119,9 @@ The runs that decided something have a record of their own:
   extraction in the timing ECO stage, extraction on a database copy, repair
   rounds and the split of long nets.
 - ``r20_release.rst``: ``make signoff`` of both revisions from a clean
-  checkout, release 1.0. Its layout is shown in ``r20_final.png`` and the
-  area of revision B's change in ``r20_eco_area.png``.
+  checkout, release 1.0. Its layout is shown in ``r20_final.png``, the
+  area of revision B's change in ``r20_eco_area.png``, and its sign-off runs
+  in ``r20_signoff.txt`` and ``r20_eco_signoff.txt``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 
