@@ -82,7 +82,8 @@
       "+test=bus_reset",
       "+test=smp_reset_capture",
       "+test=core_reset_capture",
-      "+test=burst_owner"
+      "+test=burst_owner",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -784,7 +784,12 @@ Reset alone     While asserted                              After release
 ==============  ==========================================  ===================================
 
 In ``test_mode`` the reset synchronizers and flag catches are bypassed, so
-the reset pins control every flop directly.
+the reset pins control every flop directly. Each domain then leaves its own
+reset when its pin rises and sees another domain's reset begin and end within
+two of its own clock edges, so samples are accepted from the first
+``clk_smp`` edge after ``rst_smp_n`` rises and from the third after
+``rst_core_n`` rises, and a transfer accepted from the third ``hclk`` edge
+after ``rst_core_n`` rises is answered OKAY.
 
 9 Test
 ======

@@ -20,8 +20,8 @@ testbench and its mutants.
 2 Top-level testbench
 =====================
 
-The nine runs of the testbench are listed below. Each ends with
-``BENCH PASS`` on the current RTL, and together they take about 23 seconds
+The ten runs of the testbench are listed below. Each ends with
+``BENCH PASS`` on the current RTL, and together they take about 26 seconds
 under the sign-off command. The bus model drives ``hready`` as a fabric does,
 from the block's ``hreadyout`` only during its own data phases and at 1
 otherwise, so a transfer can be presented in the first cycle after a reset.
@@ -65,17 +65,45 @@ Run                      Scenarios
                          burst before START dropped and the first searched;
                          START swept across a burst start in 5 ns steps
                          (DR-17)
+``test_mode_reset``      ``test_mode`` set: ``rst_core_n`` alone while idle
+                         and in mid-burst, ERROR from the third ``hclk`` edge
+                         after it falls and OKAY from the third after it
+                         rises, reset values, bursts started on the second
+                         and third ``clk_smp`` edge after it; ``rst_smp_n``
+                         alone in mid-burst and a burst from the first edge
+                         after it; 16 ``hresetn`` pulses across accesses
+                         during a capture; then ``test_mode`` 0, a burst on
+                         the second edge after ``rst_smp_n`` ignored and the
+                         stored burst searched
 =======================  =====================================================
 
 The workload run measures 13,908 cycles per hypothesis and 11,517 reference
 cycles at the ports. ``CYCLES_HYP`` and ``CYCLES_REF`` read 13,908 and 11,509,
 equal to the model.
 
+The ``test_mode_reset`` run was seen to fail on copies of the RTL in which
+one instance takes ``test_mode`` as 0: ``u_rst_smp`` (no ``CAPTURED`` for
+the burst started on the first ``clk_smp`` edge after ``rst_smp_n``),
+``u_core_reset_smp`` (no ``CAPTURED`` for the burst started on the third
+edge after ``rst_core_n``) and ``u_core_reset_ahb`` ("read of ID answered
+ERROR" on the third ``hclk`` edge after ``rst_core_n`` rose). It passes with
+``test_mode`` tied to 0 at ``u_ahb_reset_core``, ``u_rst_core``,
+``u_rst_link_ahb`` or ``u_smp_reset_core``. Each of these keeps the
+functional delay at the end of one reset, which every outcome stated for
+``test_mode`` still allows at the specified clocks. At ``u_ahb_reset_core``,
+for example, the core sees the end of ``hresetn`` two ``clk_core`` edges
+later, but the first request after ``hresetn`` reaches the core only after
+two ``hclk`` and three ``clk_core`` edges and finds the flag clear either
+way.
+
 Revision B adds three runs, which the test patch ``eco/xcor_revb_tb.patch``
-puts into the copy of the testbench that ``make revb-src`` builds. The nine
-runs above also run on revision B, with ``ID`` 0x58430002 and ``EARLY_EXIT``
-read and written as a register. The three runs are listed below. Each fails
-on revision A with "SEARCH_DONE not set with the HYP_DONE of hypothesis 0".
+puts into the copy of the testbench that ``make revb-src`` builds. The first
+nine runs above also run on revision B, with ``ID`` 0x58430002 and
+``EARLY_EXIT`` read and written as a register. The ``test_mode_reset`` run is
+compiled into revision B's testbench but is not among its runs, because the
+sign-off command takes at most twelve runs of a bench. The three runs are
+listed below. Each fails on revision A with "SEARCH_DONE not set with the
+HYP_DONE of hypothesis 0".
 
 =======================  =====================================================
 Run                      Scenarios
@@ -101,6 +129,40 @@ issues and no pass starts after a stop. It was seen to fail with
 ``seq_stop`` taken out of the issue hold, on the ``registers`` abort. The
 exit runs cannot show that case, because the engine is already idle when an
 exit's stop rises.
+
+With early exit disabled, revision B's workload run printed 11,520 reference
+cycles against revision A's 11,517 up to release 1.0 (runs 18 to 20),
+although its RTL takes the same number of cycles. The figure is measured at
+the ports, from the end of the START write to the end of the first STATUS
+read that shows the spectra owner, so it depends on the phase of ``hclk``
+against ``clk_core`` at both ends. The revision B testbench read
+``EARLY_EXIT`` once after power-on, so every later bus access came nine
+``hclk`` cycles later than in revision A. The offsets are listed below, from
+a monitor of the bus and sequencer compiled beside the workload run of each
+revision.
+
+=========================================  ==========  ==========
+Core cycles                                Revision A  Revision B
+=========================================  ==========  ==========
+START accepted to end of the CTRL write    10          11
+START accepted to spectra owner            11,510      11,510
+Spectra owner to end of the STATUS read    17          21
+Reference cycles at the ports              11,517      11,520
+``CYCLES_REF``                             11,509      11,509
+=========================================  ==========  ==========
+
+Every sequencer state change fell on the same cycle after START was
+accepted. The workload run printed these lines in revision A and revision B:
+
+::
+
+   measured reference 11517 hypotheses 13897 13908, CYCLES_REF 11509 CYCLES_HYP 13908
+   measured reference 11520 hypotheses 13892 13908, CYCLES_REF 11509 CYCLES_HYP 13908
+
+The ``EARLY_EXIT`` read now follows the cycle counter reads at the end of the
+workload run. Revision B's workload then prints revision A's lines, with
+11,517 reference cycles, and every bus access, interrupt edge and sequencer
+state change falls on the same core cycle as in revision A.
 
 3 Other checks
 ==============
@@ -189,18 +251,27 @@ runs. The check then passed on the placed netlist of the previous RTL, with
 50 of 16,694 compare points resting on 20,000 random cycles, and on the
 routed netlist of run 17 and the final netlists of runs 18 and 20 (7 of 7 items).
 
-The sign-off command's mutant check passes its bars on the RTL of run 20:
-27 of 30 mutants are caught over all modules (bar 26) and 16 of 20 in
-control logic (bar 14).
+The sign-off command's mutant check passes its bars on the RTL of run 20
+with the ten runs above (``make mutants``, 4 threads): 28 of 30 mutants are
+caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
+against 27 of 30 and 16 of 20 with the first nine runs. The
+``test_mode_reset`` run catches mutant 14, which the command lists as
+``u_ahb_reset_core.u_catch.test_mode`` stuck at 0 "in the logic of
+``u_capture.u_read_sync.rst_n``". That name is one alias of the top-level
+``test_mode`` net. The multiplexer that the mutant changes is the bypass of
+``u_rst_smp``, and the run fails on it exactly as on the copy with
+``test_mode`` tied to 0 at ``u_rst_smp``.
 The survivors are listed below with the reason no test at the ports can
 catch them.
 
 ========================================================  ============================================
 Survivor                                                  Reason
 ========================================================  ============================================
-``u_combiner.dout_valid`` never reset                     the reset synchronizer holds the combiner in
-                                                          reset for two more edges, which load it with
-                                                          0 before reset ends
+``u_combiner.dout_valid`` never reset                     every ``clk_core`` edge in reset loads it
+                                                          with 0, and every reset spans such edges
+                                                          (two more from the synchronizer, and at
+                                                          least 11 in a 100 ns pulse in
+                                                          ``test_mode``)
 ``u_ahb_bridge.reg_valid`` stuck at 1 for the read data   the extra load is overwritten on the edge
 register                                                  that toggles the acknowledge
 ``u_combiner.acc_b_ren`` stuck at 1                       port B read data is used only during the
@@ -209,9 +280,6 @@ register                                                  that toggles the ackno
                                                           specified
 ``u_sequencer`` clear of ``stop`` on ``accept`` inverted  ``stop`` is already 0 whenever ``accept``
                                                           can be 1, so the clear is redundant
-``test_mode`` stuck at 0 in the catch of the bus reset    shows only in ``test_mode``, which no bench
-flag                                                      run sets; the scan shift simulation runs
-                                                          the netlist with the resets held inactive
 ``u_rotator.req_pipe[3]`` left out of the rotator's       stage-1 requests come every other cycle, so
 clock gate enable                                         another pipeline bit keeps the gate open;
                                                           the rotator unit bench with random request

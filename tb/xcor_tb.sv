@@ -89,6 +89,7 @@ module xcor_tb;
   logic [3:0]  hprot      = 4'd0;
   logic [31:0] hwdata     = 32'h0;
   logic        hready     = 1'b1;
+  logic        test_mode  = 1'b0;
   logic [7:0]  scan_out;
 
   always @(ctl.rst_core_n)    rst_core_n <= #0.01 ctl.rst_core_n;
@@ -109,6 +110,7 @@ module xcor_tb;
   always @(ahb_bus.hprot)     hprot      <= #0.01 ahb_bus.hprot;
   always @(ahb_bus.hwdata)    hwdata     <= #0.01 ahb_bus.hwdata;
   always @(ahb_bus.hready)    hready     <= #0.01 ahb_bus.hready;
+  always @(test_mode_level)   test_mode  <= #0.01 test_mode_level;
 
   xcor dut (
     .clk_core   (clk_core),
@@ -137,7 +139,7 @@ module xcor_tb;
     .hrdata     (ahb_bus.hrdata),
     .irq        (ahb_bus.irq),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out)
   );
@@ -172,6 +174,7 @@ module xcor_tb;
       "smp_reset_capture":  limit_us = 2000.0;
       "core_reset_capture": limit_us = 2000.0;
       "burst_owner":        limit_us = 2500.0;
+      "test_mode_reset":    limit_us = 1500.0;
       default:              limit_us = 10.0;
     endcase
     #(limit_us * 1000.0);

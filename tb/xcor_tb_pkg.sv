@@ -62,6 +62,9 @@ package xcor_tb_pkg;
   // words per hypothesis from 22.
   localparam int WORDS = 32;
 
+  // Level that the testbench top drives onto test_mode
+  bit test_mode_level = 1'b0;
+
   class xcor_bench;
 
     virtual xcor_ctl_if ctl;
@@ -1643,6 +1646,166 @@ package xcor_tb_pkg;
     endtask
 
     // -----------------------------------------------------------------------
+    // Resets in test mode
+    // -----------------------------------------------------------------------
+
+    task set_test_mode(input bit level);
+      test_mode_level = level;
+      ahb.idle(2);
+    endtask
+
+    task test_test_mode_reset();
+      logic [31:0] count_before;
+
+      load_expect("tests/cases/capture_expect.hex");
+      power_on();
+      set_test_mode(1'b1);
+
+      // rst_core_n alone, ERROR from the third hclk edge after it falls and
+      // OKAY from the third after it rises
+      write_reg(DOPPLER_START, 32'h1234_5678);
+      write_reg(GRID_COUNT, 32'd5);
+      write_enable(CAPTURED, 1'b0);
+      ctl.rst_core_n = 1'b0;
+      ahb.idle(2);
+      expect_error(1'b0, ID, 3'd2, "third hclk edge after rst_core_n fell in test mode");
+      expect_error(1'b1, DOPPLER_START, 3'd2, "rst_core_n low in test mode");
+      ahb.idle(3);
+      ctl.rst_core_n = 1'b1;
+      ahb.idle(2);
+      expect_reg(ID, ID_VALUE, "third hclk edge after rst_core_n rose in test mode");
+      expect_reg(DOPPLER_START, 32'h0, "after rst_core_n in test mode");
+      expect_reg(GRID_COUNT, 32'h0, "after rst_core_n in test mode");
+      expect_reg(IRQ_ENABLE, 32'h0, "after rst_core_n in test mode");
+      expect_reg(STATUS, 32'h0, "after rst_core_n in test mode");
+      if (ahb.vif.seen_irq)
+        fail("irq high after rst_core_n in test mode");
+
+      // rst_core_n at sample 1000 of a burst, the rest of it ignored
+      smp.load("tests/cases/burst_doppler.hex");
+      sending = 1;
+      fork
+        begin
+          smp.align();
+          smp.send(0, 2047, 1, 0);
+          sending = 0;
+        end
+      join_none
+      while (smp.sent < 1000)
+        ahb.step();
+      ctl.rst_core_n = 1'b0;
+      ahb.idle(2);
+      expect_error(1'b0, BURST_COUNT, 3'd2, "rst_core_n in mid-burst in test mode");
+      ahb.idle(3);
+      ctl.rst_core_n = 1'b1;
+      ahb.idle(2);
+      expect_status(1'b0, OWNER_EMPTY, "rst_core_n in mid-burst in test mode");
+      write_enable(CAPTURED, 1'b0);
+      wait_sent();
+      ahb.idle(20);
+      expect_reg(BURST_COUNT, 32'h0, "rest of a burst after rst_core_n in test mode");
+      expect_reg(IRQ_STATUS, 32'h0, "rest of a burst after rst_core_n in test mode");
+
+      // samples from the third clk_smp edge after rst_core_n rises
+      reset_then_burst(1'b1, 4, 2, 64);
+      ahb.idle(40);
+      expect_status(1'b0, OWNER_EMPTY, "burst started on the second edge after rst_core_n in test mode");
+      expect_reg(BURST_COUNT, 32'h0, "burst started on the second edge after rst_core_n in test mode");
+      smp.load("tests/cases/burst_capture.hex");
+      sending = 1;
+      fork
+        begin
+          reset_then_burst(1'b1, 4, 3, 2048);
+          sending = 0;
+        end
+      join_none
+      while (ctl.rst_core_n)
+        ahb.step();
+      while (!ctl.rst_core_n)
+        ahb.step();
+      ahb.idle(2);
+      write_enable(CAPTURED | CAPTURE_LOST, 1'b0);
+      wait_irq(16000, "CAPTURED of a burst started on the third edge after rst_core_n in test mode");
+      wait_sent();
+      expect_reg(IRQ_STATUS, CAPTURED, "burst started on the third edge after rst_core_n in test mode");
+      expect_status(1'b0, OWNER_SAMPLES, "burst started on the third edge after rst_core_n in test mode");
+      expect_reg(BURST_COUNT, 32'd2048, "burst started on the third edge after rst_core_n in test mode");
+      clear_irq(CAPTURED);
+      write_reg(CTRL, RELEASE);
+
+      // rst_smp_n alone at sample 920 ends the burst with CAPTURE_LOST
+      smp.load("tests/cases/burst_doppler.hex");
+      sending = 1;
+      fork
+        begin
+          smp.align();
+          smp.send(0, 899, 1, 1);
+          smp_stream(900, 960, -1, -1, 920, 959);
+          sending = 0;
+        end
+      join_none
+      wait_irq(16000, "CAPTURE_LOST in test mode");
+      if (ctl.rst_smp_n)
+        fail("interrupt before rst_smp_n fell in test mode");
+      expect_reg(IRQ_STATUS, CAPTURE_LOST, "rst_smp_n in mid-burst in test mode");
+      expect_status(1'b0, OWNER_EMPTY, "rst_smp_n in mid-burst in test mode");
+      read_reg(BURST_COUNT, count_before);
+      if (count_before[11:0] < 12'd900 || count_before[11:0] > 12'd920)
+        fail($sformatf("BURST_COUNT %0d after rst_smp_n at sample 920 in test mode", count_before[11:0]));
+      wait_sent();
+      ahb.idle(20);
+      expect_reg(BURST_COUNT, count_before, "no word written after rst_smp_n in test mode");
+      clear_irq(CAPTURE_LOST);
+
+      // samples from the first clk_smp edge after rst_smp_n rises
+      smp.load("tests/cases/burst_capture.hex");
+      sending = 1;
+      fork
+        begin
+          reset_then_burst(1'b0, 4, 1, 2048);
+          sending = 0;
+        end
+      join_none
+      wait_irq(16000, "CAPTURED of a burst started on the first edge after rst_smp_n in test mode");
+      wait_sent();
+      expect_reg(IRQ_STATUS, CAPTURED, "burst started on the first edge after rst_smp_n in test mode");
+      expect_status(1'b0, OWNER_SAMPLES, "burst started on the first edge after rst_smp_n in test mode");
+      expect_reg(BURST_COUNT, 32'd2048, "burst started on the first edge after rst_smp_n in test mode");
+      clear_irq(CAPTURED);
+      write_reg(CTRL, RELEASE);
+
+      // hresetn alone across register accesses while a burst is captured
+      first_waits_min = 1000;
+      first_waits_max = 0;
+      send_burst_background("tests/cases/burst_capture.hex");
+      for (int k = 0; k < 12; k++)
+        bus_reset_case(k, 1'b1, 17.3 * k, DOPPLER_START, 32'hffff_ffff, DOPPLER_STEP);
+      for (int k = 0; k < 4; k++)
+        bus_reset_case(k, 1'b0, 2.1 + 48.6 * k, DOPPLER_START, 32'hffff_ffff, DOPPLER_STEP);
+      if (first_waits_max > 11)
+        fail($sformatf("first access after hresetn in test mode took %0d wait states", first_waits_max));
+      wait_sent();
+      ahb.idle(10);
+      expect_reg(IRQ_STATUS, CAPTURED, "burst captured during bus resets in test mode");
+      expect_status(1'b0, OWNER_SAMPLES, "burst captured during bus resets in test mode");
+      expect_reg(BURST_COUNT, 32'd2048, "burst captured during bus resets in test mode");
+      clear_irq(CAPTURED);
+
+      // test_mode back to 0: the synchronizers ignore a burst started on the
+      // second clk_smp edge after rst_smp_n, and the stored burst is searched
+      set_test_mode(1'b0);
+      smp.load("tests/cases/burst_doppler.hex");
+      reset_then_burst(1'b0, 4, 2, 64);
+      ahb.idle(40);
+      expect_reg(IRQ_STATUS, 32'h0, "burst started on the second edge after rst_smp_n with test_mode 0");
+      expect_status(1'b0, OWNER_SAMPLES, "burst started on the second edge after rst_smp_n with test_mode 0");
+      expect_reg(BURST_COUNT, 32'd2048, "burst started on the second edge after rst_smp_n with test_mode 0");
+      configure(0);
+      run_search(0, START, 0);
+      $display("first access after hresetn in test mode: %0d to %0d wait states", first_waits_min, first_waits_max);
+    endtask
+
+    // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
 
@@ -1657,6 +1820,7 @@ package xcor_tb_pkg;
         "smp_reset_capture":  test_smp_reset_capture();
         "core_reset_capture": test_core_reset_capture();
         "burst_owner":        test_burst_owner();
+        "test_mode_reset":    test_test_mode_reset();
         default:              fail("unknown +test name");
       endcase
       ahb.idle(4);
