@@ -110,10 +110,22 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database, judged on sign-off's scaled parasitics
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
+	$(call stamp,$< flow/fix.tcl flow/fix_route.tcl flow/clock_report.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
+
+# Each round checks and repairs in one session and routes in the next; the
+# round that finds nothing to repair, or the last, writes the database
+FIX_SESSIONS ?= 4
 
 $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
-	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix.log 2>&1 || { tail -20 $(LOGS)/7_fix.log; false; }
+	rm -f $@ $(BUILD_DIR)/7_fix_state.tcl $(BUILD_DIR)/7_fix_edit* $(BUILD_DIR)/7_fix_routed* $(BUILD_DIR)/reports/fix_drc.rpt
+	for round in $$(seq $(FIX_SESSIONS)); do \
+	  FLOW_SDC=$(FUNC_SDC) FLOW_FIX_ROUND=$$round $(OPENROAD) flow/fix.tcl > $(LOGS)/7_fix_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_fix_$$round.log; exit 1; }; \
+	  test -f $@ && break; \
+	  FLOW_FIX_ROUND=$$round $(OPENROAD) flow/fix_route.tcl > $(LOGS)/7_fix_route_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_fix_route_$$round.log; exit 1; }; \
+	done; \
+	test -f $@ || { echo "fix: no database after $(FIX_SESSIONS) rounds"; exit 1; }
 	@cat $(BUILD_DIR)/reports/fix_summary.txt
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_fix.odb FORCE
@@ -296,15 +308,18 @@ SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco
 
 .PHONY: signoff signoff-run
 
+# Cores of each sign-off run; the two lanes of make signoff run side by side
+SIGNOFF_JOBS ?= 7
+
 signoff-run: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
-	signoff run $(SIGNOFF_CFG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/xcor
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/xcor
 
 # Revision B: the ECO on revision A's final database, its reference netlist
 # and the patched sources that its bench and proofs read
 .PHONY: signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco
 
 signoff-run-eco: eco-gds eco-synth
-	signoff run signoff/xcor_eco.toml -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) --out $(SIGNOFF_OUT)/xcor_eco
+	signoff run signoff/xcor_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) -D eco=$(ECO_DIR) --out $(SIGNOFF_OUT)/xcor_eco
 
 scan-sim-eco: eco
 	python3 scripts/scan_shift.py --netlist $(ECO_DIR)/8_final.v --chains $(SCAN_CHAINS) --work $(SCAN_WORK)_eco
@@ -388,7 +403,7 @@ trace-revb: revb-src
 ECO_DIR      ?= build/xcor_eco
 ECO_SOURCES   = $(shell python3 -c 'import json; print(" ".join("$(REVB_DIR)/src/" + name for name in json.load(open("design.json"))["files"]))')
 
-.PHONY: eco eco-synth eco-gds
+.PHONY: eco eco-synth eco-gds fingerprint
 
 # The sub-makes below run with BUILD_DIR set to the ECO folder, where these
 # rules would replace the ones of revision A's final stage
@@ -396,13 +411,19 @@ ifneq ($(ECO_DIR),$(BUILD_DIR))
 eco: $(ECO_DIR)/8_final.odb
 
 $(ECO_DIR)/eco.stamp: $(BUILD_DIR)/8_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Routing "Timing repair"))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Routing "Timing repair"))
 
 $(ECO_DIR)/8_final.odb: $(ECO_DIR)/eco.stamp
 	@mkdir -p $(ECO_DIR)/logs
 	FLOW_ECO=$(ECO_DIR) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/eco.tcl > $(ECO_DIR)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco.log; false; }
+	FLOW_ECO=$(ECO_DIR) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/eco_route.tcl > $(ECO_DIR)/logs/eco_route.log 2>&1 || { tail -20 $(ECO_DIR)/logs/eco_route.log; false; }
 	@cat $(ECO_DIR)/reports/eco_summary.txt
 endif
+
+# Content fingerprints of both revisions' final databases
+fingerprint:
+	openroad -python -exit scripts/db_fingerprint.py $(BUILD_DIR)/8_final.odb
+	openroad -python -exit scripts/db_fingerprint.py $(ECO_DIR)/8_final.odb
 
 # Reference netlist of the equivalence proof, from the patched sources
 eco-synth: revb-src

@@ -248,6 +248,26 @@ set fix_rounds           2
 set fix_split_reach      100
 set fix_split_buffer     sg13g2_buf_4
 
+# Sign-off must read every slew and capacitance at least 5% inside its
+# limit, so a pin within 7% of it on the flow's extraction is repaired too
+set fix_electrical_margin 7
+
+# Macro clock leads measured by the clock report after routing. A macro
+# over the slow trim point or under the fast one is moved towards the slow
+# target by a delay cell, a clock buffer size, one delay cell less, or one
+# of the nearest tree nets within reach (um) whose driver keeps its fanout
+# limit. The slow and fast targets of the report leave a band of about
+# 0.68 to 0.88 ns at the slow corner, and the target is its middle.
+set macro_trim_slow      0.88
+set macro_trim_fast      0.27
+set macro_trim_target    0.78
+set macro_trim_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set macro_trim_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_trim_wire_slow 0.0004
+set macro_trim_wire_fast 0.0002
+set macro_trim_reach     400
+set macro_trim_fanout    8
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -266,6 +286,7 @@ set route_adjustments {
   Metal5 0.05
 }
 set antenna_iterations   5
+set post_antenna_rounds  2
 set antenna_margin       10
 set antenna_rounds       3
 set reroute_attempts     4

@@ -136,6 +136,38 @@ global_route -end_incremental -congestion_report_file $report_dir/grt_congestion
 
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
+
+# ============================================================================
+# Repair after the diodes
+# ============================================================================
+
+# Jumpers and diodes change nets after the last electrical repair. In run 20
+# two 490 um combiner nets left here at 4.7 ns of slew and set the -0.896 ns
+# that detailed routing started from. The changed nets are repaired again on
+# a new estimate, and new antenna faults are repaired after that.
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] summary.tcl]
+write_summary $report_dir/grt_antenna_summary.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/grt_antenna_electrical.txt
+
+set antenna_repairs 1
+for {set round 0} {$round < $post_antenna_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_antenna.rpt
+
+  if {![check_antennas]} {
+    break
+  }
+  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+  incr antenna_repairs
+  check_placement -verbose
+}
 check_antennas -report_file $report_dir/grt_antennas.rpt
 
 filler_placement $fill_cells
@@ -147,8 +179,9 @@ check_placement -verbose
 # ============================================================================
 
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] summary.tcl]
-write_summary $report_dir/grt_summary.txt [list [format "%-26s %10d" "macro clock delay buffers" $macro_pads]]
+write_summary $report_dir/grt_summary.txt [list \
+  [format "%-26s %10d" "macro clock delay buffers" $macro_pads] \
+  [format "%-26s %10d" "antenna repairs" $antenna_repairs]]
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded -digits 3 > $report_dir/grt_setup.txt
