@@ -477,9 +477,10 @@ set spare_reach [expr {150 * $dbu}]
 set spare_gates {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
-    lappend spare_gates $inst
+    lappend spare_gates [$inst getName]
   }
 }
+set spare_gates [lmap name [lsort $spare_gates] {$block findInst $name}]
 set pairs {}
 foreach cell $patch_cells {
   lassign $cell name master
@@ -615,8 +616,11 @@ foreach cell $patch_cells {
   lappend patch_insts $inst
 }
 
-# Reused spares leave their tie cells without loads
-foreach net [lsort -unique $tie_nets] {
+# Reused spares leave their tie cells without loads. Nets are taken in name
+# order, because sorted handles follow memory addresses, which move with the
+# thread count and the layout of the database.
+foreach name [lsort -unique [lmap net $tie_nets {$net getName}]] {
+  set net [$block findNet $name]
   set loads 0
   foreach iterm [$net getITerms] {
     incr loads [$iterm isInputSignal]
@@ -638,7 +642,8 @@ puts "eco: [expr {[llength $patch_cells] - [dict size $cell_spare]}] cells added
 set fanout_limit  8
 set fanout_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set buffers 0
-foreach net [lsort -unique [dict values $patch_nets]] {
+foreach name [lsort -unique [lmap net [dict values $patch_nets] {$net getName}]] {
+  set net    [$block findNet $name]
   set loads  {}
   set driver ""
   foreach iterm [$net getITerms] {
@@ -721,84 +726,15 @@ dict for {name pins} [net_pins $block] {
 puts "eco: $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-source [file join [file dirname [info script]] reroute.tcl]
-set reread [reroute_changed $report_dir/eco_drc.rpt]
-
-set antenna_round 0
-while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $antenna_round < $antenna_rounds} {
-  repair_antennas -ratio_margin $antenna_margin
-  reroute_changed $report_dir/eco_drc.rpt
-  incr antenna_round
-}
-
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set added  0
-set diodes 0
-set moved  0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    incr diodes [string match *antenna* $master]
-  } elseif {[dict get $cells_before $name] ne [list $master [$inst getLocation] [$inst getOrient]]} {
-    incr moved
-  }
-}
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $report_dir/eco_grid_$net.rpt
-}
-
-write_db  $eco_dir/8_final.odb
-write_def $eco_dir/8_final.def
-write_verilog -remove_cells $fill_cells $eco_dir/8_final.v
-
-# ============================================================================
-# Routed timing
-# ============================================================================
-
-set spef_base $eco_dir/8_final
-source [file join [file dirname [info script]] extract.tcl]
-
-# Worst paths through the patch
-set patch_timing_nets [get_nets eco_*]
-proc patch_slack {corner delay} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -through $::patch_timing_nets -sort_by_slack -group_path_count 1] 0]
-  return [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
-}
-
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set handle [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-set lines [list \
-  [format "%-26s %10d" "cells added" $added] \
-  [format "%-26s %10d" "antenna diodes added" $diodes] \
-  [format "%-26s %10d" "spare cells used" $used] \
-  [format "%-26s %10d" "cells moved" $moved] \
-  [format "%-26s %10d" "nets rerouted" $touched] \
-  [format "%-26s %10d" "nets unread, rerouted" [llength $reread]] \
-  [format "%-26s %10d" "issue hold loads moved" [llength $stop_moves]] \
-  [format "%-26s %10d" "antenna rounds" $antenna_round] \
-  [format "%-26s %10d" "router violations" $violations]]
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    lappend lines [format "%-26s %10s" "patch $corner $delay slack ns" [patch_slack $corner $delay]]
-  }
-}
-write_summary $report_dir/eco_summary.txt $lines
-
-report_checks -path_delay max -through $patch_timing_nets -group_path_count 20 -sort_by_slack \
-  -fields {slew cap fanout} -format full_clock_expanded -digits 3 > $report_dir/eco_setup.txt
-report_checks -path_delay min -through $patch_timing_nets -group_path_count 20 -sort_by_slack \
-  -format full_clock_expanded -digits 3 > $report_dir/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+# Routing runs in a session of its own (eco_route.tcl) that reads this
+# database afresh. Routed in the session that made the edits, the same
+# edits gave different wires from run to run.
+set handle [open $eco_dir/eco_state.tcl w]
+puts $handle [list set cells_before $cells_before]
+puts $handle [list set locked_names [lmap inst $locked {$inst getName}]]
+puts $handle [list set touched $touched]
+puts $handle [list set used $used]
+puts $handle [list set stop_moved [llength $stop_moves]]
+close $handle
+write_guides $eco_dir/eco_edit.guide
+write_db $eco_dir/eco_edit.odb
