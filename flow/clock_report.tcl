@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $thread_count
 
-set corner $::env(FLOW_CORNER)
+set report_corner $::env(FLOW_CORNER)
 set odb    $::env(FLOW_ODB)
 
 # ============================================================================
@@ -19,7 +19,7 @@ set corner_libs {
   typ  {typ_1p20V_25C   typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-lassign [dict get $corner_libs $corner] cell_corner macro_corner
+lassign [dict get $corner_libs $report_corner] cell_corner macro_corner
 
 read_db $odb
 read_liberty $platform_lib/sg13g2_stdcell_${cell_corner}.lib
@@ -50,8 +50,8 @@ if {$routed} {
   set parasitics "extracted (rules model 0)"
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/clock_$corner.spef
-  read_spef $build_dir/clock_$corner.spef
+  write_spef $build_dir/clock_$report_corner.spef
+  read_spef $build_dir/clock_$report_corner.spef
 } elseif {$guided} {
   set parasitics "grt_estimate (from global routing, the database is not routed)"
   source $rc_script
@@ -185,8 +185,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 # ============================================================================
 
 file mkdir $report_dir
-set handle [open $report_dir/clock_$corner.txt w]
-puts $handle "Clock tree of [$block getName] at the $corner corner"
+set handle [open $report_dir/clock_$report_corner.txt w]
+puts $handle "Clock tree of [$block getName] at the $report_corner corner"
 puts $handle ""
 puts $handle [format "%-12s %s" database [file normalize $odb]]
 puts $handle [format "%-12s %s" liberty "cells $cell_corner, macros $macro_corner"]

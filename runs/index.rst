@@ -49,6 +49,7 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 18     sign-off correlation   routed     0.138     0.000     met       0           fail   799,791    0.596  0c3463d
 19     patches kept           routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
 20     clean checkout         routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
+21     leads on extraction    routed     0.235     0.000     met       0           n/a    799,477    0.596  d017bdc
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
@@ -72,9 +73,11 @@ the timing ECO stage of commit ``3b8084a`` on run 18's routed database, with
 the final stages and both sign-off lanes after it (``r19_patches.rst``).
 Run 20 is ``make signoff`` from a clean checkout of the same commit, which
 built both revisions from synthesis. Its final database is byte for byte
-the same as run 19's. Run 20 is the current design and release 1.0, and
-revision B is the ECO on its final database (``r20_release.rst``). The DRC
-column of runs 19 and 20 is the sign-off deck's count.
+the same as run 19's. Run 20 is release 1.0, and revision B is the ECO on its final database
+(``r20_release.rst``). The DRC column of runs 19 and 20 is the sign-off
+deck's count. Run 21 rebuilt run 20 from its clock tree database with the
+changes of ``r21_closure.rst``, and its figures are the sign-off command's
+without DRC and LVS.
 
 2 Records
 =========
@@ -122,6 +125,11 @@ The runs that decided something have a record of their own:
   checkout, release 1.0. Its layout is shown in ``r20_final.png``, the
   area of revision B's change in ``r20_eco_area.png``, and its sign-off runs
   in ``r20_signoff.txt`` and ``r20_eco_signoff.txt``.
+
+- ``r21_closure.rst``: repair after antenna repair at global route, the
+  timing ECO stage rerouting only changed nets in sessions of their own,
+  electrical margin, the macro clock leads trimmed on the clock report's
+  figures, and repeatable ECO builds.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 
