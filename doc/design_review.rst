@@ -98,16 +98,17 @@ belongs to a later stage of the flow.
 |       | the top bits of the peak fires on noise  |          | adds only the comparator, skip,    | 192 and 193 against code 192,  |
 |       | as readily as on signal. Forming a code  |          | stop flop and status bit, and the  | exits on the first and last    |
 |       | in the ECO would use most of its 200     |          | next start clears the stop.        | grid point, then a new start.  |
-|       | cells.                                   |          |                                    | ECO of run 20: 62 cells added. |
+|       | cells.                                   |          |                                    | ECO of run 22: 61 cells added. |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-10 | Macro inputs need 1.05 ns of hold at the | high     | The macro clock pins are clocked   | Clock tree report of macro pin |
 |       | slow corner and 0.41 ns at the fast      |          | early, by about 0.7 ns at the slow | against register arrival at    |
 |       | corner, and a nearby launching flop      |          | corner, on their own branch. This  | every corner (``make           |
-|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 20: 0.58   |
-|       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.88 ns at the slow corner, |
-|       | 770 delay cells.                         |          | about 1.6 ns.                      | u_bs0 0.94 ns, open), and      |
-|       |                                          |          |                                    | sign-off hold at the slow and  |
-|       |                                          |          |                                    | fast corners (run 20: met).    |
+|       | gives 0.41 ns and 0.19 ns. All 774 used  |          | is a stated clock tree target, and | clock-report``; run 22: 0.60   |
+|       | macro inputs fail hold and need about    |          | it raises the DOUT setup margin to | to 0.86 ns at the slow corner, |
+|       | 770 delay cells.                         |          | about 1.6 ns.                      | at least 0.272 ns at the fast  |
+|       |                                          |          |                                    | corner, met), and sign-off     |
+|       |                                          |          |                                    | hold at the slow and fast      |
+|       |                                          |          |                                    | corners (run 22: met).         |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 | DR-11 | A 220 um butterfly channel holds 140,600 | medium   | The channel is sized from the      | Run 08 (width trial) and the   |
 |       | um2 of rows. The butterfly and issue     |          | engine's trial synthesis at        | placement run of the CI flow   |
@@ -214,3 +215,74 @@ a run. The results are listed below.
 |       | from.                                    |          | README names the run and commit of |                                |
 |       |                                          |          | every figure.                      |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+
+
+5 Review of release 1.0
+=======================
+
+A review of release 1.0 (run 20) and a second build of it from a clean
+checkout found seven more faults, in the flow, its records and the
+testbench. None changes the architecture. The results are listed below.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Severity | Fix                                | Covered by                     |
++=======+==========================================+==========+====================================+================================+
+| RV-04 | The timing ECO stage took the wires off  | medium   | Only nets whose pins changed lose  | Run 21: 308 nets rerouted,     |
+|       | all 56,166 signal nets before its first  |          | their wires, as in revision B's    | router violations 755, 341,    |
+|       | detailed route, so every round was a     |          | ECO stage. Each round checks and   | 326, 2, 0 by iteration, about  |
+|       | full reroute (61 minutes in run 20), and |          | repairs in one session and routes  | 22 minutes for the stage; run  |
+|       | its comment still gave DRT-1010 as the   |          | in the next, which reads the       | 22 (runs/r21_closure.rst,      |
+|       | reason, which the run 18 record had      |          | edited database. A net that the    | r22_release.rst).              |
+|       | withdrawn.                               |          | router cannot read back is still   |                                |
+|       |                                          |          | rerouted whole.                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-05 | Run 20 signed off with 296 fF against a  | medium   | The timing ECO stage repairs every | Sign-off electrical of runs 21 |
+|       | 300 fF capacitance limit and 0.555 ns    |          | pin within 7% of its limit on      | and 22: worst slew 0.503 of    |
+|       | against a 0.595 ns slew limit, so any    |          | extracted parasitics: far loads    | 0.595 ns, worst capacitance    |
+|       | change at integration or in a later ECO  |          | get a buffer half-way, a driver    | 52.1 of 64 fF at the slow      |
+|       | breaks it.                               |          | with only near loads the next      | corner (runs/r21_closure.rst). |
+|       |                                          |          | size. Electrical repair runs in    |                                |
+|       |                                          |          | every round.                       |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-06 | The records of runs 19 and 20 gave no    | low      | Each routed run's record lists the | runs/r21_closure.rst,          |
+|       | paths, so what limits setup and hold     |          | three worst setup paths at the     | r22_release.rst.               |
+|       | could not be seen.                       |          | slow corner and the three worst    |                                |
+|       |                                          |          | hold paths at the fast corner in   |                                |
+|       |                                          |          | both modes, from the sign-off      |                                |
+|       |                                          |          | timing reports                     |                                |
+|       |                                          |          | (scripts/worst_paths.py).          |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-07 | Detailed routing started at -0.896 ns    | medium   | Global routing repairs slew,       | Run 21 global route: WNS       |
+|       | global-route WNS. Antenna repair, after  |          | capacitance, setup and hold again  | -0.896 to +0.054 ns, TNS       |
+|       | the last electrical repair, left two 490 |          | after antenna repair, routes the   | -1.775 to 0, 6 slew and 2      |
+|       | um combiner nets at 4.7 ns of slew.      |          | changes incrementally and repairs  | capacitance pins to 0, fast    |
+|       |                                          |          | new antenna faults.                | hold -0.080 to +0.080 ns.      |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-08 | Mutant 14, listed as test_mode stuck at  | medium   | Bench run test_mode_reset drives   | make mutants: 28 of 30 caught, |
+|       | 0 in the catch of the bus reset flag,    |          | each reset port alone with         | 16 of 20 in control            |
+|       | survived because no bench run set        |          | test_mode set. The mutant is the   | (doc/verification.rst).        |
+|       | test_mode.                               |          | bypass of the sample reset         |                                |
+|       |                                          |          | synchronizer, and the run catches  |                                |
+|       |                                          |          | it.                                |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-09 | With early exit disabled, revision B's   | low      | The testbench of revision B read   | Revision B bench: 11,517       |
+|       | workload read 11,520 reference cycles    |          | EARLY_EXIT before the              | reference cycles, every bus    |
+|       | against revision A's 11,517.             |          | configuration, which moved every   | access and state change on     |
+|       |                                          |          | later bus access by nine hclk      | revision A's cycle             |
+|       |                                          |          | cycles and the measured phases at  | (doc/verification.rst).        |
+|       |                                          |          | both ends. The RTL took the same   |                                |
+|       |                                          |          | cycles. The read now follows the   |                                |
+|       |                                          |          | cycle counters.                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-10 | Revision B did not repeat at a fixed     | medium   | Loops over nets in the ECO and     | Two builds of each stage at 8  |
+|       | thread count: two runs from equal        |          | timing ECO stages were sorted by   | threads on one input: equal    |
+|       | revision A figures gave hold +0.077999   |          | object handles, which follow       | MD5 (runs/r21_closure.rst);    |
+|       | and +0.07745 ns.                         |          | memory addresses. They now go in   | fingerprints of both revisions |
+|       |                                          |          | name order. Routing ran in the     | of release 1.1 in              |
+|       |                                          |          | session that made the edits, and   | runs/r22_release.rst.          |
+|       |                                          |          | the track assignment differed from |                                |
+|       |                                          |          | run to run there. It now runs in a |                                |
+|       |                                          |          | session that reads the edited      |                                |
+|       |                                          |          | database.                          |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+

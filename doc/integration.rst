@@ -194,7 +194,7 @@ block size and pin coordinates, the clock insertion delay, the TopMetal2
 pitch assumed and the static IR drop measured, and the sign-off status of
 each revision.
 
-The clock insertion delay of run 20, revision A, is listed below as the
+The clock insertion delay of run 22, revision A, is listed below as the
 mean arrival at the registers from the clock pin, with the spread from the
 earliest to the latest register (``make clock-report``, extracted with the
 nominal rules at every corner). Revision B keeps revision A's clock tree.
@@ -202,9 +202,9 @@ nominal rules at every corner). Revision B keeps revision A's clock tree.
 ============  ====================  ====================  ====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============  ====================  ====================  ====================
-``clk_core``  2.098 (1.793-2.527)   1.377 (1.181-1.729)   0.966 (0.831-1.268)
-``clk_smp``   1.144 (1.127-1.151)   0.740 (0.726-0.750)   0.505 (0.498-0.514)
-``hclk``      1.047 (1.002-1.069)   0.676 (0.642-0.694)   0.463 (0.442-0.476)
+``clk_core``  2.116 (1.799-2.564)   1.391 (1.183-1.765)   0.977 (0.830-1.299)
+``clk_smp``   1.141 (1.124-1.149)   0.739 (0.723-0.747)   0.504 (0.496-0.512)
+``hclk``      1.048 (1.001-1.069)   0.676 (0.641-0.692)   0.462 (0.441-0.474)
 ============  ====================  ====================  ====================
 
 10 Revisions
@@ -222,10 +222,10 @@ Item                     Revision A                            Revision B
                                                                read and write
 ``STATUS[4]``            0                                     EARLY_EXIT
 Search with ENABLE 0     as specified                          cycle for cycle as revision A
-Port timing              met at every corner (run 20)          met at every corner (run 20)
-Power, workload run      35.4 mW (run 20)                      35.4 mW (run 20)
-Sign-off command         SIGNOFF PASS (run 20)                 SIGNOFF PASS (run 20)
-Clock report             two macro leads open (run 20)         two macro leads open (run 20)
+Port timing              met at every corner (run 22)          met at every corner (run 22)
+Power, workload run      35.4 mW (run 22)                      35.4 mW (run 22)
+Sign-off command         SIGNOFF PASS (run 22)                 SIGNOFF PASS (run 22)
+Clock report             every target met (run 22)             every target met (run 22)
 =======================  ====================================  ====================================
 
 Software that never writes ``EARLY_EXIT`` sees the two revisions alike

@@ -657,13 +657,18 @@ hold derived in section 12. It is measured at every corner by ``make
 clock-report``, which holds it between 0.5 and 0.9 ns at the slow corner and
 above 0.27 ns at the fast corner. Eight tree nets are tried for each macro
 buffer. Global route then measures each lead on the routed estimate and puts
-delay buffers in front of a macro that leads by more than 0.85 ns. In run 20
-the leads were 0.58 to 0.88 ns at the slow corner and 0.28 to 0.40 ns at the
-fast corner, except for ``u_bs0`` at 0.94 ns (slow) and ``u_acc_re`` at
-0.22 ns (fast), which are still open. Sign-off hold passes at every corner.
-The global-route estimate of the leads differed from the routed leads by
--0.20 to +0.12 ns in run 18, which is as wide as the band that both targets
-leave, so the trim cannot settle them at global route.
+delay buffers in front of a macro that leads by more than 0.85 ns. That
+estimate differs from the routed leads by up to 0.2 ns, which is as wide as
+the band that both targets leave, so the leads are trimmed once more after
+routing. The timing ECO stage runs the clock report of the slow and fast
+corners on a copy of the routed database and moves each macro whose slow
+lead is over 0.88 ns or whose fast lead is under 0.27 ns, by a delay cell, a
+clock buffer size, one delay cell less or another tree net, and measures
+again after the reroute. In run 22 the leads are 0.60 to 0.86 ns at the slow
+corner and 0.272 to 0.363 ns at the fast corner, and sign-off hold passes at
+every corner. ``u_acc_re`` keeps the least margin, because its branch has
+more wire and less cell delay than the others, so its fast lead falls
+furthest from the slow one.
 
 7 Burst store ownership
 =======================
@@ -821,7 +826,7 @@ asynchronous reset and its scan enable on ``scan_en``. The scan ports are
 declared in the RTL with ``scan_out`` tied low, and the chains are stitched
 after global placement. Each domain's flops are ordered along a serpentine
 over horizontal bands of 40 um and cut into equal parts, so that neighbours
-in a chain are neighbours on the die. The chain lengths of run 20, with the
+in a chain are neighbours on the die. The chain lengths of run 22, with the
 20 spare flops, are listed below.
 
 ======  ============  ======  ================================
@@ -862,10 +867,10 @@ tall, rounded up to whole rows and sites. It is now fixed at a core of
 1,477.98 um (3,260,544 um2, limit 3,261,000 um2). Utilization is measured
 in every run, and later cells such as the spare clusters and repair buffers
 raise it above 56%. The figures of run 10 at ``FFT_WIDTH`` 14, and those of
-run 20, are listed below.
+run 22, are listed below.
 
 ==============================  ======================  ======================
-Figure                          Run 10                  Run 20
+Figure                          Run 10                  Run 22
 ==============================  ======================  ======================
 Cell area after synthesis       670,758 um2             681,217 um2
 Core area                       (1.094 + 0.671) / 0.56  3.177 mm2, fixed
@@ -873,7 +878,7 @@ Core area                       (1.094 + 0.671) / 0.56  3.177 mm2, fixed
 Core                            2,177.3 x 1,451.5 um    2,183.0 x 1,455.3 um
 Die                             2,200.3 x 1,474.2 um    2,206.1 x 1,478.0 um
 Cell area after placement       711,640 um2             722,456 um2
-Cell area routed                n/a                     799,898 um2
+Cell area routed                n/a                     799,477 um2
 Utilization                     0.571 (placed)          0.596 (routed)
 ==============================  ======================  ======================
 

@@ -233,11 +233,11 @@ shift timing, which sign-off times in the ``shift`` mode.
 ==================================
 
 Every run passes on the synthesized netlist and on the final netlist of
-run 20, from three random starts and from all ones (``signoff run
-signoff/xcor.toml``, ``gatesim``, 18 of 18 items), and every revision B run
+run 22, from three random starts and from all ones (``signoff run
+signoff/xcor.toml``, ``gatesim``, 20 of 20 items), and every revision B run
 on revision B's netlists (``signoff/xcor_eco.toml``, 24 of 24 items). All
-runs together reach 98.9% of the RTL's lines and 96.8% of its branches,
-against a bar of 90% (``coverage``, 3 of 3 items, run 20). Coverage and mutants run in ``make ci`` from
+runs together reach 98.9% of the RTL's lines and 96.9% of its branches,
+against a bar of 90% (``coverage``, 3 of 3 items, run 22). Coverage and mutants run in ``make ci`` from
 the RTL freeze on.
 
 The register comparison of the routed netlist of run 13 with the RTL
@@ -249,10 +249,10 @@ synthesis ties or merges. They are listed under ``[[retimed]]`` in
 ``signoff/xcor.toml``, so that what they feed rests on the check's random
 runs. The check then passed on the placed netlist of the previous RTL, with
 50 of 16,694 compare points resting on 20,000 random cycles, and on the
-routed netlist of run 17 and the final netlists of runs 18 and 20 (7 of 7 items).
+routed netlist of run 17 and the final netlists of runs 18, 20 and 22 (7 of 7 items).
 
-The sign-off command's mutant check passes its bars on the RTL of run 20
-with the ten runs above (``make mutants``, 4 threads): 28 of 30 mutants are
+The sign-off command's mutant check passes its bars on the RTL of run 22
+with the ten runs above (``make mutants``, 4 threads, and ``make ci``): 28 of 30 mutants are
 caught over all modules (bar 26) and 16 of 20 in control logic (bar 14),
 against 27 of 30 and 16 of 20 with the first nine runs. The
 ``test_mode_reset`` run catches mutant 14, which the command lists as

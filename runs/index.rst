@@ -50,6 +50,7 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 19     patches kept           routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
 20     clean checkout         routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
 21     leads on extraction    routed     0.235     0.000     met       0           n/a    799,477    0.596  d017bdc
+22     release 1.1            routed     0.235     0.000     met       0           0      799,477    0.596  e820fc2
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
@@ -77,7 +78,10 @@ the same as run 19's. Run 20 is release 1.0, and revision B is the ECO on its fi
 (``r20_release.rst``). The DRC column of runs 19 and 20 is the sign-off
 deck's count. Run 21 rebuilt run 20 from its clock tree database with the
 changes of ``r21_closure.rst``, and its figures are the sign-off command's
-without DRC and LVS.
+without DRC and LVS. Run 22 is ``make signoff`` from a clean clone
+of commit ``e820fc2``, which built both revisions from synthesis and gave
+run 21's final databases byte for byte. It is release 1.1, and its DRC
+column is the sign-off deck's count (``r22_release.rst``).
 
 2 Records
 =========
@@ -130,6 +134,10 @@ The runs that decided something have a record of their own:
   timing ECO stage rerouting only changed nets in sessions of their own,
   electrical margin, the macro clock leads trimmed on the clock report's
   figures, and repeatable ECO builds.
+- ``r22_release.rst``: ``make signoff`` of both revisions from a clean
+  clone, release 1.1, repeating run 21 byte for byte. Its layout is shown in
+  ``r22_final.png``, the area of revision B's change in ``r22_eco_area.png``,
+  and its sign-off runs in ``r22_signoff.txt`` and ``r22_eco_signoff.txt``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 

@@ -192,3 +192,20 @@ SPEF and SDC by mode) were built in the same clone from run 20's databases
 after the lanes, and read back (``views_check: PASS`` for each). They are
 not steps of ``make signoff``. The clock leads were not trimmed in this run,
 so the clock report's miss stands as listed.
+
+7 Correction
+============
+
+Section 1 says that revision A's final database of run 20 is byte for byte
+run 19's and that the flow repeats exactly at 6 and 8 threads. That held
+for those two builds on one machine, but not in general. A later clean
+build of commit ``1bd67c0`` at 8 threads gave every figure of run 20, but
+an ``8_final.odb`` with MD5 ``d3c1304662c2b5da25c1a7b077a41c6c``, and its
+revision B read +0.07745 ns of hold against run 20's +0.077999 ns. An
+``.odb`` file holds no path or date, since run 20's database written again
+in other sessions and folders kept its MD5. The timing ECO stage and the
+ECO stage both sorted net handles, which follow memory addresses, and both
+routed in the session that had edited the database, where the router's
+result changed from run to run. Release 1.1 removes both causes
+(``r21_closure.rst``, section 6).
+

@@ -10,54 +10,82 @@ flat block in IHP SG13G2 at 118 MHz with eight SRAM macros, controlled through
 an AHB-Lite slave with one interrupt. Revision A is the block as frozen.
 Revision B adds early exit as a functional ECO on revision A's layout.
 
-![Routed layout, run 20](doc/layout.png)
+![Routed layout, run 22](doc/layout.png)
 
-The picture is the routed layout of run 20, revision A (made by `make
+The picture is the routed layout of run 22, revision A (made by `make
 image`): the burst store tower on the west edge, the FFT and accumulator
 tower on the east edge, and the logic between them. Fill cells and the
 supply grid are hidden.
 
 ## Status
 
-Run 20 is `make signoff` from a clean checkout. It built both revisions and
-ran the sign-off command and the project's own checks on each. The sign-off
-command gives SIGNOFF PASS for revision A
+Release 1.1 is signed off. Run 22 is `make signoff` from a clean checkout
+of the release commit. It built both revisions from synthesis to GDS and ran
+the sign-off command and the project's own checks on each, and it ended with
+every step passed. The sign-off command gives SIGNOFF PASS for revision A
 (`signoff/xcor.toml`) and for revision B (`signoff/xcor_eco.toml`, the
-early-exit ECO on revision A's final database). The project's own checks
-pass on both revisions except the clock tree report. Two macro clock leads
-stay outside the report's targets: `u_bs0` leads the `clk_core` registers by
-0.942 ns at the slow corner (window 0.5 to 0.9 ns), and `u_acc_re` by
-0.221 ns at the fast corner (at least 0.27 ns asked). Sign-off hold passes
-at every corner in both modes. Three attempts have missed this target, so
-it stands in `signoff/pending` with its figures and cause, and the design
-is therefore not signed off as a whole. `runs/r19_patches.rst` gives the
-fix of the timing ECO stage that cleared run 18's routing, DRC and
-electrical misses, and `runs/r20_release.rst` gives run 20.
+early-exit ECO on revision A's final database), also with `--release`. The
+project's own checks pass on both revisions, the clock tree report
+included, and `signoff/pending` is empty. `runs/r21_closure.rst` gives the
+changes of this release and `runs/r22_release.rst` gives run 22.
 
 ## Targets and results
 
-Figures are from run 20, built by `make signoff` from a clean checkout of
-commit `3b8084a`, at the slow corner (1.08 V, 125 C) with 5% OCV unless
-stated.
+Figures are from run 22, built by `make signoff THREADS=8` from a clean
+checkout of commit `e820fc2`, at the slow corner (1.08 V, 125 C) with 5% OCV
+unless stated.
 
-| Target | Specification | Revision A (run 20) | Revision B (run 20) | Source |
+| Target | Specification | Revision A (run 22) | Revision B (run 22) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.324 ns | met, WNS +0.326 ns | sign-off `slack` |
-| Hold, slow and fast | met | met in both modes at every corner, WNS +0.080 ns (fast) | met in both modes at every corner, WNS +0.078 ns (fast) | sign-off `slack` |
+| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.235 ns | met, WNS +0.235 ns | sign-off `slack` |
+| Hold, slow and fast | met | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.058 ns (fast) | sign-off `slack` |
 | Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | sign-off `sdc`, `clocks` |
 | Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | bench run `workload` |
-| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | as revision A; an exit ends the grid early | bench run `workload` |
-| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 62 cells added (57 of the patch, 4 fanout buffers, 1 diode), 36 spare cells taken over, none moved | synthesis, `eco_summary.txt` |
+| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | 11,517 + 32 x 13,908 = 456,573 cycles with early exit off; an exit ends the grid early | bench run `workload` of each revision |
+| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 61 cells added (57 of the patch, 4 fanout buffers), 36 spare cells taken over, none moved | synthesis, `eco_summary.txt` |
 | Outline and utilization | 56% at RTL freeze, 1.5:1, die at most 3,261,000 um2 | die 2,206.1 x 1,478.0 um (3,260,544 um2); 57.2% placed, 59.6% routed | same outline | sign-off `goals`, `make clock-report` |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | sign-off `routing` |
-| Macro clock lead | 0.5 to 0.9 ns at the slow corner | 0.58 to 0.88 ns, `u_bs0` 0.94 ns (open); `u_acc_re` 0.22 ns at the fast corner (open) | clock tree of revision A | `make clock-report` |
-| Hold network slack | at least 0.5 ns at the slow corner | 1.606 ns | 1.315 ns | `final_summary.txt`, `eco_summary.txt` |
-| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.080% (VSS), 0.060% (VDD) at 35.4 mW of the workload run | 0.080% (VSS), 0.060% (VDD) at 35.4 mW | sign-off `power`, `ir` |
-| Slew, capacitance, fanout | Liberty limits | met at every corner | met at every corner | sign-off `electrical` |
+| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.599 to 0.863 ns slow, 0.272 to 0.363 ns fast | clock tree of revision A, 0.273 ns or more fast | `make clock-report` |
+| Hold network slack | at least 0.5 ns at the slow corner | 1.649 ns | 1.368 ns | `final_summary.txt`, `eco_summary.txt` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.081% (VSS), 0.061% (VDD) at 35.4 mW of the workload run | 0.081% (VSS), 0.061% (VDD) at 35.4 mW | sign-off `power`, `ir` |
+| Slew, capacitance, fanout | Liberty limits, at least 5% inside | met at every corner; worst slew 0.503 of 0.595 ns, worst capacitance 52.1 of 64 fF | met at every corner | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | `make scan-sim` |
 | DRC, LVS, antennas | clean | clean (862 deck rules) | clean | sign-off `drc`, `lvs`, `antenna` |
 | Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | `make reset-domains` |
-| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count, 411 nets rerouted; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
+| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
+
+## Release 1.1
+
+Release 1.1 is commit `e820fc2`, and its figures are recorded in the
+commit headed "Run 22 recorded", which changes only records and documents. Run 22 was `make signoff THREADS=8` in a clean clone of
+`e820fc2`, which stayed at that commit for the whole run. The clone lay
+beside the project's lock folder, so `lock` was compared. Its sign-off runs
+ended as follows.
+
+- Revision A, `signoff run signoff/xcor.toml`: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt,
+  levels, faults`
+- Revision A, the same with `--release`: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen,
+  rebuilt, levels, faults`
+- Revision B, `signoff run signoff/xcor_eco.toml`: `SIGNOFF PASS xcor_eco: 31 passed; not applicable:
+  rebuilt, levels, faults`
+- Revision B, the same with `--release`: `SIGNOFF PASS xcor_eco: 31 passed; not applicable:
+  rebuilt, levels, faults`
+
+`make signoff` ended with `signoff: 12 passed, 0 failed of 12 steps`, and
+the hand-off views of both revisions were built in the same clone after it
+and read back. Both final databases have the same MD5 and content
+fingerprint as those of run 21, the trial build whose figures the release
+commit records.
+The release closes the two macro clock leads that release 1.0 left open,
+by a trim on the clock report's own figures after routing, and the review
+findings RV-04 to RV-10 (`doc/design_review.rst`, section 5): the timing
+ECO stage reroutes only the nets it changes, sign-off reads every slew and
+capacitance at least 5% inside its limit, global routing repairs after its
+antenna repair, a bench run with `test_mode` set, revision B's reference
+cycles equal to revision A's, and revision B rebuilt exactly, with content
+fingerprints of both final databases in `runs/r22_release.rst`. It leaves
+open that `u_acc_re` meets its fast-corner lead by 2 ps, the smallest
+margin of the clock report.
 
 ## Release 1.0
 
@@ -80,8 +108,11 @@ applicable there; in the project's checkout it passes.
 
 `make signoff` itself ended with `signoff: 10 passed, 2 failed of 12
 steps`, the two failures being the clock tree report of each revision.
-The design is therefore not signed off as a whole, and the two macro clock
-leads stand in `signoff/pending`.
+Release 1.0 was therefore not signed off as a whole, and its two macro
+clock leads stood in `signoff/pending` until release 1.1. A later build of
+the same commit from a clean checkout gave the same figures but another
+revision A database, and another revision B (`runs/r20_release.rst`,
+section 7).
 
 ## RTL freeze
 
@@ -129,13 +160,20 @@ eco-gds eco-synth`), runs `signoff run signoff/xcor_eco.toml` and the same
 checks on it (`make trace-revb` for its trace). It ends with a line
 `signoff: N passed, N failed of N steps`, and each lane's log is in
 `build/signoff/`. `make views` and `make views-eco` build the hand-off
-views. Run 20 took 7 minutes to placement, 12 for the clock tree, 12 for
-global routing and repair, 37 for detailed routing, 61 for the timing ECO
-stage and 2 for the final and GDS stages, on 8 threads (`make signoff
-THREADS=8`). The lanes then took 68 minutes for revision A and 110 for
-revision B (its ECO stage 27), and the whole run 4 hours. Each stage keeps its
-database in `build/xcor/` (revision B in `build/xcor_eco/`) and is redone
-only when the content of its inputs or of its own settings changes.
+views, and `make fingerprint` prints a content fingerprint of both final
+databases. Each stage keeps its database in `build/xcor/` (revision B in
+`build/xcor_eco/`) and is redone only when the content of its inputs or of
+its own settings changes. A build repeats exactly at a given thread count,
+so the count is given on the command line (`THREADS=8` for the releases).
+
+The timing ECO stage (`fix`) checks the routed design on a copy that it
+extracts, together with the clock report of the slow and fast corners. A
+round then repairs timing and electrical misses, pins within 7% of a
+Liberty limit and macro clock leads outside their window, and the next
+session routes only the nets that changed. The stage ends when a check
+finds nothing, or after two rounds. Revision B's ECO stage routes likewise
+in a session of its own. Run 22's stage times are in
+`runs/r22_release.rst`.
 
 ## Tools
 
@@ -166,6 +204,6 @@ only when the content of its inputs or of its own settings changes.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
-| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points |
+| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points, worst sign-off paths, database fingerprint |
 | `doc/` | specification, interface, microarchitecture, review table, integration notes, verification |
 | `runs/` | run table and records |
