@@ -56,8 +56,8 @@ unless stated.
 
 ## Release 1.1
 
-Release 1.1 is commit `e820fc2`, and its figures are recorded in the
-commit headed "Run 22 recorded", which changes only records and documents. Run 22 was `make signoff THREADS=8` in a clean clone of
+Release 1.1 is commit `e820fc2`, and its figures are recorded in commit
+`e5ae330`, which changes only records and documents. Run 22 was `make signoff THREADS=8` in a clean clone of
 `e820fc2`, which stayed at that commit for the whole run. The clone lay
 beside the project's lock folder, so `lock` was compared. Its sign-off runs
 ended as follows.
