@@ -90,6 +90,14 @@ Both equal those of run 21's final databases. The build therefore repeats
 byte for byte at 8 threads, from synthesis on a fresh machine, for both
 revisions.
 
+An earlier attempt at this run, from the same commit, was cut off with its
+machine during detailed routing. Its ``6_grt.odb`` differed from run 21's
+in 24 bytes, an order of instance terminals, while its content fingerprint
+and its route guides were equal to run 21's. The cause was not found. Run
+22's ``6_grt.odb`` was not compared with run 21's, whose build folder was
+lost with that machine, so only the equal final databases above show that
+the difference, if it arose again, did not reach them.
+
 4 Sign-off
 ==========
 
