@@ -93,10 +93,17 @@ revisions.
 An earlier attempt at this run, from the same commit, was cut off with its
 machine during detailed routing. Its ``6_grt.odb`` differed from run 21's
 in 24 bytes, an order of instance terminals, while its content fingerprint
-and its route guides were equal to run 21's. The cause was not found. Run
-22's ``6_grt.odb`` was not compared with run 21's, whose build folder was
-lost with that machine, so only the equal final databases above show that
-the difference, if it arose again, did not reach them.
+and its route guides were equal to run 21's. After run 22, the global
+routing stage was run once more at 8 threads from run 22's ``5_cts.odb``,
+in another folder. Its ``6_grt.odb`` again differed from run 22's in its
+bytes (MD5 ``bd24ac0c...`` against ``52819b2a...``), with the same content
+fingerprint (``6776b79d...``), the same guides and the same summary.
+Detailed routing of that database, also in the other folder, gave
+``7_route_first.odb`` and ``7_route.odb`` byte for byte equal to run 22's
+(MD5 ``46ff24e0...`` and ``231a2928...``). The global routing stage thus
+writes its database in an order that changes from run to run, and the
+cause was not found, but the router reads it to the same result, and the
+final databases repeat.
 
 4 Sign-off
 ==========
