@@ -163,8 +163,11 @@ checks on it (`make trace-revb` for its trace). It ends with a line
 views, and `make fingerprint` prints a content fingerprint of both final
 databases. Each stage keeps its database in `build/xcor/` (revision B in
 `build/xcor_eco/`) and is redone only when the content of its inputs or of
-its own settings changes. A build repeats exactly at a given thread count,
-so the count is given on the command line (`THREADS=8` for the releases).
+its own settings changes. At a given thread count the routed and final
+databases of both revisions repeat byte for byte, and the global-route
+database repeats in content but not in byte order (`runs/r22_release.rst`,
+section 3), so the count is given on the command line (`THREADS=8` for the
+releases).
 
 The timing ECO stage (`fix`) checks the routed design on a copy that it
 extracts, together with the clock report of the slow and fast corners. A
