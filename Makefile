@@ -8,16 +8,18 @@ SHELL        := /bin/bash
 
 FFT_WIDTH    ?= 14
 THREADS      ?= 6
-BUILD_DIR    ?= build/xcor
+LEVEL        ?= xcor
+BUILD_DIR    ?= build/$(LEVEL)
 SOURCES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC     := constraints/xcor_func.sdc
 SHIFT_SDC    := constraints/xcor_shift.sdc
-SIGNOFF_CFG  := signoff/xcor.toml
+SIGNOFF_CFG  ?= signoff/$(LEVEL).toml
 
 YOSYS        ?= yosys
 OPENROAD     ?= openroad -no_init -exit
 
 export FLOW_BUILD   = $(BUILD_DIR)
+export FLOW_LEVEL   = $(LEVEL)
 export FLOW_THREADS = $(THREADS)
 export FLOW_SOURCES = $(SOURCES)
 export FFT_WIDTH
@@ -161,6 +163,19 @@ image: $(BUILD_DIR)/8_final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; false; }
 	convert $(BUILD_DIR)/reports/final.png -resize 480x -colors 16 doc/layout.png
 
+# Congestion map of a database after a fresh global route, and the cell
+# density of the middle column and the north bands
+.PHONY: congestion density
+
+CONGESTION_ODB ?= $(BUILD_DIR)/6_grt.odb
+
+congestion: $(CONGESTION_ODB)
+	FLOW_ODB=$(CONGESTION_ODB) FLOW_IMAGE=$(BUILD_DIR)/reports/congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; false; }
+
+density:
+	openroad -python -exit scripts/region_density.py $(BUILD_DIR) $(notdir $(wildcard $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/6_grt.odb $(BUILD_DIR)/8_final.odb))
+
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
@@ -204,7 +219,10 @@ $(VIEW_DIR)/views.done: $(BUILD_DIR)/views.stamp
 	FLOW_ODB=$(FINAL_ODB) $(OPENROAD) flow/views_check.tcl 2>&1 | tee $(LOGS)/views_check.log
 	@touch $@
 
-# Clock arrivals at registers and macros, one session a corner
+# Clock arrivals at registers and macros, one session a corner. The
+# compact derivative keeps every macro lead 20 ps inside its window.
+CLOCK_MARGIN ?= $(if $(filter xcor_compact,$(LEVEL)),0.02,0)
+
 clock-report: $(CLOCK_ODB)
 	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
 	rm -f $(BUILD_DIR)/reports/clock_*.txt
@@ -212,11 +230,13 @@ clock-report: $(CLOCK_ODB)
 	  FLOW_CORNER=$$corner FLOW_ODB=$(CLOCK_ODB) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/clock_report.tcl \
 	    > $(LOGS)/clock_$$corner.log 2>&1 || { tail -20 $(LOGS)/clock_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/clock_report.py $(BUILD_DIR)/reports
+	python3 scripts/clock_report.py $(BUILD_DIR)/reports --margin $(CLOCK_MARGIN)
 
 # Feed points of the IR-drop run, from the block's TopMetal1 straps
+POWER_TOML   ?= signoff/$(LEVEL)_power.toml
+
 feed-points: $(FINAL_ODB)
-	openroad -python -exit scripts/feed_points.py $(FINAL_ODB) signoff/xcor_power.toml
+	openroad -python -exit scripts/feed_points.py $(FINAL_ODB) $(POWER_TOML)
 
 # ============================================================================
 # Verification
@@ -243,7 +263,7 @@ trace:
 	python3 scripts/trace_compare.py --config design.json --work build/trace
 
 # Four-state reset check of the RTL under Icarus
-RESET_WORK   ?= build/reset
+RESET_WORK   ?= build/reset/$(LEVEL)
 
 .PHONY: reset-check scan-sim
 
@@ -261,7 +281,7 @@ reset-domains: $(RESET_NETLIST)
 # Shift through every scan chain of a stitched netlist
 SCAN_NETLIST ?= $(BUILD_DIR)/8_final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/reports/scan_chains.tsv
-SCAN_WORK    ?= build/scan
+SCAN_WORK    ?= build/scan/$(LEVEL)
 
 scan-sim:
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK)
@@ -281,8 +301,16 @@ unit:
 
 CI_STEPS     ?= verify reset-check reset-domains trace unit flow early
 
+# The compact derivative is placed, checked against its floorplan and judged
+# early beside the other steps, in a folder of its own
+CI_COMPACT   ?= flow early
+CI_LOG       ?= build/ci
+
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOG); \
+	$(MAKE) --no-print-directory $(CI_COMPACT) $(COMPACT_MAKE) > $(CI_LOG)/compact.log 2>&1 & \
+	compact=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: running $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -291,6 +319,13 @@ ci:
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
 	  fi; \
 	done; \
+	echo "ci: waiting for the compact derivative ($(CI_COMPACT))"; \
+	if wait $$compact; then \
+	  passed=$$((passed + 1)); echo "ci: compact derivative passed"; \
+	else \
+	  failed=$$((failed + 1)); echo "ci: compact derivative FAILED"; \
+	fi; \
+	tail -n 60 $(CI_LOG)/compact.log; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -299,20 +334,29 @@ ci:
 # ============================================================================
 
 # The sign-off command on the final layout, then the project's own checks.
-# Both revisions need the same flow, which is built first. Revision A's and
-# revision B's steps then run in two lanes side by side, each step in turn,
-# and the target fails if any step failed.
+# Revision A's flow serves both revisions, and the compact derivative has a
+# flow of its own, so the two flows run side by side. Revision A's and
+# revision B's steps then run in two lanes once revision A is built, and the
+# derivative's steps in a third once it is built. Each lane takes its steps
+# in turn, and the target fails if any step failed.
 SIGNOFF_PREP   ?= $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
 SIGNOFF_LANE_A ?= signoff-run scan-sim reset-check reset-domains clock-report trace
 SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb
+SIGNOFF_LANE_C ?= signoff-run scan-sim reset-check reset-domains clock-report check-floorplan
+
+# The derivative's level, build folder and thread count in its lane
+COMPACT_DIR     ?= build/xcor_compact
+COMPACT_THREADS ?= 6
+COMPACT_MAKE     = LEVEL=xcor_compact BUILD_DIR=$(COMPACT_DIR) THREADS=$(COMPACT_THREADS)
+COMPACT_PREP    ?= $(COMPACT_DIR)/8_final.odb $(COMPACT_DIR)/8_final.gds
 
 .PHONY: signoff signoff-run
 
-# Cores of each sign-off run; the two lanes of make signoff run side by side
-SIGNOFF_JOBS ?= 7
+# Cores of each sign-off run; the three lanes of make signoff run side by side
+SIGNOFF_JOBS ?= 5
 
 signoff-run: $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/xcor
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(LEVEL)
 
 # Revision B: the ECO on revision A's final database, its reference netlist
 # and the patched sources that its bench and proofs read
@@ -347,27 +391,45 @@ views-eco: eco
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: building $(SIGNOFF_PREP)"
-	@$(if $(SIGNOFF_PREP),$(MAKE) --no-print-directory $(SIGNOFF_PREP),true) || { echo "signoff: flow FAILED"; exit 1; }
 	@lane() { \
 	  name=$$1; shift; \
 	  for step in "$$@"; do \
 	    echo "signoff: lane $$name running $$step"; \
-	    if $(MAKE) --no-print-directory $$step >> $(SIGNOFF_OUT)/lane_$$name.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step $$lane_args >> $(SIGNOFF_OUT)/lane_$$name.log 2>&1; then \
 	      echo "signoff: $$step passed" | tee -a $(SIGNOFF_OUT)/lane_$$name.result; \
 	    else \
 	      echo "signoff: $$step FAILED" | tee -a $(SIGNOFF_OUT)/lane_$$name.result; \
 	    fi; \
 	  done; \
 	}; \
-	rm -f $(SIGNOFF_OUT)/lane_*.log $(SIGNOFF_OUT)/lane_*.result; \
-	lane a $(SIGNOFF_LANE_A) & \
-	lane b $(SIGNOFF_LANE_B) & \
+	flow() { \
+	  name=$$1; shift; \
+	  echo "signoff: building $$name"; \
+	  if $(MAKE) --no-print-directory "$$@" > $(SIGNOFF_OUT)/flow_$$name.log 2>&1; then \
+	    echo "signoff: flow $$name passed" | tee -a $(SIGNOFF_OUT)/lane_$$name.result; \
+	  else \
+	    echo "signoff: flow $$name FAILED" | tee -a $(SIGNOFF_OUT)/lane_$$name.result; \
+	    return 1; \
+	  fi; \
+	}; \
+	rm -f $(SIGNOFF_OUT)/lane_*.log $(SIGNOFF_OUT)/lane_*.result $(SIGNOFF_OUT)/flow_*.log; \
+	{ \
+	  if flow a $(SIGNOFF_PREP); then \
+	    lane_args= lane a $(SIGNOFF_LANE_A) & \
+	    lane_args= lane b $(SIGNOFF_LANE_B) & \
+	    wait; \
+	  fi; \
+	} & \
+	{ \
+	  if flow c $(COMPACT_MAKE) $(COMPACT_PREP); then \
+	    lane_args="$(COMPACT_MAKE)" lane c $(SIGNOFF_LANE_C); \
+	  fi; \
+	} & \
 	wait; \
 	passed=$$(cat $(SIGNOFF_OUT)/lane_*.result | grep -c " passed$$"); \
 	failed=$$(cat $(SIGNOFF_OUT)/lane_*.result | grep -c " FAILED$$"); \
-	steps=$$(echo $(SIGNOFF_LANE_A) $(SIGNOFF_LANE_B) | wc -w); \
-	echo "signoff: $$passed passed, $$failed failed of $$steps steps (logs in $(SIGNOFF_OUT)/lane_a.log and lane_b.log)"; \
+	steps=$$(echo flow-a flow-c $(SIGNOFF_LANE_A) $(SIGNOFF_LANE_B) $(SIGNOFF_LANE_C) | wc -w); \
+	echo "signoff: $$passed passed, $$failed failed of $$steps steps (logs in $(SIGNOFF_OUT))"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
 
 # ============================================================================

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set design_top    [expr {[info exists ::env(FLOW_TOP)] ? $::env(FLOW_TOP) : "xcor"}]
+set flow_level    [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "xcor"}]
 set build_dir     $::env(FLOW_BUILD)
 set report_dir    $build_dir/reports
 set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
@@ -73,9 +74,12 @@ set scan_flop_map {
 # ============================================================================
 
 # Outline fixed at RTL freeze: 56% of the synthesized design at 1.5:1,
-# 385 rows by 4,548 sites
+# 385 rows by 4,548 sites. The floorplan check holds the level to its
+# starting utilization and die area.
 set core_width        2183.04
 set core_height       1455.30
+set plan_utilization  0.56
+set die_area_limit    3261000
 set core_margin       11.34
 set site_width        0.48
 set row_height        3.78
@@ -187,6 +191,9 @@ set macro_m5_offset   10.0
 set place_density     0.70
 set place_pad         1
 
+# Longest net that repair after placement leaves unbuffered, 0 for none (um)
+set repair_max_wire   0
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -198,6 +205,9 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  120
 set clock_gate_cell      sg13g2_slgcp_1
+
+# Gate clones are chosen by where each register lies
+set gate_clone_by_loads  0
 
 # Macro clock pins hang on an early branch of clk_core, about 0.7 ns ahead
 # of the registers at the slow corner, each behind a buffer of its own
@@ -259,6 +269,7 @@ set fix_electrical_margin 7
 # limit. The slow and fast targets of the report leave a band of about
 # 0.68 to 0.88 ns at the slow corner, and the target is its middle.
 set macro_trim_slow      0.88
+set macro_trim_slow_low  0
 set macro_trim_fast      0.27
 set macro_trim_target    0.78
 set macro_trim_cells     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
@@ -293,3 +304,14 @@ set reroute_attempts     4
 
 # Decap cells break Metal1 rules beside some cells, so fill only
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# Level
+# ============================================================================
+
+# A derivative level changes settings of the stages above in a file of its
+# own, read last
+set level_settings [file join [file dirname [info script]] levels $flow_level.tcl]
+if {$flow_level ne "xcor"} {
+  source $level_settings
+}

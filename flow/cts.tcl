@@ -81,6 +81,46 @@ proc sink_region {iterm channels} {
   return open
 }
 
+# A register sits by its inputs, but its loads decide the capture clock
+# that it must keep pace with. With gate_clone_by_loads set, a register
+# whose loads, traced through buffers, lie mostly in another region takes
+# that region's gate.
+proc load_regions {iterm channels depth counts} {
+  foreach out [[$iterm getInst] getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$out getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {$depth > 0 && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        set counts [load_regions $load $channels [expr {$depth - 1}] $counts]
+      } else {
+        dict incr counts [sink_region $load $channels]
+      }
+    }
+  }
+  return $counts
+}
+
+proc clock_region {iterm channels} {
+  set own [sink_region $iterm $channels]
+  if {!$::gate_clone_by_loads} {
+    return $own
+  }
+  set counts [load_regions $iterm $channels 3 [dict create]]
+  set best $own
+  set best_count [expr {[dict exists $counts $own] ? [dict get $counts $own] : 0}]
+  foreach region [lsort [dict keys $counts]] {
+    if {[dict get $counts $region] > $best_count} {
+      set best $region
+      set best_count [dict get $counts $region]
+    }
+  }
+  return $best
+}
+
 proc sink_centre {sinks} {
   set xs 0
   set ys 0
@@ -102,7 +142,7 @@ foreach gate [$block getInsts] {
   set regions [dict create]
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend regions [sink_region $iterm $channels] $iterm
+      dict lappend regions [clock_region $iterm $channels] $iterm
     }
   }
   if {[dict size $regions] < 2} {
@@ -197,7 +237,12 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm X] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} {
+        puts "cts: tree buffer [$inst getName] drives nothing"
+        continue
+      }
+      lappend pending $output
     }
   }
 }

@@ -112,7 +112,7 @@ proc lead_trims {leads} {
   foreach inst [lsort [dict keys [dict get $leads roles]]] {
     set slow [dict get $leads "$inst slow"]
     set fast [dict get $leads "$inst fast"]
-    if {$slow > $::macro_trim_slow || $fast < $::macro_trim_fast} {
+    if {$slow > $::macro_trim_slow || $slow < $::macro_trim_slow_low || $fast < $::macro_trim_fast} {
       lappend trims $inst [expr {$slow - $::macro_trim_target}]
     }
   }
@@ -501,7 +501,7 @@ proc trim_leads {block leads round} {
       set slow_after [expr {$slow_lead - $slow}]
       set fast_after [expr {$fast_lead - $fast}]
       set cost [expr {abs($slow_after - $target)}]
-      if {$slow_after > $::macro_trim_slow || $fast_after < $::macro_trim_fast} {
+      if {$slow_after > $::macro_trim_slow || $slow_after < $::macro_trim_slow_low || $fast_after < $::macro_trim_fast} {
         set cost [expr {$cost + 1.0}]
       }
       puts [format "fix: %s %s %s (%s) gives lead slow %.3f fast %.3f" $macro $kind $name $detail $slow_after $fast_after]

@@ -44,8 +44,13 @@ buffer_ports -inputs -outputs
 # Electrical repair and legalization
 # ============================================================================
 
+# A level may split long nets, so that no small driver crosses a column
 estimate_parasitics -placement
-repair_design
+if {$repair_max_wire > 0} {
+  repair_design -max_wire_length $repair_max_wire
+} else {
+  repair_design
+}
 
 detailed_placement
 optimize_mirroring

@@ -76,10 +76,17 @@ foreach clock [lsort -unique [dict values [dict map {chain clock} $scan_chains {
     set flops [lrange $order $first $last]
 
     # A synchronizer's first stage must feed only its second stage, so it
-    # never drives the chain's output port
+    # never drives the chain's output port. It trades places with the
+    # nearest flop before it that is no first stage.
     set end [expr {[llength $flops] - 1}]
-    while {[string match *sync_meta* [[lindex $flops $end] getName]]} {
-      set flops [lreplace $flops $end-1 $end [lindex $flops $end] [lindex $flops $end-1]]
+    set swap $end
+    while {$swap > 0 && [string match *sync_meta* [[lindex $flops $swap] getName]]} {
+      incr swap -1
+    }
+    if {$swap != $end} {
+      set last  [lindex $flops $end]
+      set flops [lreplace $flops $end $end [lindex $flops $swap]]
+      set flops [lreplace $flops $swap $swap $last]
     }
     dict set chain_flops [lindex $chains $part] $flops
   }

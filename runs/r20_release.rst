@@ -21,9 +21,9 @@ when its ``record`` check runs, at the end. Run 19 had moved the slack
 figures, so commit ``464ef2c`` recorded them. The clone was fast-forwarded
 to that commit less than a minute after its sign-off lanes had started, when the
 flow had already finished. The commit changes only ``runs/signoff.csv``, so
-every stage stamp of run 20 is the same at both commits. The clone has no
-``../shared/lock``, so the ``lock`` check had nothing to compare there and
-reads not applicable. In the project's own checkout it passes (2 of 2
+every stage stamp of run 20 is the same at both commits. The locked limits
+were absent from that clone, so the ``lock`` check had nothing to compare
+there and reads not applicable. In the project's own checkout it passes (2 of 2
 items).
 
 Every stage of run 20 gave the same summary as run 19 (``r19_patches.rst``),

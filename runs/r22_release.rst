@@ -11,9 +11,9 @@ Both revisions from a clean clone, release 1.1
 
 Run 22 is ``make signoff THREADS=8`` in a fresh clone of commit
 ``e820fc2`` with an empty build folder. The clone stayed at that commit
-for the whole run and for the hand-off views built after it, and it lay
-beside the project's lock folder, so the ``lock`` check compared it (2 of 2
-items). ``make signoff`` built revision A from synthesis to GDS and then ran
+for the whole run and for the hand-off views built after it. The locked
+limits were present for that clone, so the ``lock`` check compared it (2 of
+2 items). ``make signoff`` built revision A from synthesis to GDS and then ran
 two lanes side by side. Lane A ran ``signoff run signoff/xcor.toml`` and the
 project's own checks on revision A. Lane B built revision B by the ECO stage
 on revision A's final database, ran ``signoff run signoff/xcor_eco.toml``

@@ -82,9 +82,12 @@ for inst in planned.getInsts():
         macro_area += area
     else:
         cell_area += area
+# A level's outline is set for its planned utilization, which later RTL
+# changes may only raise
+planned_utilization = setting_float("plan_utilization")
 utilization = (cell_area + macro_area) / (core_width * core_height)
-check("utilization", utilization >= 0.55,
-      f"{utilization:.3f} at floorplan, outline set for 0.56 at RTL freeze")
+check("utilization", utilization >= planned_utilization - 0.01,
+      f"{utilization:.3f} at floorplan, outline set for {planned_utilization:.2f}")
 
 fixed_width = setting_float("core_width")
 fixed_height = setting_float("core_height")
@@ -92,7 +95,8 @@ check("outline", abs(core_width - fixed_width) < 0.01 and abs(core_height - fixe
       f"core {core_width:.2f} x {core_height:.2f} um, fixed {fixed_width:.2f} x {fixed_height:.2f} um")
 
 die_area = (die[2] - die[0]) * (die[3] - die[1])
-check("die area", die_area <= 3261000.0, f"{die_area:,.0f} um2, at most 3,261,000 um2")
+die_limit = setting_float("die_area_limit")
+check("die area", die_area <= die_limit, f"{die_area:,.0f} um2, at most {die_limit:,.0f} um2")
 
 aspect = core_width / core_height
 check("aspect", abs(aspect - 1.5) <= 0.01 and core_width > core_height,

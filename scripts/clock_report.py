@@ -103,7 +103,7 @@ def write_summary(report_dir, path, problems):
 # Summary against targets
 # ============================================================================
 
-def judge(path, problems):
+def judge(path, problems, margin):
     if not os.path.exists(path):
         problems.append(f"{path} is missing")
         return 0
@@ -154,14 +154,18 @@ def judge(path, problems):
                 lead = value(f"{role}.{pin}.lead_ns", corner)
                 if corner == "slow" and lead is not None:
                     low, high = MACRO_LEAD_SLOW_NS
-                    checked.append((f"{role}/{pin} lead slow", lead, f"{low} to {high}", low <= lead <= high))
+                    inside = min(lead - low, high - lead)
+                    checked.append((f"{role}/{pin} lead slow", lead, f"{low} to {high}", inside))
                 if corner == "fast" and lead is not None:
                     checked.append((f"{role}/{pin} lead fast", lead, f">= {MACRO_LEAD_FAST_NS}",
-                                    lead >= MACRO_LEAD_FAST_NS))
+                                    lead - MACRO_LEAD_FAST_NS))
 
+    # A level may ask for each lead to stay a margin inside its window
     misses = 0
-    for name, figure, target, passed in checked:
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {figure:8.3f} ns  target {target} ns")
+    for name, figure, target, inside in checked:
+        passed = inside >= margin - 1e-9
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<24} {figure:8.3f} ns  target {target} ns"
+              f"  inside by {inside:6.3f} ns")
         misses += not passed
     return misses
 
@@ -170,6 +174,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_dir", nargs="?", help="folder of the corner reports; the summary is written there")
     parser.add_argument("--summary", help="judge this summary only")
+    parser.add_argument("--margin", type=float, default=0.0, help="ns that every macro lead keeps inside its window")
     arguments = parser.parse_args()
 
     problems = []
@@ -180,7 +185,7 @@ def main():
         write_summary(arguments.report_dir, summary, problems)
     else:
         parser.error("name the report folder or a summary")
-    misses = judge(summary, problems)
+    misses = judge(summary, problems, arguments.margin)
 
     for problem in problems:
         print(f"FAIL  {problem}")

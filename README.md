@@ -58,8 +58,8 @@ unless stated.
 
 Release 1.1 is commit `e820fc2`, and its figures are recorded in commit
 `e5ae330`, which changes only records and documents. Run 22 was `make signoff THREADS=8` in a clean clone of
-`e820fc2`, which stayed at that commit for the whole run. The clone lay
-beside the project's lock folder, so `lock` was compared. Its sign-off runs
+`e820fc2`, which stayed at that commit for the whole run. The locked
+limits were present for that clone, so `lock` was compared. Its sign-off runs
 ended as follows.
 
 - Revision A, `signoff run signoff/xcor.toml`: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt,
@@ -94,7 +94,7 @@ of commit `3b8084a`. That clone was moved to `464ef2c`, which changes only
 the recorded sign-off figures in `runs/signoff.csv`, as its sign-off lanes
 began, after the flow had finished, so every stage stamp is the same at both
 commits (`runs/r20_release.rst`). The sign-off runs of run 20 ended as
-follows. In the clone there is no `../shared/lock`, so `lock` reads not
+follows. The locked limits were absent from that clone, so `lock` reads not
 applicable there; in the project's checkout it passes.
 
 - Revision A, `signoff run signoff/xcor.toml`: `SIGNOFF PASS xcor: 29
