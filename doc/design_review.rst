@@ -286,3 +286,72 @@ testbench. None changes the architecture. The results are listed below.
 |       |                                          |          | database.                          |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 
+
+6 Review of release 1.1
+=======================
+
+A review of release 1.1 found three more faults, in the records and in the
+margins that the clock plan and the worst path leave. Revision A stays as
+released, so the fixes are in the documents and in the compact derivative.
+The results are listed below.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Severity | Fix                                | Covered by                     |
++=======+==========================================+==========+====================================+================================+
+| RV-11 | The README and the record of run 20      | low      | The records say only whether the   | README, runs/r20_release.rst,  |
+|       | named the folder of the locked limits by |          | locked limits were present for the | runs/r22_release.rst.          |
+|       | a path outside the repository.           |          | clone that a run was built in.     |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-12 | ``u_acc_re`` meets its fast-corner clock | medium   | The integration notes give every   | Integration notes, section 11; |
+|       | lead by 2 ps (``B_CLK`` 0.272 ns against |          | macro clock pin's margin at both   | ``make clock-report`` on the   |
+|       | at least 0.27 ns), so a change of a few  |          | corners for revision A. The        | derivative with a 20 ps margin |
+|       | picoseconds at integration breaks it.    |          | derivative's trim keeps every lead | (runs/r26_compact.rst).        |
+|       |                                          |          | 20 ps inside its window at both    |                                |
+|       |                                          |          | corners, and its clock report is   |                                |
+|       |                                          |          | judged with that margin.           |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-13 | Revision A's worst setup path (+0.235    | medium   | In the derivative each register    | Runs 23 and 25 at global       |
+|       | ns) starts at                            |          | takes the gate clone of the region | route, and the routed          |
+|       | ``u_combiner.delay_block[0][6]``,        |          | where most of its loads lie, and   | derivative with the path       |
+|       | clocked about 0.2 ns late from a gate    |          | repair after placement splits      | before and after               |
+|       | clone in a burst store channel, and a    |          | every net over 400 um. Revision A  | (runs/r26_compact.rst).        |
+|       | ``sg13g2_buf_2`` drives 216 fF across    |          | keeps its flow, so that its        |                                |
+|       | the combiner in 0.60 ns ahead of 23      |          | released views stay true.          |                                |
+|       | levels of the partial-product tree.      |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+
+7 Review of the compact derivative
+==================================
+
+The compact derivative (specification, section 14) was reviewed on the
+requirements and its plan alone. The review found no timing, clock, grid,
+scan, spare-cell or pin-pitch fault that it could show. Its four findings are
+listed below.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Severity | Fix                                | Covered by                     |
++=======+==========================================+==========+====================================+================================+
+| CD-1  | The towers keep their size, so the whole | high     | The density of the middle column   | Runs 23 to 25: density of the  |
+|       | cut comes out of the middle column and   |          | and the north band is measured in  | middle column and the north    |
+|       | the north band. Revision A places        |          | every trial                        | band, congestion map and       |
+|       | 476,100 um2 of cells outside the towers, |          | (``make density``), and the        | overflow                       |
+|       | which in the smallest outline's 0.821    |          | outline is chosen from placement   | (runs/r23_compact_trials.rst). |
+|       | mm2 would be 58% placed and about 64%    |          | and global-route trials under a    |                                |
+|       | routed, against 42% and 25%.             |          | die goal of 2,800,000 um2.         |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| CD-2  | Revision A's netlist starts at 66% in    | medium   | The derivative's utilization is    | Floorplan check of each level  |
+|       | the compact core, so a floorplan check   |          | planned at 66%, stated as a        | in CI and in ``make signoff``. |
+|       | held to 56% fails on its first landing,  |          | departure for die cost, and the    |                                |
+|       | while the plan claimed revision A's      |          | floorplan check holds each level   |                                |
+|       | targets unchanged.                       |          | to its own plan and die limit.     |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| CD-3  | A 320 um butterfly channel, the plan's   | medium   | The column widens only with the    | Runs 23 and 24: both outlines  |
+|       | remedy for a congested column, frees     |          | die, and the outline is chosen     | route globally without         |
+|       | area above the east tower but adds no    |          | from global-route trials. The      | overflow                       |
+|       | vertical track, and narrows the          |          | butterfly channel keeps 400 um.    | (runs/r23_compact_trials.rst). |
+|       | butterfly mouth by 21%.                  |          |                                    |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| CD-4  | The plan gave revision A's middle column | low      | Figures taken from the floorplans: | ``make density`` on run 22's   |
+|       | as 690 um and the derivative's as 474    |          | 675.4 um in revision A and 499.7   | placement rebuilt and on the   |
+|       | um, and the halo area as 0.148 mm2.      |          | um in the derivative.              | trials (specification, 14.1).  |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+

@@ -230,3 +230,40 @@ Clock report             every target met (run 22)             every target met 
 
 Software that never writes ``EARLY_EXIT`` sees the two revisions alike
 except for ``ID``.
+
+11 Macro clock margins
+======================
+
+Every macro clock pin is clocked ahead of the registers on a branch of its
+own (Sinope-XCOR specification, section 6.1). Its lead over the mean
+``clk_core`` register arrival must stay between 0.5 and 0.9 ns at the slow
+corner and at least 0.27 ns at the fast corner. The leads of revision A and
+the margin left inside that window are listed below (``make clock-report``
+on run 22's final database, rebuilt byte for byte with the flow of release
+1.2). Revision B keeps revision A's tree, and its ``u_acc_re`` pins lead by
+0.273 ns at the fast corner.
+
+=============  ========  ===========  =============  ===========  =============
+Macro          Pin       Slow (ns)    Slow margin    Fast (ns)    Fast margin
+=============  ========  ===========  =============  ===========  =============
+``u_bs0``      A_CLK     0.772        0.128          0.363        0.093
+``u_bs1``      A_CLK     0.689        0.189          0.286        0.016
+``u_bs2``      A_CLK     0.638        0.138          0.328        0.058
+``u_bs3``      A_CLK     0.639        0.139          0.330        0.060
+``u_fft0``     A_CLK     0.855        0.045          0.330        0.060
+``u_fft0``     B_CLK     0.855        0.045          0.330        0.060
+``u_fft1``     A_CLK     0.863        0.037          0.336        0.066
+``u_fft1``     B_CLK     0.863        0.037          0.336        0.066
+``u_acc_re``   A_CLK     0.736        0.164          0.273        0.003
+``u_acc_re``   B_CLK     0.736        0.164          0.272        0.002
+``u_acc_im``   A_CLK     0.599        0.099          0.296        0.026
+``u_acc_im``   B_CLK     0.599        0.099          0.296        0.026
+=============  ========  ===========  =============  ===========  =============
+
+The fast-corner margins of ``u_acc_re`` (2 and 3 ps) and ``u_bs1`` (16 ps)
+are the smallest. The leads are measured inside the block, from the clock
+pin, so they do not depend on the chip's tree. They change if the block's
+clock tree, its parasitics or the macro clock branches change, and a later
+ECO on revision A or B must keep them inside the window. The compact
+derivative keeps every lead at least 20 ps inside its window at both
+corners (section 12).

@@ -1128,3 +1128,88 @@ and flops, with their inputs tied and their flops on the nearest clock leaf
 and in a scan chain, are placed beside the registers, the sequencer, the
 detector and the issue stage. The hold network keeps at least 0.5 ns of
 setup slack at the slow corner, so that one more term fits in the cycle.
+
+14 Compact derivative
+=====================
+
+The compact derivative ``xcor_compact`` is the same block in a smaller die,
+for die cost. It has revision A's RTL, testbench, macros, clocks, modes,
+ports, pin edges and every timing, power and test target of this
+specification, and only its outline and utilization differ. It is a sign-off
+level of its own (``signoff/xcor_compact.toml``, with the die goal of the
+derivative's locked limits) and is built by ``make LEVEL=xcor_compact`` in
+``build/xcor_compact``. Its flow settings are those of revision A, changed
+stage by stage in ``flow/levels/xcor_compact.tcl``. The scripts are the
+same, so every coordinate is still derived from the die and the macro sizes.
+Revisions A and B are not changed by it.
+
+14.1 Outline
+------------
+
+The towers keep the stacks of section 10.2, so they set the smallest core.
+The east stack is the tallest: ``u_acc_im`` ends 1,327.3 um above the
+core's south edge, so with its 10 um halo the core needs 1,337.3 um, which
+is 354 rows (1,338.12 um). At 1.5:1 the core is then 2,007.2 um wide, which
+is 4,182 sites (2,007.36 um). With the core margins of revision A the die is
+2,030.40 x 1,360.80 um, or 2,762,968 um2. That is 1.3% below the die goal of
+2,800,000 um2 and 15.3% below revision A's 3,260,544 um2. The outline was
+chosen from placement and global-route trials of this outline and of the
+largest one within the goal (``runs/r23_compact_trials.rst``). Both routed
+globally without overflow, so the smallest was kept. The regions outside the
+towers are compared below, measured between the tower halos over the full
+core height.
+
+===============================  ====================  ====================
+Figure                           Revision A            Derivative
+===============================  ====================  ====================
+Core                             2,183.0 x 1,455.3 um  2,007.4 x 1,338.1 um
+Die                              2,206.1 x 1,478.0 um  2,030.4 x 1,360.8 um
+Die area                         3,260,544 um2         2,762,968 um2
+Middle column width              675.4 um              499.7 um
+North band over the west tower   309.0 um high         191.8 um high
+Band over the east tower         118.0 um high         none (halo only)
+Utilization at floorplan         0.559                 0.661
+===============================  ====================  ====================
+
+Utilization is planned at 66% at floorplan for the derivative. This is a
+departure from the 56% starting utilization of this specification, made for
+die cost, and the floorplan check holds each level to its own plan. The
+middle column keeps no spare width. At a fixed 1.5:1 it widens only with the
+die, by about 2,700 um2 of die per um, and the goal leaves about 13 um.
+Trimming the 400 um butterfly channel would shorten the east stack but add
+no vertical track, so it was not tried.
+
+14.2 Pins and grid
+------------------
+
+The pins keep their edges and order (section 10.3), and their positions are
+derived from the new die as in revision A. The spans are listed below, as
+pin centres along the edge.
+
+=======  ========  =====  ======================  =========
+Edge     Layer     Pins   Span (um)               Pitch (um)
+=======  ========  =====  ======================  =========
+West     Metal3    52     1,159.62 to 1,347.78    3.69
+North    Metal4    98     808.32 to 1,303.20      5.10
+South    Metal4    18     819.84 to 1,291.68      27.76
+=======  ========  =====  ======================  =========
+
+The grid is that of section 11 at the same widths and pitches, with Metal1
+rails, Metal5 and TopMetal1 straps and no TopMetal2. The block has 53
+TopMetal1 straps. The static IR drop is computed with the same TopMetal2
+feed pitch as revision A (Sinope-XCOR integration notes, section 7), which
+gives 182 ``VDD`` and 180 ``VSS`` feed points.
+
+14.3 Timing changes
+-------------------
+
+Two settings of the derivative remove the cause of revision A's worst setup
+path, in which ``u_combiner.delay_block[0][6]`` was clocked about 0.2 ns
+late from a gate clone in a burst store channel and its fanout crossed the
+combiner through a small driver. Each register now takes the gate clone of
+the region where most of its loads lie, traced through buffers, and not of
+the region where it is placed. Repair after placement also splits every net
+longer than 400 um, so that no small driver sees a wire across the column.
+The macro clock trim keeps every lead 20 ps inside its window at both
+corners (0.52 to 0.88 ns slow, at least 0.29 ns fast), so that a small
+change at integration does not break it.

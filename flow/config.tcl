@@ -206,8 +206,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  120
 set clock_gate_cell      sg13g2_slgcp_1
 
-# Gate clones are chosen by where each register lies
-set gate_clone_by_loads  0
+# Fewest registers in a region that get a gate clone of their own, 0 for
+# a clone in every region
+set gate_clone_min_sinks 0
 
 # Macro clock pins hang on an early branch of clk_core, about 0.7 ns ahead
 # of the registers at the slow corner, each behind a buffer of its own

@@ -81,10 +81,7 @@ proc sink_region {iterm channels} {
   return open
 }
 
-# A register sits by its inputs, but its loads decide the capture clock
-# that it must keep pace with. With gate_clone_by_loads set, a register
-# whose loads, traced through buffers, lie mostly in another region takes
-# that region's gate.
+# Regions of loads, traced through buffers, counted by load pin
 proc load_regions {iterm channels depth counts} {
   foreach out [[$iterm getInst] getITerms] {
     if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
@@ -104,21 +101,44 @@ proc load_regions {iterm channels depth counts} {
   return $counts
 }
 
-proc clock_region {iterm channels} {
-  set own [sink_region $iterm $channels]
-  if {!$::gate_clone_by_loads} {
-    return $own
-  }
-  set counts [load_regions $iterm $channels 3 [dict create]]
-  set best $own
-  set best_count [expr {[dict exists $counts $own] ? [dict get $counts $own] : 0}]
-  foreach region [lsort [dict keys $counts]] {
-    if {[dict get $counts $region] > $best_count} {
-      set best $region
-      set best_count [dict get $counts $region]
+# A clone for a few registers gets a small tree that the builder balances
+# late against the unit's main tree (0.5 ns on the combiner's six registers
+# in a burst store channel, run 23), and their paths into the unit start
+# late. With gate_clone_min_sinks set, a region with fewer sinks gets no
+# clone. Each of its registers joins the region where most of its loads
+# lie, among those that keep a gate, or else the unit's largest region.
+proc merge_small_regions {regions channels} {
+  set largest ""
+  foreach region [dict keys $regions] {
+    if {$largest eq "" || [llength [dict get $regions $region]] > [llength [dict get $regions $largest]]} {
+      set largest $region
     }
   }
-  return $best
+  set merged [dict create]
+  set small {}
+  foreach region [dict keys $regions] {
+    if {$region eq $largest || [llength [dict get $regions $region]] >= $::gate_clone_min_sinks} {
+      dict set merged $region [dict get $regions $region]
+    } else {
+      lappend small {*}[dict get $regions $region]
+    }
+  }
+  foreach iterm $small {
+    set counts [load_regions $iterm $channels 3 [dict create]]
+    set target $largest
+    set target_count 0
+    foreach region [dict keys $merged] {
+      if {[dict exists $counts $region] && [dict get $counts $region] > $target_count} {
+        set target $region
+        set target_count [dict get $counts $region]
+      }
+    }
+    dict lappend merged $target $iterm
+  }
+  if {[llength $small]} {
+    puts "cts: [llength $small] sinks of small regions join [join [dict keys $merged] {, }]"
+  }
+  return $merged
 }
 
 proc sink_centre {sinks} {
@@ -142,8 +162,11 @@ foreach gate [$block getInsts] {
   set regions [dict create]
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend regions [clock_region $iterm $channels] $iterm
+      dict lappend regions [sink_region $iterm $channels] $iterm
     }
+  }
+  if {$gate_clone_min_sinks > 0} {
+    set regions [merge_small_regions $regions $channels]
   }
   if {[dict size $regions] < 2} {
     continue
