@@ -267,3 +267,45 @@ clock tree, its parasitics or the macro clock branches change, and a later
 ECO on revision A or B must keep them inside the window. The compact
 derivative keeps every lead at least 20 ps inside its window at both
 corners (section 12).
+
+12 Compact derivative
+=====================
+
+The compact derivative ``xcor_compact`` is revision A's function in a
+smaller die (Sinope-XCOR specification, section 14). Its pins, ports,
+timing at the pins, clocks, resets, test modes and supplies are those of
+sections 2 to 8, and its views are built like revision A's by ``make views
+LEVEL=xcor_compact``. It is not a drop-in replacement for revision A, since
+its size, pin coordinates and feed points differ. They are listed below.
+
+=========================  =================================================
+Item                       Derivative
+=========================  =================================================
+Die                        2,030.40 x 1,360.80 um (2,762,968 um2)
+Core                       2,007.36 x 1,338.12 um (354 rows by 4,182 sites)
+Supply pins                53 TopMetal1 straps, 5 um wide, every 37.8 um
+=========================  =================================================
+
+The pins keep their edges and order, and their centres span the ranges
+below, measured along the edge from the lower left corner of the die. The
+LEF view gives each pin's coordinates.
+
+=======  ========  =====  ======================  ==========
+Edge     Layer     Pins   Span (um)               Pitch (um)
+=======  ========  =====  ======================  ==========
+West     Metal3    52     1,159.62 to 1,347.78    3.69
+North    Metal4    98     808.32 to 1,303.20      5.10
+South    Metal4    18     819.84 to 1,291.68      27.76
+=======  ========  =====  ======================  ==========
+
+The static IR drop is computed with the TopMetal2 straps of section 7, at
+the same pitch and offsets, which cross the derivative's straps at the feed
+points below (``signoff/xcor_compact_power.toml``, written by ``make
+feed-points LEVEL=xcor_compact``).
+
+=====  ================  ================  ===========
+Net    TopMetal1 straps  TopMetal2 straps  Feed points
+=====  ================  ================  ===========
+VDD    26                7                 182
+VSS    27                7                 180
+=====  ================  ================  ===========

@@ -278,6 +278,9 @@ set macro_trim_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_trim_wire_slow 0.0004
 set macro_trim_wire_fast 0.0002
 set macro_trim_reach     400
+
+# A move to a tree net together with a delay cell is tried too
+set macro_trim_combine   0
 set macro_trim_fanout    8
 
 # ============================================================================

@@ -469,6 +469,13 @@ proc apply_option {block macro option round} {
       [$head findITerm A] connect [$block findNet $name]
       return "[$head getName] moved from [$net getName] to $name"
     }
+    net_pad {
+      lassign $name tree_net cell
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect [$block findNet $tree_net]
+      set pad [insert_pad $block $buffer $cell $round]
+      return "[$head getName] moved from [$net getName] to $tree_net, [$pad getName] $cell added"
+    }
   }
 }
 
@@ -484,6 +491,28 @@ proc trim_leads {block leads round} {
   estimate_parasitics -placement
   foreach {macro change} $trims {
     dict lappend options $macro {*}[placed_options $block $macro $round]
+  }
+
+  # A tree net that brings a macro too far ahead can be taken together with
+  # a delay cell, each change estimated as if made alone
+  if {$::macro_trim_combine} {
+    foreach {macro change} $trims {
+      set combined {}
+      foreach net_option [dict get $options $macro] {
+        lassign $net_option net_slow net_fast net_kind net_name net_detail
+        if {$net_kind ne "net"} {
+          continue
+        }
+        foreach pad_option [dict get $options $macro] {
+          lassign $pad_option pad_slow pad_fast pad_kind pad_name
+          if {$pad_kind eq "pad"} {
+            lappend combined [list [expr {$net_slow + $pad_slow}] [expr {$net_fast + $pad_fast}] \
+              net_pad [list $net_name $pad_name] "$net_detail, estimated"]
+          }
+        }
+      }
+      dict lappend options $macro {*}$combined
+    }
   }
 
   # A macro whose fast lead falls faster than the others' aims higher at

@@ -30,6 +30,12 @@ set macro_trim_slow      0.86
 set macro_trim_slow_low  0.54
 set macro_trim_fast      0.30
 
+# Run 26 left u_bs0 at 0.287 ns fast after two rounds. Its only tree net
+# within reach led by 0.952 ns slow, and a delay cell alone lowered both
+# leads, so a move with a delay cell and a third round are allowed.
+set macro_trim_combine   1
+set fix_rounds           3
+
 # ============================================================================
 # Clock tree
 # ============================================================================
