@@ -76,11 +76,13 @@ foreach clock [lsort -unique [dict values [dict map {chain clock} $scan_chains {
     set flops [lrange $order $first $last]
 
     # A synchronizer's first stage must feed only its second stage, so it
-    # never drives the chain's output port. It trades places with the
-    # nearest flop before it that is no first stage.
+    # never drives the chain's output port. The stages of the wide
+    # synchronizers are flattened into one array, so no synchronizer flop
+    # ends a chain (run 26 ended one on u_capture.u_write_sync.sync_stage[10]).
+    # It trades places with the nearest flop before it that is none.
     set end [expr {[llength $flops] - 1}]
     set swap $end
-    while {$swap > 0 && [string match *sync_meta* [[lindex $flops $swap] getName]]} {
+    while {$swap > 0 && [string match *sync* [[lindex $flops $swap] getName]]} {
       incr swap -1
     }
     if {$swap != $end} {

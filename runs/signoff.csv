@@ -15,6 +15,22 @@ xcor,setup_slack_ns,0.235185
 xcor,synth_cells,86545
 xcor,timed_endpoints,21494
 xcor,wire_length_um,2.67541e+06
+xcor_compact,bench_hypothesis_cycles,13908
+xcor_compact,bench_reference_cycles,11517
+xcor_compact,cell_area_um2,793510
+xcor_compact,core_area_um2,2.68609e+06
+xcor_compact,die_area_um2,2.76297e+06
+xcor_compact,excepted_endpoints,596
+xcor_compact,exceptions,26
+xcor_compact,grid_cycles,456573
+xcor_compact,hold_slack_ns,0.048762
+xcor_compact,max_delays_ns,67.948
+xcor_compact,period_ns,8.474
+xcor_compact,power_mw,34.6348
+xcor_compact,setup_slack_ns,0.196725
+xcor_compact,synth_cells,86545
+xcor_compact,timed_endpoints,21494
+xcor_compact,wire_length_um,2.69328e+06
 xcor_eco,bench_hypothesis_cycles,13908
 xcor_eco,bench_reference_cycles,11517
 xcor_eco,cell_area_um2,800092

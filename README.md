@@ -8,7 +8,9 @@ blocks, multiplies by the conjugate A spectra, accumulates coherently,
 transforms back and reports the correlation peak and its leading edge. It is a
 flat block in IHP SG13G2 at 118 MHz with eight SRAM macros, controlled through
 an AHB-Lite slave with one interrupt. Revision A is the block as frozen.
-Revision B adds early exit as a functional ECO on revision A's layout.
+Revision B adds early exit as a functional ECO on revision A's layout. The
+compact derivative `xcor_compact` is revision A's function in a die 15.3%
+smaller (`make LEVEL=xcor_compact`, specification section 14).
 
 ![Routed layout, run 22](doc/layout.png)
 
@@ -28,6 +30,12 @@ early-exit ECO on revision A's final database), also with `--release`. The
 project's own checks pass on both revisions, the clock tree report
 included, and `signoff/pending` is empty. `runs/r21_closure.rst` gives the
 changes of this release and `runs/r22_release.rst` gives run 22.
+
+Release 1.2 adds the compact derivative. Its trial build is run 26, whose
+figures `runs/signoff.csv` holds. Run 26's sign-off failed only on
+`crossings`, since a scan chain ended on a synchronizer's first stage, which
+the scan stitching now prevents. The release run rebuilds all three levels
+from a clean checkout.
 
 ## Targets and results
 
