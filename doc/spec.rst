@@ -1203,13 +1203,20 @@ gives 182 ``VDD`` and 180 ``VSS`` feed points.
 14.3 Timing changes
 -------------------
 
-Two settings of the derivative remove the cause of revision A's worst setup
-path, in which ``u_combiner.delay_block[0][6]`` was clocked about 0.2 ns
-late from a gate clone in a burst store channel and its fanout crossed the
-combiner through a small driver. Each register now takes the gate clone of
-the region where most of its loads lie, traced through buffers, and not of
-the region where it is placed. Repair after placement also splits every net
-longer than 400 um, so that no small driver sees a wire across the column.
-The macro clock trim keeps every lead 20 ps inside its window at both
-corners (0.52 to 0.88 ns slow, at least 0.29 ns fast), so that a small
-change at integration does not break it.
+Two settings of the derivative differ from revision A's flow. Revision A's
+worst setup path starts at ``u_combiner.delay_block[0][6]``, which hung on a
+gate clone of six registers in a burst store channel and was clocked about
+0.5 ns after the combiner's main tree in the first trial. In the derivative
+a unit's region with fewer than 16 registers gets no gate clone of its own.
+Each of its registers joins the region where most of its loads lie, among
+those that keep a gate, or else the unit's main tree, which the capturing
+registers share. The macro clock trim after routing keeps every lead 20 ps
+inside its window at both corners (0.52 to 0.88 ns slow, at least 0.29 ns
+fast), so that a small change at integration does not break it. It may move
+a macro's branch to another tree net and add a delay cell in one step, and
+it runs up to three rounds.
+
+The same path still sets the derivative's setup slack, now through the
+burst store read multiplexer, whose ``sg13g2_o21ai_1`` has no stronger size
+and drives 112 fF out of the west channel (run 26,
+``runs/r26_compact.rst``). Its slack is about 40 ps less than revision A's.

@@ -51,7 +51,19 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 20     clean checkout         routed     0.324     0.000     met       0           0      799,898    0.596  3b8084a
 21     leads on extraction    routed     0.235     0.000     met       0           n/a    799,477    0.596  d017bdc
 22     release 1.1            routed     0.235     0.000     met       0           0      799,477    0.596  e820fc2
+23     compact, smallest      glob. rt.  -0.009    -0.022    0.080     0           n/a    793,105    0.703  2c32991
+24     compact, goal size     glob. rt.  0.027     0.000     0.080     0           n/a    790,108    0.694  2c32991
+25     clones by load, split  glob. rt.  n/a       n/a       n/a       failed      n/a    n/a        n/a    2c32991
+26     compact derivative     routed     0.197     0.000     met       0           0      793,510    0.703  4cc86e3
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
+
+Runs 23 to 26 are the compact derivative ``xcor_compact``
+(``r23_compact_trials.rst``, ``r26_compact.rst``). Runs 23 to 25 are outline
+trials to global route, built from flow states that no commit keeps, and
+their cell area and utilization are at global route. Run 25 stopped with
+congestion at the incremental global route after timing repair. Run 26's
+slack is the sign-off command's, and its sign-off failed only on
+``crossings``.
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
 recorded. Run 11 shows its figures after the tree, since its global route was

@@ -149,8 +149,10 @@ which runs the testbench, coverage and mutant checks (`make verify`), the
 four-state reset check (`make reset-check`), the reset-domain check of the
 synthesized netlist (`make reset-domains`), the trace comparison
 (`make trace`), the unit benches (`make unit`), the flow through placement
-with its checks (`make flow`) and the early sign-off run (`make early`), and
-ends with a line `ci: N passed, N failed`. `.ci/run` calls it.
+with its checks (`make flow`) and the early sign-off run (`make early`). Beside
+these it places the compact derivative and runs its floorplan check and early
+sign-off run (`make flow early LEVEL=xcor_compact`), and it ends with a line
+`ci: N passed, N failed`. `.ci/run` calls it.
 
 The full run is
 
@@ -158,19 +160,25 @@ The full run is
 make signoff
 ```
 
-which builds revision A from synthesis to GDS (`synth floorplan pdn place
-cts grt route fix final gds`) and then runs two lanes side by side. The
-first runs `signoff run signoff/xcor.toml` on revision A and the project's
-own checks (scan shift simulation, four-state reset check, reset-domain
-check, clock tree report at every corner, trace comparison). The second
-builds revision B by the ECO stage on revision A's final database (`make eco
-eco-gds eco-synth`), runs `signoff run signoff/xcor_eco.toml` and the same
-checks on it (`make trace-revb` for its trace). It ends with a line
-`signoff: N passed, N failed of N steps`, and each lane's log is in
-`build/signoff/`. `make views` and `make views-eco` build the hand-off
-views, and `make fingerprint` prints a content fingerprint of both final
-databases. Each stage keeps its database in `build/xcor/` (revision B in
-`build/xcor_eco/`) and is redone only when the content of its inputs or of
+which builds revision A and the compact derivative from synthesis to GDS
+(`synth floorplan pdn place cts grt route fix final gds`) side by side, and
+then runs three lanes. Once revision A is built, the first lane runs
+`signoff run signoff/xcor.toml` on it and the project's own checks (scan
+shift simulation, four-state reset check, reset-domain check, clock tree
+report at every corner, trace comparison). The second builds revision B by
+the ECO stage on revision A's final database (`make eco eco-gds
+eco-synth`), runs `signoff run signoff/xcor_eco.toml` and the same checks on
+it (`make trace-revb` for its trace). Once the derivative is built, the
+third runs `signoff run signoff/xcor_compact.toml` and its own checks (scan
+shift, four-state reset, reset domains, the clock report with every lead 20
+ps inside its window, and the floorplan check). It ends with a line
+`signoff: N passed, N failed of N steps`, counting both flows, and each
+lane's log is in `build/signoff/`. The derivative's flow runs at
+`COMPACT_THREADS` (6). `make views`, `make views-eco` and `make views
+LEVEL=xcor_compact` build the hand-off views, and `make fingerprint` prints
+a content fingerprint of both revisions' final databases. Each stage keeps
+its database in `build/xcor/` (revision B in `build/xcor_eco/`, the
+derivative in `build/xcor_compact/`) and is redone only when the content of its inputs or of
 its own settings changes. At a given thread count the routed and final
 databases of both revisions repeat byte for byte, and the global-route
 database repeats in content but not in byte order (`runs/r22_release.rst`,
@@ -213,8 +221,8 @@ in a session of its own. Run 22's stage times are in
 | `tests/cases/` | generated stimulus and expected results, with `gen_cases.py` |
 | `tests/unit/`, `tests/reset/`, `tests/scan/` | unit benches, the four-state reset bench, the scan shift bench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `signoff/` | sign-off configurations of both revisions, locked limits, feed points, pending items |
-| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points, worst sign-off paths, database fingerprint |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings; `flow/levels/` holds the compact derivative's changes to them |
+| `signoff/` | sign-off configurations of both revisions and the derivative, the settings they share, locked limits, feed points, pending items |
+| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points, worst sign-off paths, database fingerprint, region density, pin spans |
 | `doc/` | specification, interface, microarchitecture, review table, integration notes, verification |
 | `runs/` | run table and records |
