@@ -310,17 +310,17 @@ The results are listed below.
 |       |                                          |          | corners, and its clock report is   |                                |
 |       |                                          |          | judged with that margin.           |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
-| RV-13 | Revision A's worst setup path (+0.235    | medium   | In the derivative a unit's region  | Run 26: the register launches  |
-|       | ns) starts at                            |          | with fewer than 16 registers gets  | from the combiner's main tree, |
-|       | ``u_combiner.delay_block[0][6]``,        |          | no gate clone, and its registers   | 0.19 ns after the capturing    |
-|       | clocked about 0.2 ns late from a gate    |          | join the region of their loads or  | register (0.5 ns late in run   |
-|       | clone in a burst store channel, and a    |          | the unit's main tree. The split of | 23). The path is then limited  |
-|       | ``sg13g2_buf_2`` drives 216 fF across    |          | every long net was tried (run 25)  | by a ``sg13g2_o21ai_1`` of the |
-|       | the combiner in 0.60 ns ahead of 23      |          | and dropped, since it added area   | read multiplexer, which has no |
-|       | levels of the partial-product tree.      |          | in the busiest channels. Revision  | stronger size, driving 112 fF; |
-|       |                                          |          | A keeps its flow, so that its      | setup is +0.197 ns, 38 ps      |
-|       |                                          |          | released views stay true.          | under revision A's. Open       |
-|       |                                          |          |                                    | (runs/r26_compact.rst).        |
+| RV-13 | Revision A's worst setup path (+0.235    | medium   | In the derivative a unit's region  | Runs 26 and 27: the register   |
+|       | ns) starts at                            |          | with fewer than 16 registers gets  | launches from the combiner's   |
+|       | ``u_combiner.delay_block[0][6]``,        |          | no gate clone, and its registers   | main tree, 0.19 ns after the   |
+|       | clocked about 0.2 ns late from a gate    |          | join the region of their loads or  | capturing register (0.5 ns in  |
+|       | clone in a burst store channel, and a    |          | the unit's main tree. The split of | run 23); setup +0.278 ns in    |
+|       | ``sg13g2_buf_2`` drives 216 fF across    |          | every long net was tried (run 25)  | run 27. Open in part: a        |
+|       | the combiner in 0.60 ns ahead of 23      |          | and dropped, since it added area   | ``sg13g2_o21ai_1`` of the read |
+|       | levels of the partial-product tree.      |          | in the busiest channels. Revision  | multiplexer, which has no      |
+|       |                                          |          | A keeps its flow, so that its      | stronger size, still drives    |
+|       |                                          |          | released views stay true.          | 112 fF unsplit                 |
+|       |                                          |          |                                    | (runs/r27_release.rst).        |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 
 7 Review of the compact derivative

@@ -309,3 +309,16 @@ Net    TopMetal1 straps  TopMetal2 straps  Feed points
 VDD    26                7                 182
 VSS    27                7                 180
 =====  ================  ================  ===========
+
+The derivative's clock insertion delay of run 27 is listed below, as in
+section 9, and its macro clock leads lie between 0.712 and 0.857 ns at the
+slow corner and at 0.306 ns or more at the fast corner, each at least 36 ps
+inside its window. Its status is SIGNOFF PASS (run 27, release 1.2).
+
+============  ====================  ====================  ====================
+Clock         Slow (ns)             Typical (ns)          Fast (ns)
+============  ====================  ====================  ====================
+``clk_core``  2.045 (1.809-2.295)   1.340 (1.183-1.536)   0.940 (0.829-1.100)
+``clk_smp``   1.126 (1.033-1.154)   0.730 (0.667-0.752)   0.498 (0.462-0.514)
+``hclk``      1.044 (1.034-1.065)   0.674 (0.668-0.684)   0.462 (0.455-0.474)
+============  ====================  ====================  ====================

@@ -1216,7 +1216,7 @@ fast), so that a small change at integration does not break it. It may move
 a macro's branch to another tree net and add a delay cell in one step, and
 it runs up to three rounds.
 
-The same path still sets the derivative's setup slack, now through the
-burst store read multiplexer, whose ``sg13g2_o21ai_1`` has no stronger size
-and drives 112 fF out of the west channel (run 26,
-``runs/r26_compact.rst``). Its slack is about 40 ps less than revision A's.
+The burst store read multiplexer still sets the derivative's setup slack.
+Its ``sg13g2_o21ai_1``, which has no stronger size, drives 112 fF out of the
+west channel (``runs/r27_release.rst``). The slack was +0.197 ns in the
+trial build and +0.278 ns in release 1.2, against revision A's +0.235 ns.

@@ -55,6 +55,7 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 24     compact, goal size     glob. rt.  0.027     0.000     0.080     0           n/a    790,108    0.694  2c32991
 25     clones by load, split  glob. rt.  n/a       n/a       n/a       failed      n/a    n/a        n/a    2c32991
 26     compact derivative     routed     0.197     0.000     met       0           0      793,510    0.703  4cc86e3
+27     release 1.2            routed     0.278     0.000     met       0           0      792,902    0.703  4cc86e3
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Runs 23 to 26 are the compact derivative ``xcor_compact``
@@ -63,7 +64,9 @@ trials to global route, built from flow states that no commit keeps, and
 their cell area and utilization are at global route. Run 25 stopped with
 congestion at the incremental global route after timing repair. Run 26's
 slack is the sign-off command's, and its sign-off failed only on
-``crossings``.
+``crossings``. Run 27 is release 1.2, ``make signoff`` from a clean
+checkout, and its row gives the derivative; revisions A and B rebuilt to
+run 22's databases byte for byte (``r27_release.rst``).
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
 recorded. Run 11 shows its figures after the tree, since its global route was

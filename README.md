@@ -21,46 +21,79 @@ supply grid are hidden.
 
 ## Status
 
-Release 1.1 is signed off. Run 22 is `make signoff` from a clean checkout
-of the release commit. It built both revisions from synthesis to GDS and ran
-the sign-off command and the project's own checks on each, and it ended with
-every step passed. The sign-off command gives SIGNOFF PASS for revision A
-(`signoff/xcor.toml`) and for revision B (`signoff/xcor_eco.toml`, the
-early-exit ECO on revision A's final database), also with `--release`. The
-project's own checks pass on both revisions, the clock tree report
-included, and `signoff/pending` is empty. `runs/r21_closure.rst` gives the
-changes of this release and `runs/r22_release.rst` gives run 22.
-
-Release 1.2 adds the compact derivative. Its trial build is run 26, whose
-figures `runs/signoff.csv` holds. Run 26's sign-off failed only on
-`crossings`, since a scan chain ended on a synchronizer's first stage, which
-the scan stitching now prevents. The release run rebuilds all three levels
-from a clean checkout.
+Release 1.2 is signed off. Run 27 is `make signoff THREADS=8` from a clean
+checkout of the release commit. It built revision A and the compact
+derivative from synthesis to GDS, revision B by its ECO, and ran the
+sign-off command and the project's own checks on each level, and it ended
+with every step passed. The sign-off command gives SIGNOFF PASS for revision
+A (`signoff/xcor.toml`), revision B (`signoff/xcor_eco.toml`) and the
+compact derivative (`signoff/xcor_compact.toml`), also with `--release`,
+and `signoff/pending` is empty. Revisions A and B rebuilt to run 22's
+databases byte for byte. `runs/r23_compact_trials.rst`, `runs/r26_compact.rst`
+and `runs/r27_release.rst` give the derivative's trials, its trial build and
+the release run.
 
 ## Targets and results
 
-Figures are from run 22, built by `make signoff THREADS=8` from a clean
-checkout of commit `e820fc2`, at the slow corner (1.08 V, 125 C) with 5% OCV
-unless stated.
+Figures are from run 27, built by `make signoff THREADS=8` from a clean
+checkout of commit `4cc86e3`, at the slow corner (1.08 V, 125 C) with 5% OCV
+unless stated. Revisions A and B are byte for byte run 22's.
 
-| Target | Specification | Revision A (run 22) | Revision B (run 22) | Source |
-|---|---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.235 ns | met, WNS +0.235 ns | sign-off `slack` |
-| Hold, slow and fast | met | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.058 ns (fast) | sign-off `slack` |
-| Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | sign-off `sdc`, `clocks` |
-| Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | bench run `workload` |
-| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | 11,517 + 32 x 13,908 = 456,573 cycles with early exit off; an exit ends the grid early | bench run `workload` of each revision |
-| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 61 cells added (57 of the patch, 4 fanout buffers), 36 spare cells taken over, none moved | synthesis, `eco_summary.txt` |
-| Outline and utilization | 56% at RTL freeze, 1.5:1, die at most 3,261,000 um2 | die 2,206.1 x 1,478.0 um (3,260,544 um2); 57.2% placed, 59.6% routed | same outline | sign-off `goals`, `make clock-report` |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | sign-off `routing` |
-| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.599 to 0.863 ns slow, 0.272 to 0.363 ns fast | clock tree of revision A, 0.273 ns or more fast | `make clock-report` |
-| Hold network slack | at least 0.5 ns at the slow corner | 1.649 ns | 1.368 ns | `final_summary.txt`, `eco_summary.txt` |
-| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.081% (VSS), 0.061% (VDD) at 35.4 mW of the workload run | 0.081% (VSS), 0.061% (VDD) at 35.4 mW | sign-off `power`, `ir` |
-| Slew, capacitance, fanout | Liberty limits, at least 5% inside | met at every corner; worst slew 0.503 of 0.595 ns, worst capacitance 52.1 of 64 fF | met at every corner | sign-off `electrical` |
-| Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | `make scan-sim` |
-| DRC, LVS, antennas | clean | clean (862 deck rules) | clean | sign-off `drc`, `lvs`, `antenna` |
-| Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | `make reset-domains` |
-| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count; equivalent to the changed RTL; frozen items unchanged | sign-off `frozen`, `goals`, `equiv` |
+| Target | Specification | Revision A (run 27) | Revision B (run 27) | Compact derivative (run 27) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.235 ns | met, WNS +0.235 ns | met, WNS +0.278 ns | sign-off `slack` |
+| Hold, slow and fast | met | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.072 ns (fast) | sign-off `slack` |
+| Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | met | sign-off `sdc`, `clocks` |
+| Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | 13,908 cycles | bench run `workload` |
+| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | 456,573 cycles with early exit off; an exit ends the grid early | 456,573 cycles | bench run `workload` of each level |
+| Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 61 cells added (57 of the patch, 4 fanout buffers), 36 spare cells taken over, none moved | revision A's netlist | synthesis, `eco_summary.txt` |
+| Outline and utilization | 1.5:1; 56% at RTL freeze and die at most 3,261,000 um2 (A, B); die at most 2,800,000 um2 (derivative) | die 2,206.1 x 1,478.0 um (3,260,542 um2); 55.9% at floorplan, 57.2% placed, 59.6% routed | same outline | die 2,030.4 x 1,360.8 um (2,762,968 um2); 66.1% at floorplan, 67.6% placed, 70.3% routed, a departure from 56% for die cost | sign-off `goals`, `make check-floorplan`, `make density` |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | met; 0 rule violations | sign-off `routing` |
+| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.599 to 0.863 ns slow, 0.272 to 0.363 ns fast | clock tree of revision A, 0.273 ns or more fast | 0.712 to 0.857 ns slow, 0.306 to 0.361 ns fast, every lead at least 20 ps inside | `make clock-report` |
+| Hold network slack | at least 0.5 ns at the slow corner | 1.649 ns | 1.368 ns | 0.969 ns | `final_summary.txt`, `eco_summary.txt` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.081% (VSS), 0.061% (VDD) at 35.4 mW of the workload run | 0.081% (VSS), 0.061% (VDD) at 35.4 mW | 0.108% (VSS), 0.051% (VDD) at 34.6 mW | sign-off `power`, `ir` |
+| Slew, capacitance, fanout | Liberty limits, at least 5% inside | met at every corner; worst slew 0.503 of 0.595 ns, worst capacitance 52.1 of 64 fF | met at every corner | met at every corner; worst slew 0.512 of 0.595 ns, worst capacitance 53.4 of 64 fF | sign-off `electrical` |
+| Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | eight chains, shift simulation passes | `make scan-sim` |
+| DRC, LVS, antennas | clean | clean (862 deck rules) | clean | clean (862 deck rules) | sign-off `drc`, `lvs`, `antenna` |
+| Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | as revision A | `make reset-domains` |
+| Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count; equivalent to the changed RTL; frozen items unchanged | n/a | sign-off `frozen`, `goals`, `equiv` |
+
+
+## Release 1.2
+
+Release 1.2 is commit `4cc86e3`, and its figures are recorded in commit
+`RECORDS`, which changes only records and documents. It adds the compact
+derivative `xcor_compact`: revision A's function, pins, clocks, modes and
+targets in a die of 2,030.4 x 1,360.8 um (2,762,968 um2, 15.3% less than
+revision A's and 1.3% under the goal of 2,800,000 um2), chosen from
+placement and global-route trials (runs 23 to 25). Run 27 was `make signoff
+THREADS=8` in a clean clone of `4cc86e3`, which stayed at that commit for
+the whole run. The locked limits were present for that clone, so `lock` was
+compared. `make signoff` ended with `signoff: 20 passed, 0 failed of 20
+steps` after 124 minutes, and its sign-off runs ended as follows.
+
+- Revision A: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
+- Revision B: `SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults`, RELB
+- Derivative: `SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults`, RELC
+
+Both revisions' final databases have run 22's MD5 and content fingerprint,
+so their released views stay true. The derivative's hand-off views were
+built in the same clone and read back (`views_check: PASS`). The release
+also closes the review findings RV-11 and RV-12 (`doc/design_review.rst`,
+section 6): the records no longer name a folder outside the repository, the
+integration notes give every macro clock pin's margin, and the derivative
+keeps every lead at least 20 ps inside its window. It leaves open the
+following.
+
+- RV-13 in part: the derivative's worst path no longer starts late, and its
+  setup slack (+0.278 ns) exceeds revision A's, but the path is still set by
+  a `sg13g2_o21ai_1` of the burst store read multiplexer, which has no
+  stronger size, driving 112 fF out of its channel. Its net is not split.
+- Revision A keeps `u_acc_re`'s fast-corner margin of 2 ps, since it stays
+  as released.
+- The derivative's setup slack moved from +0.197 ns in its trial build (run
+  26) to +0.278 ns in run 27 after a change to the scan stitching, within
+  the sign-off command's tolerance of its recorded figures.
 
 ## Release 1.1
 
