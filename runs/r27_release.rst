@@ -34,8 +34,18 @@ The three sign-off runs of the lanes ended:
 Each level was also signed off with ``--release`` in the same clone, each
 run started by hand once its lane's sign-off run had ended
 (``build/signoff/xcor_release``, ``xcor_eco_release`` and
-``xcor_compact_release``, 3 or 4 jobs each, beside the lanes). Their last
-lines are in the README.
+``xcor_compact_release``, 3 or 4 jobs each, beside the lanes). Each gave
+the same verdict as its lane's run:
+
+.. code-block:: text
+
+   SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty home folder) on a clean clone of the commit
+that first recorded this run, ``86cfc8a``, ended ``ci: 8 passed, 0 failed``
+in 11 minutes, the derivative's placement and early sign-off run included.
 
 2 Stage times
 =============

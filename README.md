@@ -62,7 +62,8 @@ unless stated. Revisions A and B are byte for byte run 22's.
 ## Release 1.2
 
 Release 1.2 is commit `4cc86e3`, and its figures are recorded in commit
-`RECORDS`, which changes only records and documents. It adds the compact
+`86cfc8a`, which changes only records and documents, with the `--release`
+results added after it. It adds the compact
 derivative `xcor_compact`: revision A's function, pins, clocks, modes and
 targets in a die of 2,030.4 x 1,360.8 um (2,762,968 um2, 15.3% less than
 revision A's and 1.3% under the goal of 2,800,000 um2), chosen from
@@ -73,8 +74,8 @@ compared. `make signoff` ended with `signoff: 20 passed, 0 failed of 20
 steps` after 124 minutes, and its sign-off runs ended as follows.
 
 - Revision A: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
-- Revision B: `SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults`, RELB
-- Derivative: `SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults`, RELC
+- Revision B: `SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults`, the same with `--release`
+- Derivative: `SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
 
 Both revisions' final databases have run 22's MD5 and content fingerprint,
 so their released views stay true. The derivative's hand-off views were
