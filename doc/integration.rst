@@ -92,8 +92,8 @@ Reset           After release
                 at most 5 ``hclk`` cycles, then OKAY; samples in the first 4
                 ``clk_smp`` cycles are ignored
 ``rst_smp_n``   samples in the first two ``clk_smp`` cycles are ignored
-``hresetn``     a transfer in the first ``hclk`` cycle is accepted and waits at
-                most 3 cycles more than usual
+``hresetn``     a transfer in the first ``hclk`` cycles is accepted and takes at
+                most 3 more wait states than usual
 ==============  ==================================================================
 
 5 Interrupt
@@ -115,7 +115,8 @@ transfers at word-aligned addresses. ``hburst`` and ``hprot`` are ignored,
 so a burst is taken as a sequence of single transfers. IDLE and BUSY
 transfers get a zero-wait OKAY. Every register access crosses into
 ``clk_core``, so a NONSEQ or SEQ transfer is answered after a number of wait
-states that depends on the clock phases, 6 to 8 ``hclk`` cycles.
+states that depends on the clock phases, 6 to 8 ``hclk`` cycles at the rated
+clocks (118 and 50 MHz).
 A wrong size or alignment, an unmapped address, a configuration write during
 a search and any transfer while the core is in reset get a two-cycle ERROR
 response and have no effect. The register map is given in the Sinope-XCOR

@@ -121,8 +121,9 @@ The slave accepts single 32-bit transfers (``hsize`` = 2) at word-aligned
 addresses. ``hburst`` and ``hprot`` are ignored, so bursts are taken as
 single transfers. IDLE and BUSY transfers get a zero-wait OKAY response.
 Every register access crosses into ``clk_core``, so a NONSEQ or SEQ
-transfer is answered after 6 to 8 wait states, depending on the clock
-phases. Read data is valid in the last cycle of the data phase.
+transfer is answered after 6 to 8 wait states at the rated clocks (118 and
+50 MHz), depending on the clock phases. Read data is valid in the last
+cycle of the data phase.
 
 The following transfers get a two-cycle ERROR response and have no effect.
 Transfers refused for their size, their alignment or a core in reset get it
@@ -165,10 +166,13 @@ Case                              Outcome
                                   is dropped and never executed later; no
                                   register is ever partly written
 ``hresetn`` rises                 a transfer presented in the first ``hclk``
-                                  cycle after the rising edge is accepted; its
-                                  data phase waits for the handshake to leave
-                                  reset, at most 3 more wait states than
-                                  usual, and then completes as usual
+                                  cycles after the rising edge is accepted and
+                                  takes at most 3 more wait states than usual,
+                                  because its data phase waits for the
+                                  handshake to leave reset
+``hresetn`` rises, core in reset  while ``rst_core_n`` is low, every transfer
+                                  gets ERROR and has no effect, after at most
+                                  4 wait states in the first ``hclk`` cycles
 ================================  ============================================
 
 3.3 Interrupt
@@ -195,7 +199,16 @@ Offset   Name               Type  Reset         Fields
                                                 reads 0
 0x008    ``STATUS``         RO    0             [0] BUSY, [2:1] OWNER, [3] ABORTED,
                                                 [4] EARLY_EXIT (revision B),
-                                                [21:16] HYP_INDEX
+                                                [21:16] HYP_INDEX. ABORTED is set
+                                                when a search ends by an abort
+                                                and cleared at the next accepted
+                                                ``CTRL.START``. HYP_INDEX is set
+                                                to 0 at an accepted
+                                                ``CTRL.START``, adds one after
+                                                each recorded hypothesis except
+                                                the last of the grid (in
+                                                revision B also an exiting one)
+                                                and is kept after the search
 0x00C    ``IRQ_STATUS``     W1C   0             [0] SEARCH_DONE, [1] HYP_DONE,
                                                 [2] CAPTURED, [3] OVERRUN,
                                                 [4] CAPTURE_LOST, [5] START_REJECTED
@@ -210,9 +223,16 @@ Offset   Name               Type  Reset         Fields
                                                 revision B with [0] ENABLE
                                                 and [15:8] THRESHOLD (4.4)
 0x030    ``CYCLES_REF``     RO    0             [19:0] cycles from start to the
-                                                first hypothesis
+                                                first hypothesis, cleared at an
+                                                accepted ``CTRL.START`` and
+                                                loaded at the first hypothesis
+                                                load
 0x034    ``CYCLES_HYP``     RO    0             [15:0] largest cycles of one
-                                                hypothesis in the last search
+                                                hypothesis in the last search,
+                                                cleared at an accepted
+                                                ``CTRL.START`` and raised at
+                                                each recorded hypothesis to the
+                                                largest so far
 0x038    ``BURST_COUNT``    RO    0             [11:0] samples written of the
                                                 current or last burst
 0x040    ``BEST_INDEX``     RO    0             [5:0] best hypothesis
@@ -254,7 +274,8 @@ which sets no ``START_REJECTED``, and a START when idle.
 ``CTRL.ABORT`` during a search stops the FFT issue at once, lets the
 butterflies in flight drain and ends the search with ``ABORTED`` and
 ``SEARCH_DONE`` set. An abort before the owner became spectra leaves the
-owner empty.
+owner empty. An ABORT that reaches the core in the cycle in which
+``SEARCH_DONE`` is set, or later, has no effect.
 
 ``CTRL.RELEASE`` empties the burst store when ``BUSY`` is 0 and the owner is
 samples or spectra, so that the next burst is captured. It has no effect
@@ -264,10 +285,11 @@ while busy or capturing, or when written together with START.
 -----------
 
 After each hypothesis ``LAST_*`` is loaded and ``HYP_DONE`` is set. The
-hypothesis replaces ``BEST_*`` when its exponent is larger, or equal with a
-larger mantissa; a tie keeps the earlier one. The peak power is
-``MANT / 2^31 * 2^EXP``. The lags are circular sample offsets of channel B
-against channel A within a 512-sample block.
+first hypothesis of a search always enters ``BEST_*``, and a later one
+replaces it when its exponent is larger, or equal with a larger mantissa; a
+tie keeps the earlier one. The peak power is ``MANT / 2^31 * 2^EXP``. The
+lags are circular sample offsets of channel B against channel A within a
+512-sample block.
 
 All ``LAST_*`` and ``BEST_*`` registers change in one core cycle, so a read
 returns either the values before or after that cycle. Reads during a search

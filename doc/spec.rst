@@ -127,7 +127,8 @@ and one frequency adder, which is possible because the sources are paced at
 half rate. The phasor and the rotation are defined in section 4.2. For 12-bit
 inputs every rotated component stays at or below 5,793 in magnitude, below
 the 2^13 that the unscaled first transform stage requires. In the A pass the
-same source path delivers channel A without rotation.
+same source path delivers the sign-extended channel A samples unchanged, with
+no rotation and no gain.
 
 2.4 FFT engine
 --------------

@@ -44,8 +44,8 @@ unless stated. Revisions A and B are byte for byte run 22's.
 | Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.235 ns | met, WNS +0.235 ns | met, WNS +0.278 ns | sign-off `slack` |
 | Hold, slow and fast | met | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.072 ns (fast) | sign-off `slack` |
 | Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | met | sign-off `sdc`, `clocks` |
-| Hypothesis | at most 16,000 cycles | 13,908 cycles | 13,908 cycles with early exit off | 13,908 cycles | bench run `workload` |
-| 32-point grid | 590,000 cycles (5 ms) | 11,517 + 32 x 13,908 = 456,573 cycles (3.87 ms) | 456,573 cycles with early exit off; an exit ends the grid early | 456,573 cycles | bench run `workload` of each level |
+| Hypothesis | at most 16,000 cycles | 13,908 cycles at `WINDOW` 24, 14,024 at `WINDOW` 255 | as revision A with early exit off | as revision A | bench run `workload`, specification section 5 |
+| 32-point grid | 590,000 cycles (5 ms) | `CYCLES_REF` 11,509 + 32 x 13,908 = 456,565 cycles (3.87 ms) at `WINDOW` 24, 460,277 (3.90 ms) at `WINDOW` 255 | as revision A with early exit off; an exit ends the grid early | as revision A | bench run `workload` of each level, specification section 5 |
 | Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 61 cells added (57 of the patch, 4 fanout buffers), 36 spare cells taken over, none moved | revision A's netlist | synthesis, `eco_summary.txt` |
 | Outline and utilization | 1.5:1; 56% at RTL freeze and die at most 3,261,000 um2 (A, B); die at most 2,800,000 um2 (derivative) | die 2,206.1 x 1,478.0 um (3,260,542 um2); 55.9% at floorplan, 57.2% placed, 59.6% routed | same outline | die 2,030.4 x 1,360.8 um (2,762,968 um2); 66.1% at floorplan, 67.6% placed, 70.3% routed, a departure from 56% for die cost | sign-off `goals`, `make check-floorplan`, `make density` |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | met; 0 rule violations | sign-off `routing` |
