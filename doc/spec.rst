@@ -304,8 +304,8 @@ runs the B passes of blocks 0 to 3, the inverse pass and the leading-edge
 search, then loads the ``LAST_*`` registers and sets ``HYP_DONE``. Every step
 starts one cycle after the event that ends the step before, and the cycle
 relations are given in the Sinope-XCOR microarchitecture, section 5. The
-hypothesis replaces ``BEST_*`` when its exponent, compared as a signed
-number, is larger, or when the exponents are equal and its mantissa is
+first hypothesis of a search always enters ``BEST_*``, and a later one
+replaces it when its exponent, compared as a signed number, is larger, or when the exponents are equal and its mantissa is
 larger. A tie keeps the earlier hypothesis. ``SEARCH_DONE`` is set after the
 last hypothesis.
 
