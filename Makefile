@@ -112,7 +112,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database, judged on sign-off's scaled parasitics
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/fix_route.tcl flow/clock_report.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
+	$(call stamp,$< flow/fix.tcl flow/fix_route.tcl flow/clock_report.tcl flow/corner.tcl flow/corner_libs.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
 
 # Each round checks and repairs in one session and routes in the next; the
 # round that finds nothing to repair, or the last, writes the database
@@ -202,20 +202,45 @@ $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/gds.stamp
 	FLOW_ODB=$(FINAL_ODB) $(OPENROAD) flow/gds.tcl > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/gds/8_final.def $@ 2>&1 | tee -a $(LOGS)/gds.log
 
-# Timing views one corner a session, then all of them read back
+# Timing views one corner a session, each on its own corner's parasitics,
+# and constraints by mode and corner that stand alone. Then every port's
+# slack under the views' constraints in sta is compared with the project's
+# constraints on the final database, and all the views are read back.
+VIEW_MODES   := func shift
+VIEW_SCRIPTS := flow/views.tcl flow/views_check.tcl flow/views_sdc.tcl flow/corner.tcl flow/corner_libs.tcl scripts/handoff_sdc.py
+
 views: $(VIEW_DIR)/views.done
 
 $(BUILD_DIR)/views.stamp: $(FINAL_ODB) FORCE
-	$(call stamp,$< flow/views.tcl flow/views_check.tcl $(FUNC_SDC) $(SHIFT_SDC),FINAL_ODB=$(FINAL_ODB) $(call settings,Floorplan Routing))
+	$(call stamp,$< $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),FINAL_ODB=$(FINAL_ODB) $(call settings,Floorplan Routing))
 
 $(VIEW_DIR)/views.done: $(BUILD_DIR)/views.stamp
-	@mkdir -p $(@D)
+	rm -rf $(VIEW_DIR) $(BUILD_DIR)/views_check
+	@mkdir -p $(VIEW_DIR)
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_CORNER=$$corner FLOW_ODB=$(FINAL_ODB) FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/views.tcl \
 	    > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    python3 scripts/handoff_sdc.py --sdc constraints/xcor_$$mode.sdc --corner $$corner \
+	      --clocks $(BUILD_DIR)/views_clocks_$$corner.txt --out $(VIEW_DIR)/xcor_$${mode}_$$corner.sdc || exit 1; \
+	  done; \
 	done
-	cp $(FUNC_SDC) $(VIEW_DIR)/xcor_func.sdc
-	cp $(SHIFT_SDC) $(VIEW_DIR)/xcor_shift.sdc
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  sessions=; \
+	  for mode in $(VIEW_MODES); do \
+	    log=$(LOGS)/views_sdc_$${mode}_$$corner; \
+	    FLOW_SIDE=flow FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_ODB=$(FINAL_ODB) \
+	      $(OPENROAD) flow/views_sdc.tcl > $$log.flow.log 2>&1 & sessions="$$sessions $$!:$$log.flow.log"; \
+	    FLOW_SIDE=views FLOW_CORNER=$$corner FLOW_MODE=$$mode \
+	      sta -no_init -no_splash -exit flow/views_sdc.tcl > $$log.views.log 2>&1 & sessions="$$sessions $$!:$$log.views.log"; \
+	  done; \
+	  for session in $$sessions; do \
+	    wait $${session%%:*} || { status=1; tail -5 $${session#*:}; }; \
+	  done; \
+	  if grep -E "^(Warning|Error)" $(LOGS)/views_sdc_*_$$corner.views.log; then status=1; fi; \
+	done; \
+	test $$status -eq 0
 	FLOW_ODB=$(FINAL_ODB) $(OPENROAD) flow/views_check.tcl 2>&1 | tee $(LOGS)/views_check.log
 	@touch $@
 
@@ -340,9 +365,9 @@ ci:
 # derivative's steps in a third once it is built. Each lane takes its steps
 # in turn, and the target fails if any step failed.
 SIGNOFF_PREP   ?= $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
-SIGNOFF_LANE_A ?= signoff-run scan-sim reset-check reset-domains clock-report trace
-SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb
-SIGNOFF_LANE_C ?= signoff-run scan-sim reset-check reset-domains clock-report check-floorplan
+SIGNOFF_LANE_A ?= signoff-run scan-sim reset-check reset-domains clock-report trace views
+SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb views-eco
+SIGNOFF_LANE_C ?= signoff-run scan-sim reset-check reset-domains clock-report check-floorplan views
 
 # The derivative's level, build folder and thread count in its lane
 COMPACT_DIR     ?= build/xcor_compact

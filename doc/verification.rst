@@ -209,12 +209,16 @@ Scan shift                  ``make scan-sim``                two flops of chain 
                                                              synchronizer's first stage
 Clock tree and utilization  ``make clock-report``            one macro clock pin moved onto a gated
                                                              register leaf (lead -0.217 ns), a stock
-                                                             tree, a corner or macro missing
+                                                             tree, a corner or macro missing, a slow
+                                                             corner report on nominal capacitance
 Stream-out                  ``make gds``                     a macro GDS swapped for another, Via2
                                                              removed
 Hand-off views              ``make views``                   a fast view that was the slow one, a
                                                              sample pin on the north edge, a missing
-                                                             SDC
+                                                             SDC, views of release 1.2 (slow and fast
+                                                             SPEF at nominal capacitance, no SDC by
+                                                             corner), an SDC that sources a file, an
+                                                             input delay 0.1 ns off
 ==========================  ===============================  ===========================================
 
 The four-state reset check runs the RTL under Icarus with every flop
@@ -228,6 +232,14 @@ The scan shift simulation runs the stitched netlist under Icarus with the
 kit's cell models, in the ``shift`` mode, and compares every flop with a
 model of its chain on every cycle. It checks order and connectivity, not
 shift timing, which sign-off times in the ``shift`` mode.
+
+The views check reads every view back in a fresh session. It holds the slow
+and fast SPEF to sign-off's capacitance scale against the nominal extraction
+of the typical corner. It then times the block in sta from the views alone
+(netlist, SPEF and the SDC of each mode and corner, with the kit's
+Liberty), and every port's worst setup and hold slack and the block's worst
+slack must equal, within 2 ps, what the project's constraints give on the
+final database with the same parasitics.
 
 4 Gate level, coverage and mutants
 ==================================

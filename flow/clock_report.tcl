@@ -9,58 +9,14 @@ set report_corner $::env(FLOW_CORNER)
 set odb    $::env(FLOW_ODB)
 
 # ============================================================================
-# Database and Liberty
+# Liberty and parasitics
 # ============================================================================
 
-# One corner a session, as for the views. The macros' fast view is
-# characterized at -55 C.
-set corner_libs {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ  {typ_1p20V_25C   typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-lassign [dict get $corner_libs $report_corner] cell_corner macro_corner
+set corner    $report_corner
+set spef_file $build_dir/clock_$report_corner.spef
+source [file join [file dirname [info script]] corner.tcl]
 
-read_db $odb
-read_liberty $platform_lib/sg13g2_stdcell_${cell_corner}.lib
-foreach master $macro_masters {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_${macro_corner}.lib
-}
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-# ============================================================================
-# Parasitics
-# ============================================================================
-
-set routed 0
-set guided 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-  if {!$guided && [llength [$net getGuides]]} {
-    set guided 1
-  }
-}
-
-if {$routed} {
-  set parasitics "extracted (rules model 0)"
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/clock_$report_corner.spef
-  read_spef $build_dir/clock_$report_corner.spef
-} elseif {$guided} {
-  set parasitics "grt_estimate (from global routing, the database is not routed)"
-  source $rc_script
-  estimate_parasitics -global_routing
-} else {
-  set parasitics "place_estimate (from placement, the database is not routed)"
-  source $rc_script
-  estimate_parasitics -placement
-}
+set dbu [$block getDbUnitsPerMicron]
 
 # ============================================================================
 # Constraints
@@ -191,6 +147,7 @@ puts $handle ""
 puts $handle [format "%-12s %s" database [file normalize $odb]]
 puts $handle [format "%-12s %s" liberty "cells $cell_corner, macros $macro_corner"]
 puts $handle [format "%-12s %s" parasitics $parasitics]
+puts $handle [format "%-12s %.2f" capacitance $corner_scale]
 puts $handle [format "%-12s %s" clocks [expr {$tree_built ? "propagated" : "ideal"}]]
 puts $handle ""
 puts $handle [format "%-10s %9s %9s %9s %9s %9s" clock registers "min ns" "mean ns" "max ns" "skew ns"]

@@ -42,8 +42,10 @@ set block [ord::get_db_block]
 # patches, which cost run 18 its routing and DRC checks. It runs on a copy
 # of the database in a session of its own, and only the SPEF comes back.
 # The clock report of the slow and fast corners runs on the same copy
-# beside it, so the macro clock leads are the figures that the report
-# itself gives.
+# beside it, on the nominal capacitance of the extraction rules, where the
+# trim chose the released layouts' moves. On each corner's scale it moved
+# u_bs0 otherwise and left two fast leads under their floor (run 28). The
+# clock report of the final database judges the leads at each corner's scale.
 set flow_dir [file dirname [file normalize [info script]]]
 
 proc read_extracted {base} {
@@ -53,7 +55,7 @@ proc read_extracted {base} {
     openroad -no_init -exit [file join $::flow_dir extract_copy.tcl]]
   set commands [list "[join $extract] > $base.log 2>&1 & extract=\$!"]
   foreach corner {slow fast} {
-    set report [list env FLOW_BUILD=${base}_clock FLOW_ODB=$base.odb FLOW_CORNER=$corner \
+    set report [list env FLOW_BUILD=${base}_clock FLOW_ODB=$base.odb FLOW_CORNER=$corner FLOW_RC_NOMINAL=1 \
       openroad -no_init -exit [file join $::flow_dir clock_report.tcl]]
     lappend commands "[join $report] > ${base}_clock_$corner.log 2>&1 & $corner=\$!"
   }

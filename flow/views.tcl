@@ -10,60 +10,19 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 
 # ============================================================================
-# Database and Liberty
+# Liberty and parasitics
 # ============================================================================
 
-# Only this corner's Liberty is loaded. With several corners in one session
-# the fast view would get the slow clock-to-output and hide hold at the chip.
-# The macros' fast view is characterized at -55 C.
-set corner_libs {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  typ  {typ_1p20V_25C   typ_1p20V_25C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
+# The slow and fast SPEF are views. The typical one stays in the build
+# folder, where the views check reads it as the nominal reference.
+set odb $::env(FLOW_ODB)
+set spef_file $view_dir/xcor_$corner.spef
+if {$corner ni {slow fast}} {
+  set spef_file $build_dir/xcor_$corner.spef
 }
-lassign [dict get $corner_libs $corner] cell_corner macro_corner
-
-read_db $::env(FLOW_ODB)
-read_liberty $platform_lib/sg13g2_stdcell_${cell_corner}.lib
-foreach master $macro_masters {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_${macro_corner}.lib
-}
-
-set block [ord::get_db_block]
-
-# ============================================================================
-# Parasitics
-# ============================================================================
-
-# The platform's extraction rules hold a single process corner (model 0,
-# nominal), so the slow and fast SPEF carry the same wire RC.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
-# The timer reads the extracted parasitics back from the SPEF. The typical
-# corner's SPEF is not a view and stays in the build folder.
-set spef $view_dir/xcor_$corner.spef
-if {$routed} {
-  if {$corner ni {slow fast}} {
-    set spef $build_dir/xcor_$corner.spef
-  }
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  read_spef $spef
-} else {
+source [file join [file dirname [info script]] corner.tcl]
+if {!$routed} {
   puts "views: [$block getName] has no routing, parasitics are placement estimates"
-  source $rc_script
-  if {$corner in {slow fast}} {
-    estimate_parasitics -placement -spef_file $spef
-  } else {
-    estimate_parasitics -placement
-  }
 }
 
 # ============================================================================
@@ -74,6 +33,30 @@ if {$routed} {
 # tree keeps ideal clocks.
 set ::clock_tree_built [expr {[[$block findNet clk_core] getSigType] eq "CLOCK"}]
 read_sdc $::env(FLOW_SDC)
+
+# Port delays of the views' constraints count from the register that the
+# project's constraints take as the reference of each clock, at its early
+# and late arrival. They are read before the clock ports lose their driver.
+set handle [open $build_dir/views_clocks_$corner.txt w]
+foreach clock {clk_core clk_smp hclk} {
+  set words [at_mean_arrival $clock]
+  set position [lsearch $words -reference_pin]
+  if {$position < 0} {
+    error "views: $clock has no reference register, the clocks are ideal"
+  }
+  set reference [lindex $words $position+1]
+  set vertex [lindex [$reference vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL"} {
+      error "views: [get_full_name $reference] has no $side arrival"
+    }
+    lappend times [format %.4f [sta::time_sta_ui [$path arrival]]]
+  }
+  puts $handle "$clock [get_full_name $reference] [join $times]"
+}
+close $handle
 
 # The timing model would count the clock ports' driving cell into every arc
 # and show the chip better hold than it has, so the clocks are driven ideally

@@ -147,10 +147,123 @@ foreach supply {VDD VSS} {
 }
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# Total capacitance of every net, in pF, from the D_NET lines and C_UNIT
+proc spef_capacitance {path} {
+  set unit ""
+  set total 0.0
+  set nets 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*D_NET \S+ ([0-9.eE+-]+)} $line -> capacitance]} {
+      set total [expr {$total + $capacitance}]
+      incr nets
+    } elseif {[regexp {^\*C_UNIT ([0-9.eE+-]+) PF$} $line -> value]} {
+      set unit $value
+    }
+  }
+  close $handle
+  if {$unit eq "" || !$nets} {
+    error "views_check: $path has no C_UNIT in PF or no net"
+  }
+  return [list [expr {$total * $unit}] $nets]
+}
+
+# Each corner's SPEF against the nominal extraction of the typical corner,
+# with the capacitance scale of sign-off
+set nominal_spef $build_dir/xcor_typ.spef
+if {![file exists $nominal_spef]} {
+  result 0 "spef nominal" "$nominal_spef is missing"
+} else {
+  lassign [spef_capacitance $nominal_spef] nominal nominal_nets
+  foreach {corner scale} $rc_corner_scale {
+    set path $view_dir/xcor_$corner.spef
+    if {![file exists $path]} {
+      result 0 "spef $corner" "$path is missing"
+      continue
+    }
+    lassign [spef_capacitance $path] total nets
+    set ratio [expr {$total / $nominal}]
+    result [expr {$nets == $nominal_nets && abs($ratio - $scale) < 0.001}] "spef $corner" \
+      [format "%d nets, %.1f pF, %.4f of nominal, sign-off scale %.2f" $nets $total $ratio $scale]
+  }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# Each mode and corner's constraints must stand alone, and give every port
+# the slack that the project's constraints give on the same parasitics
+set forbidden {::|\msource\M|at_mean_arrival|mean_clock_arrival|\{\*\}|\minfo\M|\mif\M}
+foreach mode {func shift} {
+  foreach corner {slow typ fast} {
+    set name xcor_${mode}_$corner.sdc
+    set path $view_dir/$name
+    if {![file exists $path]} {
+      result 0 $name "missing"
+      continue
+    }
+    set handle [open $path]
+    set flow_lines {}
+    foreach line [split [read $handle] \n] {
+      set code [lindex [split $line #] 0]
+      if {[regexp $forbidden $code]} {
+        lappend flow_lines $line
+      }
+    }
+    close $handle
+    result [expr {![llength $flow_lines]}] "$name alone" \
+      "[llength $flow_lines] lines read the flow [lrange $flow_lines 0 1]"
+
+    set tables {}
+    foreach side {flow views} {
+      set table [dict create]
+      set table_path $build_dir/views_check/${mode}_${corner}_$side.txt
+      if {[file exists $table_path]} {
+        set handle [open $table_path]
+        foreach line [split [string trim [read $handle]] \n] {
+          dict set table [lindex $line 0] [lrange $line 1 end]
+        }
+        close $handle
+      }
+      lappend tables $table
+    }
+    lassign $tables flow_table views_table
+    set largest 0.0
+    set differing {}
+    dict for {port row} $flow_table {
+      if {![dict exists $views_table $port]} {
+        lappend differing "$port:absent"
+        continue
+      }
+      foreach flow_value [lrange $row 1 end] views_value [lrange [dict get $views_table $port] 1 end] {
+        if {$flow_value eq "none" || $views_value eq "none"} {
+          if {$flow_value ne $views_value} {
+            lappend differing "$port:$flow_value/$views_value"
+          }
+          continue
+        }
+        set difference [expr {abs($flow_value - $views_value)}]
+        set largest [expr {max($largest, $difference)}]
+        if {$difference > 0.002} {
+          lappend differing "$port:$flow_value/$views_value"
+        }
+      }
+    }
+    set rows [dict size $flow_table]
+    result [expr {$rows > 0 && $rows == [dict size $views_table] && ![llength $differing]}] "$name slack" \
+      [format "%d rows, largest difference %.4f ns, %d differ %s" $rows $largest [llength $differing] [lrange $differing 0 3]]
+  }
+}
+
+# ============================================================================
 # Other views
 # ============================================================================
 
-foreach name {xcor.v xcor_slow.spef xcor_fast.spef xcor_func.sdc xcor_shift.sdc} {
+foreach name {xcor.v} {
   set path $view_dir/$name
   set size [expr {[file exists $path] ? [file size $path] : 0}]
   result [expr {$size > 0}] $name "$size bytes"

@@ -21,6 +21,9 @@ MACRO_LEAD_SLOW_NS = (0.5, 0.9)
 # At the fast corner the lead must cover 0.41 - 0.19 + 0.05 ns of macro hold
 MACRO_LEAD_FAST_NS = 0.27
 
+# Extracted capacitance of each corner as sign-off scales it
+CAPACITANCE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
 # The requirements set no skew target. Skew is reported here, and sign-off
 # judges it where it counts, in slack and at the port registers.
 
@@ -40,7 +43,7 @@ NUMBER = r"(-?\d+\.\d+)"
 CLOCK_ROW = re.compile(rf"^({'|'.join(CLOCKS)})\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}$")
 MACRO_ROW = re.compile(rf"^({'|'.join(MACRO_PINS)})\s+(CLK|A_CLK|B_CLK)\s+(\S+)\s+{NUMBER}\s+{NUMBER}$")
 AREA_ROW = re.compile(rf"^(cells um2|macros um2|core um2|utilization)\s+{NUMBER}$")
-SETTING_ROW = re.compile(r"^(database|liberty|parasitics|clocks)\s+(\S.*)$")
+SETTING_ROW = re.compile(r"^(database|liberty|parasitics|capacitance|clocks)\s+(\S.*)$")
 HEADERS = (re.compile(r"^clock\s+registers\s"), re.compile(r"^macro\s+pin\s+instance\s"))
 
 
@@ -84,7 +87,7 @@ def write_summary(report_dir, path, problems):
     if len(databases) > 1:
         problems.append(f"corner reports come from different databases: {' '.join(sorted(databases))}")
 
-    keys = ["parasitics", "clocks", "cells_um2", "macros_um2", "core_um2", "utilization"]
+    keys = ["parasitics", "capacitance", "clocks", "cells_um2", "macros_um2", "core_um2", "utilization"]
     for clock in CLOCKS:
         keys += [f"{clock}.{key}" for key in ("registers", "min_ns", "mean_ns", "max_ns", "skew_ns")]
     for role, pins in MACRO_PINS.items():
@@ -142,6 +145,10 @@ def judge(path, problems, margin):
         clocks = rows.get("clocks", {}).get(corner, "-")
         if clocks != "propagated":
             problems.append(f"clocks at {corner}: {clocks}, no clock tree to judge")
+        parasitics = rows.get("parasitics", {}).get(corner, "-")
+        scale = value("capacitance", corner)
+        if parasitics == "extracted" and scale is not None and abs(scale - CAPACITANCE_SCALE[corner]) > 1e-6:
+            problems.append(f"capacitance at {corner}: x{scale}, sign-off scales it by x{CAPACITANCE_SCALE[corner]}")
         skew = value("clk_core.skew_ns", corner)
         if skew is not None:
             print(f"INFO  {'clk_core skew ' + corner:<24} {skew:8.3f} ns")

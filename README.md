@@ -199,17 +199,17 @@ which builds revision A and the compact derivative from synthesis to GDS
 then runs three lanes. Once revision A is built, the first lane runs
 `signoff run signoff/xcor.toml` on it and the project's own checks (scan
 shift simulation, four-state reset check, reset-domain check, clock tree
-report at every corner, trace comparison). The second builds revision B by
+report at every corner, trace comparison) and builds and reads back its
+hand-off views (`make views`). The second builds revision B by
 the ECO stage on revision A's final database (`make eco eco-gds
 eco-synth`), runs `signoff run signoff/xcor_eco.toml` and the same checks on
-it (`make trace-revb` for its trace). Once the derivative is built, the
+it (`make trace-revb` for its trace, `make views-eco` for its views). Once the derivative is built, the
 third runs `signoff run signoff/xcor_compact.toml` and its own checks (scan
 shift, four-state reset, reset domains, the clock report with every lead 20
-ps inside its window, and the floorplan check). It ends with a line
+ps inside its window, the floorplan check and its views). It ends with a line
 `signoff: N passed, N failed of N steps`, counting both flows, and each
 lane's log is in `build/signoff/`. The derivative's flow runs at
-`COMPACT_THREADS` (6). `make views`, `make views-eco` and `make views
-LEVEL=xcor_compact` build the hand-off views, and `make fingerprint` prints
+`COMPACT_THREADS` (6). `make fingerprint` prints
 a content fingerprint of both revisions' final databases. Each stage keeps
 its database in `build/xcor/` (revision B in `build/xcor_eco/`, the
 derivative in `build/xcor_compact/`) and is redone only when the content of its inputs or of
