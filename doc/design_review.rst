@@ -319,7 +319,7 @@ The results are listed below.
 |       | the combiner in 0.60 ns ahead of 23      |          | and dropped, since it added area   | ``sg13g2_o21ai_1`` of the read |
 |       | levels of the partial-product tree.      |          | in the busiest channels. Revision  | multiplexer, which has no      |
 |       |                                          |          | A keeps its flow, so that its      | stronger size, still drives    |
-|       |                                          |          | released views stay true.          | 112 fF unsplit                 |
+|       |                                          |          | released database stays as it is.  | 112 fF unsplit                 |
 |       |                                          |          |                                    | (runs/r27_release.rst).        |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+
 
@@ -357,4 +357,35 @@ listed below.
 | CD-4  | The plan gave revision A's middle column | low      | Figures taken from the floorplans: | ``make density`` on run 22's   |
 |       | as 690 um and the derivative's as 474    |          | 675.4 um in revision A and 499.7   | placement rebuilt and on the   |
 |       | um, and the halo area as 0.148 mm2.      |          | um in the derivative.              | trials (specification, 14.1).  |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+
+8 Review of the hand-off views
+==============================
+
+A review of release 1.2's hand-off views found two faults. Neither needs a
+layout change, and the released databases stay as they are. The results
+are listed below.
+
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Severity | Fix                                | Covered by                     |
++=======+==========================================+==========+====================================+================================+
+| RV-14 | The slow and fast SPEF views were one    | high     | Each corner's SPEF, Liberty and    | ``make views`` and its check,  |
+|       | nominal extraction, and the slow and     |          | clock figures rest on that         | seen to fail on release 1.2's  |
+|       | fast Liberty were built on it, while     |          | corner's capacitance, scaled as    | views; ``make clock-report``   |
+|       | sign-off scales the capacitance by 1.12  |          | sign-off scales it. The views      | with the scale checked         |
+|       | and 0.88. The slow views were optimistic |          | check holds the SPEF to that scale | (runs/r28_corner_views.rst,    |
+|       | for the chip's setup, the fast ones for  |          | and the clock report states it.    | runs/r29_release.rst).         |
+|       | its hold, and the clock report's corner  |          | The timing ECO stage's trim keeps  |                                |
+|       | figures rested on nominal wires too      |          | its nominal leads, since on scaled |                                |
+|       | (``clk_core`` 2.116 ns slow against      |          | ones it left two leads of revision |                                |
+|       | 2.180 ns).                               |          | A under the floor.                 |                                |
++-------+------------------------------------------+----------+------------------------------------+--------------------------------+
+| RV-15 | The SDC views sourced the sign-off       | high     | The SDC views are written for each | The views check times every    |
+|       | command's procedure file, read the       |          | mode and corner with every port    | port in sta from the views     |
+|       | layout's database for every port delay   |          | delay as a number that includes    | alone against the project's    |
+|       | and propagated the clocks only when a    |          | the reference register's arrival,  | constraints: equal within 2    |
+|       | flow variable was set, so a chip timer   |          | with no procedure or flow          | ps, and seen to fail on a      |
+|       | stopped at the first line, and the port  |          | variable; the integration notes    | delay 0.1 ns off.              |
+|       | budgets' reference moved by the          |          | say how they are read.             |                                |
+|       | insertion delay.                         |          |                                    |                                |
 +-------+------------------------------------------+----------+------------------------------------+--------------------------------+

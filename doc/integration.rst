@@ -177,35 +177,57 @@ three resets must be held high during shift. In functional operation
 =======
 
 The views delivered for each revision are listed below. They are built by
-``make views`` from a clean checkout with the installed tools.
+``make views`` from a clean checkout with the installed tools, and ``make
+signoff`` builds them for every level.
 
 ===========  ===========================================================
 View         Content
 ===========  ===========================================================
 GDS          layout of the block
 LEF          abstract with size, pins and obstructions
-Liberty      timing model of the ports at the slow, typical and fast corners
+Liberty      timing model of the ports at the slow, typical and fast
+             corners, each built on its own corner's parasitics
 Netlist      Verilog netlist after scan insertion
 SPEF         extracted parasitics at the slow and fast corners
-SDC          constraints of the ``func`` and ``shift`` modes
+SDC          constraints of the ``func`` and ``shift`` modes at each
+             corner, ``xcor_MODE_CORNER.sdc``
 ===========  ===========================================================
+
+Each corner's views carry the wire capacitance that sign-off times at that
+corner: the nominal extraction scaled by 1.12 at the slow corner and by 0.88
+at the fast corner, and unscaled at the typical corner. The slow and fast
+SPEF hold the same numbers and differ in their ``*C_UNIT`` line (``1.12 PF``
+and ``0.88 PF``), so a reader must apply that unit.
+
+An SDC view is read with ``read_sdc`` after the netlist is linked with the
+kit's Liberty of its corner and the SPEF of the same corner is read, and
+needs no other file. It then times the block alone as sign-off does. The
+typical corner has no SPEF view, and ``make views`` leaves its nominal
+extraction in the build folder (``xcor_typ.spef``). The port delays are the
+budgets of section 2 plus the arrival of the clock at the register nearest
+the mean register arrival, on the early and late path at that corner. Those
+arrivals are given as numbers in the file, so each corner has its own file.
+A ``-max`` delay holds the late arrival and a ``-min`` delay the early one,
+added to an input delay and subtracted from an output delay. At the chip
+the Liberty view stands for the block, and the SDC views give the block's
+exceptions and case analysis for flat timing.
 
 The figures that later runs produce are given with the release views: the
 block size and pin coordinates, the clock insertion delay, the TopMetal2
 pitch assumed and the static IR drop measured, and the sign-off status of
 each revision.
 
-The clock insertion delay of run 22, revision A, is listed below as the
-mean arrival at the registers from the clock pin, with the spread from the
-earliest to the latest register (``make clock-report``, extracted with the
-nominal rules at every corner). Revision B keeps revision A's clock tree.
+The clock insertion delay of revision A is listed below as the mean arrival
+at the registers from the clock pin, with the spread from the earliest to
+the latest register (``make clock-report`` on run 29's final database, each
+corner on its own parasitics). Revision B keeps revision A's clock tree.
 
 ============  ====================  ====================  ====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============  ====================  ====================  ====================
-``clk_core``  2.116 (1.799-2.564)   1.391 (1.183-1.765)   0.977 (0.830-1.299)
-``clk_smp``   1.141 (1.124-1.149)   0.739 (0.723-0.747)   0.504 (0.496-0.512)
-``hclk``      1.048 (1.001-1.069)   0.676 (0.641-0.692)   0.462 (0.441-0.474)
+``clk_core``  2.180 (1.851-2.659)   1.391 (1.183-1.765)   0.947 (0.806-1.246)
+``clk_smp``   1.161 (1.143-1.171)   0.739 (0.723-0.747)   0.495 (0.488-0.504)
+``hclk``      1.063 (1.015-1.084)   0.676 (0.641-0.692)   0.455 (0.435-0.466)
 ============  ====================  ====================  ====================
 
 10 Revisions
@@ -223,10 +245,10 @@ Item                     Revision A                            Revision B
                                                                read and write
 ``STATUS[4]``            0                                     EARLY_EXIT
 Search with ENABLE 0     as specified                          cycle for cycle as revision A
-Port timing              met at every corner (run 22)          met at every corner (run 22)
-Power, workload run      35.4 mW (run 22)                      35.4 mW (run 22)
-Sign-off command         SIGNOFF PASS (run 22)                 SIGNOFF PASS (run 22)
-Clock report             every target met (run 22)             every target met (run 22)
+Port timing              met at every corner (run 29)          met at every corner (run 29)
+Power, workload run      35.4 mW (run 29)                      35.4 mW (run 29)
+Sign-off command         SIGNOFF PASS (run 29)                 SIGNOFF PASS (run 29)
+Clock report             every target met (run 29)             every target met (run 29)
 =======================  ====================================  ====================================
 
 Software that never writes ``EARLY_EXIT`` sees the two revisions alike
@@ -240,34 +262,34 @@ own (Sinope-XCOR specification, section 6.1). Its lead over the mean
 ``clk_core`` register arrival must stay between 0.5 and 0.9 ns at the slow
 corner and at least 0.27 ns at the fast corner. The leads of revision A and
 the margin left inside that window are listed below (``make clock-report``
-on run 22's final database, rebuilt byte for byte with the flow of release
-1.2). Revision B keeps revision A's tree, and its ``u_acc_re`` pins lead by
-0.273 ns at the fast corner.
+on run 29's final database, each corner on its own parasitics). Revision B
+keeps revision A's tree, and its ``u_acc_re`` pins lead by 0.279 ns
+(``A_CLK``) and 0.278 ns (``B_CLK``) at the fast corner.
 
 =============  ========  ===========  =============  ===========  =============
 Macro          Pin       Slow (ns)    Slow margin    Fast (ns)    Fast margin
 =============  ========  ===========  =============  ===========  =============
-``u_bs0``      A_CLK     0.772        0.128          0.363        0.093
-``u_bs1``      A_CLK     0.689        0.189          0.286        0.016
-``u_bs2``      A_CLK     0.638        0.138          0.328        0.058
-``u_bs3``      A_CLK     0.639        0.139          0.330        0.060
-``u_fft0``     A_CLK     0.855        0.045          0.330        0.060
-``u_fft0``     B_CLK     0.855        0.045          0.330        0.060
-``u_fft1``     A_CLK     0.863        0.037          0.336        0.066
-``u_fft1``     B_CLK     0.863        0.037          0.336        0.066
-``u_acc_re``   A_CLK     0.736        0.164          0.273        0.003
-``u_acc_re``   B_CLK     0.736        0.164          0.272        0.002
-``u_acc_im``   A_CLK     0.599        0.099          0.296        0.026
-``u_acc_im``   B_CLK     0.599        0.099          0.296        0.026
+``u_bs0``      A_CLK     0.796        0.104          0.354        0.084
+``u_bs1``      A_CLK     0.692        0.192          0.285        0.015
+``u_bs2``      A_CLK     0.647        0.147          0.320        0.050
+``u_bs3``      A_CLK     0.648        0.148          0.321        0.051
+``u_fft0``     A_CLK     0.856        0.044          0.335        0.065
+``u_fft0``     B_CLK     0.856        0.044          0.335        0.065
+``u_fft1``     A_CLK     0.865        0.035          0.340        0.070
+``u_fft1``     B_CLK     0.865        0.035          0.340        0.070
+``u_acc_re``   A_CLK     0.735        0.165          0.278        0.008
+``u_acc_re``   B_CLK     0.734        0.166          0.278        0.008
+``u_acc_im``   A_CLK     0.622        0.122          0.286        0.016
+``u_acc_im``   B_CLK     0.621        0.121          0.286        0.016
 =============  ========  ===========  =============  ===========  =============
 
-The fast-corner margins of ``u_acc_re`` (2 and 3 ps) and ``u_bs1`` (16 ps)
-are the smallest. The leads are measured inside the block, from the clock
-pin, so they do not depend on the chip's tree. They change if the block's
-clock tree, its parasitics or the macro clock branches change, and a later
-ECO on revision A or B must keep them inside the window. The compact
-derivative keeps every lead at least 20 ps inside its window at both
-corners (section 12).
+The fast-corner margins of ``u_acc_re`` (8 ps), ``u_bs1`` (15 ps) and
+``u_acc_im`` (16 ps) are the smallest. The leads are measured inside the
+block, from the clock pin, so they do not depend on the chip's tree. They
+change if the block's clock tree, its parasitics or the macro clock branches
+change, and a later ECO on revision A or B must keep them inside the window.
+The compact derivative keeps every lead at least 20 ps inside its window at
+both corners (section 12).
 
 12 Compact derivative
 =====================
@@ -311,15 +333,15 @@ VDD    26                7                 182
 VSS    27                7                 180
 =====  ================  ================  ===========
 
-The derivative's clock insertion delay of run 27 is listed below, as in
-section 9, and its macro clock leads lie between 0.712 and 0.857 ns at the
+The derivative's clock insertion delay of run 29 is listed below, as in
+section 9, and its macro clock leads lie between 0.715 and 0.858 ns at the
 slow corner and at 0.306 ns or more at the fast corner, each at least 36 ps
-inside its window. Its status is SIGNOFF PASS (run 27, release 1.2).
+inside its window. Its status is SIGNOFF PASS (run 29, release 1.3).
 
 ============  ====================  ====================  ====================
 Clock         Slow (ns)             Typical (ns)          Fast (ns)
 ============  ====================  ====================  ====================
-``clk_core``  2.045 (1.809-2.295)   1.340 (1.183-1.536)   0.940 (0.829-1.100)
-``clk_smp``   1.126 (1.033-1.154)   0.730 (0.667-0.752)   0.498 (0.462-0.514)
-``hclk``      1.044 (1.034-1.065)   0.674 (0.668-0.684)   0.462 (0.455-0.474)
+``clk_core``  2.099 (1.849-2.368)   1.340 (1.183-1.536)   0.914 (0.810-1.062)
+``clk_smp``   1.147 (1.052-1.176)   0.730 (0.667-0.752)   0.489 (0.454-0.505)
+``hclk``      1.058 (1.048-1.078)   0.674 (0.668-0.684)   0.456 (0.449-0.469)
 ============  ====================  ====================  ====================

@@ -655,21 +655,22 @@ built. Each macro then gets a buffer of its own beside its clock pins, fed
 from the tree net that brings its arrival nearest 0.7 ns ahead of the mean
 register arrival at the slow corner. The offset comes from the macro input
 hold derived in section 12. It is measured at every corner by ``make
-clock-report``, which holds it between 0.5 and 0.9 ns at the slow corner and
-above 0.27 ns at the fast corner. Eight tree nets are tried for each macro
+clock-report``, on that corner's extracted capacitance as sign-off scales
+it, and held between 0.5 and 0.9 ns at the slow corner and above 0.27 ns at
+the fast corner. Eight tree nets are tried for each macro
 buffer. Global route then measures each lead on the routed estimate and puts
 delay buffers in front of a macro that leads by more than 0.85 ns. That
 estimate differs from the routed leads by up to 0.2 ns, which is as wide as
 the band that both targets leave, so the leads are trimmed once more after
 routing. The timing ECO stage runs the clock report of the slow and fast
-corners on a copy of the routed database and moves each macro whose slow
-lead is over 0.88 ns or whose fast lead is under 0.27 ns, by a delay cell, a
-clock buffer size, one delay cell less or another tree net, and measures
-again after the reroute. In run 22 the leads are 0.60 to 0.86 ns at the slow
-corner and 0.272 to 0.363 ns at the fast corner, and sign-off hold passes at
-every corner. ``u_acc_re`` keeps the least margin, because its branch has
-more wire and less cell delay than the others, so its fast lead falls
-furthest from the slow one.
+corners on a copy of the routed database, on nominal capacitance, and moves
+each macro whose slow lead is over 0.88 ns or whose fast lead is under
+0.27 ns, by a delay cell, a clock buffer size, one delay cell less or
+another tree net, and measures again after the reroute. In run 29 the leads
+are 0.62 to 0.87 ns at the slow corner and 0.278 to 0.354 ns at the fast
+corner, and sign-off hold passes at every corner. ``u_acc_re`` keeps the
+least margin, because its branch has more wire and less cell delay than the
+others, so its fast lead falls furthest from the slow one.
 
 7 Burst store ownership
 =======================

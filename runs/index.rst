@@ -56,6 +56,8 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 25     clones by load, split  glob. rt.  n/a       n/a       n/a       failed      n/a    n/a        n/a    2c32991
 26     compact derivative     routed     0.197     0.000     met       0           0      793,510    0.703  4cc86e3
 27     release 1.2            routed     0.278     0.000     met       0           0      792,902    0.703  4cc86e3
+28     views at each corner   routed     0.235     0.000     met       0           n/a    799,477    0.596  8668d52
+29     release 1.3            routed     0.235     0.000     met       0           0      799,477    0.596  8668d52
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Runs 23 to 26 are the compact derivative ``xcor_compact``
@@ -66,7 +68,15 @@ congestion at the incremental global route after timing repair. Run 26's
 slack is the sign-off command's, and its sign-off failed only on
 ``crossings``. Run 27 is release 1.2, ``make signoff`` from a clean
 checkout, and its row gives the derivative; revisions A and B rebuilt to
-run 22's databases byte for byte (``r27_release.rst``).
+run 22's databases byte for byte (``r27_release.rst``). Run 28 rebuilt
+revision A and the derivative in the project's checkout while the views and
+the clock report moved to each corner's parasitics, and found that the
+macro clock trim on scaled leads changes both layouts
+(``r28_corner_views.rst``). Its row gives revision A's final database,
+run 22's, with run 22's sign-off slack. Run 29 is release 1.3, ``make
+signoff`` from a clean checkout with the views of every level, and its row
+gives revision A; every level rebuilt to its released database byte for
+byte (``r29_release.rst``).
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
 recorded. Run 11 shows its figures after the tree, since its global route was

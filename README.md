@@ -21,25 +21,27 @@ supply grid are hidden.
 
 ## Status
 
-Release 1.2 is signed off. Run 27 is `make signoff THREADS=8` from a clean
+Release 1.3 is signed off. Run 29 is `make signoff THREADS=8` from a clean
 checkout of the release commit. It built revision A and the compact
-derivative from synthesis to GDS, revision B by its ECO, and ran the
-sign-off command and the project's own checks on each level, and it ended
-with every step passed. The sign-off command gives SIGNOFF PASS for revision
-A (`signoff/xcor.toml`), revision B (`signoff/xcor_eco.toml`) and the
-compact derivative (`signoff/xcor_compact.toml`), also with `--release`,
-and `signoff/pending` is empty. Revisions A and B rebuilt to run 22's
-databases byte for byte. `runs/r23_compact_trials.rst`, `runs/r26_compact.rst`
-and `runs/r27_release.rst` give the derivative's trials, its trial build and
-the release run.
+derivative from synthesis to GDS, revision B by its ECO, ran the sign-off
+command and the project's own checks on each level, and built and read back
+every level's hand-off views, and it ended with every step passed. The
+sign-off command gives SIGNOFF PASS for revision A (`signoff/xcor.toml`),
+revision B (`signoff/xcor_eco.toml`) and the compact derivative
+(`signoff/xcor_compact.toml`), also with `--release`, and `signoff/pending`
+is empty. Revisions A and B rebuilt to run 22's databases byte for byte,
+and the derivative to run 27's. `runs/r28_corner_views.rst` and
+`runs/r29_release.rst` give the views and clock report at each corner's
+parasitics and the release run.
 
 ## Targets and results
 
-Figures are from run 27, built by `make signoff THREADS=8` from a clean
-checkout of commit `4cc86e3`, at the slow corner (1.08 V, 125 C) with 5% OCV
-unless stated. Revisions A and B are byte for byte run 22's.
+Figures are from run 29, built by `make signoff THREADS=8` from a clean
+checkout of commit `8668d52`, at the slow corner (1.08 V, 125 C) with 5% OCV
+unless stated. Revisions A and B are byte for byte run 22's, and the
+derivative run 27's.
 
-| Target | Specification | Revision A (run 27) | Revision B (run 27) | Compact derivative (run 27) | Source |
+| Target | Specification | Revision A (run 29) | Revision B (run 29) | Compact derivative (run 29) | Source |
 |---|---|---|---|---|---|
 | Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.235 ns | met, WNS +0.235 ns | met, WNS +0.278 ns | sign-off `slack` |
 | Hold, slow and fast | met | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.072 ns (fast) | sign-off `slack` |
@@ -49,15 +51,55 @@ unless stated. Revisions A and B are byte for byte run 22's.
 | Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 61 cells added (57 of the patch, 4 fanout buffers), 36 spare cells taken over, none moved | revision A's netlist | synthesis, `eco_summary.txt` |
 | Outline and utilization | 1.5:1; 56% at RTL freeze and die at most 3,261,000 um2 (A, B); die at most 2,800,000 um2 (derivative) | die 2,206.1 x 1,478.0 um (3,260,542 um2); 55.9% at floorplan, 57.2% placed, 59.6% routed | same outline | die 2,030.4 x 1,360.8 um (2,762,968 um2); 66.1% at floorplan, 67.6% placed, 70.3% routed, a departure from 56% for die cost | sign-off `goals`, `make check-floorplan`, `make density` |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | met; 0 rule violations | sign-off `routing` |
-| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.599 to 0.863 ns slow, 0.272 to 0.363 ns fast | clock tree of revision A, 0.273 ns or more fast | 0.712 to 0.857 ns slow, 0.306 to 0.361 ns fast, every lead at least 20 ps inside | `make clock-report` |
+| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.621 to 0.865 ns slow, 0.278 to 0.354 ns fast | clock tree of revision A, 0.622 to 0.865 ns slow, 0.278 ns or more fast | 0.715 to 0.858 ns slow, 0.306 to 0.355 ns fast, every lead at least 20 ps inside | `make clock-report`, each corner on its own scaled capacitance |
 | Hold network slack | at least 0.5 ns at the slow corner | 1.649 ns | 1.368 ns | 0.969 ns | `final_summary.txt`, `eco_summary.txt` |
 | Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.081% (VSS), 0.061% (VDD) at 35.4 mW of the workload run | 0.081% (VSS), 0.061% (VDD) at 35.4 mW | 0.108% (VSS), 0.051% (VDD) at 34.6 mW | sign-off `power`, `ir` |
 | Slew, capacitance, fanout | Liberty limits, at least 5% inside | met at every corner; worst slew 0.503 of 0.595 ns, worst capacitance 52.1 of 64 fF | met at every corner | met at every corner; worst slew 0.512 of 0.595 ns, worst capacitance 53.4 of 64 fF | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | eight chains, shift simulation passes | `make scan-sim` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC that chip integration reads | built and read back; slow and fast SPEF and Liberty on 1.12 and 0.88 of the nominal capacitance; SDC of each mode and corner standing alone, every port's slack within 2 ps of the project's constraints | as revision A | as revision A | `make views` |
 | DRC, LVS, antennas | clean | clean (862 deck rules) | clean | clean (862 deck rules) | sign-off `drc`, `lvs`, `antenna` |
 | Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | as revision A | `make reset-domains` |
 | Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count; equivalent to the changed RTL; frozen items unchanged | n/a | sign-off `frozen`, `goals`, `equiv` |
 
+
+## Release 1.3
+
+Release 1.3 is commit `8668d52`, and its figures are recorded in the commits
+after it, which change only records and documents. It rebuilds the
+hand-off views and the clock report of every level on each corner's own
+parasitics: the slow and fast SPEF and Liberty views of release 1.2 and
+earlier carried nominal wire capacitance, and their SDC views read the
+sign-off command's procedures and the layout's database. The views now hold
+sign-off's capacitance scale (1.12 slow, 0.88 fast), and an SDC view of each
+mode and corner stands alone with its port delays as numbers. The layouts
+are unchanged. The interface and the specification now also state which
+hypothesis enters `BEST_*` first, when `STATUS`, `CYCLES_REF` and
+`CYCLES_HYP` change, what a late ABORT and a transfer after `hresetn` rises
+do, and that the A pass has no gain, and the targets table gives the cycle
+figures with their `WINDOW`. Run 29 was `make signoff THREADS=8` in a clean clone of
+`8668d52`, which stayed at that commit for the whole run. The locked limits
+were present for that clone, so `lock` was compared. `make signoff` ended
+with `signoff: 23 passed, 0 failed of 23 steps` after 113 minutes, and its
+sign-off runs ended as follows.
+
+- Revision A: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
+- Revision B: `SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults`, the same with `--release`
+- Derivative: `SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
+
+At each corner's scale every macro clock lead stays inside its window,
+revision A's `u_acc_re` by 8 ps at the fast corner (2 ps on nominal wires),
+and revision A's `clk_core` insertion delay is 2.180 ns at the slow corner
+(2.116 ns on nominal wires). It leaves open the following.
+
+- The timing ECO stage's macro clock trim still picks its moves on leads at
+  nominal capacitance. On each corner's scale it chose another move for
+  revision A and left two fast leads under the floor (run 28), while the
+  released layouts meet every window at each corner's scale. The final clock
+  report judges the leads at each corner's scale.
+- RV-13 in part, as in release 1.2: the derivative's worst path still runs
+  through a `sg13g2_o21ai_1` of the burst store read multiplexer that drives
+  112 fF unsplit.
+- The kit's stricter antenna deck was not run.
 
 ## Release 1.2
 
@@ -77,8 +119,8 @@ steps` after 124 minutes, and its sign-off runs ended as follows.
 - Revision B: `SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults`, the same with `--release`
 - Derivative: `SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
 
-Both revisions' final databases have run 22's MD5 and content fingerprint,
-so their released views stay true. The derivative's hand-off views were
+Both revisions' final databases have run 22's MD5 and content fingerprint.
+The derivative's hand-off views were
 built in the same clone and read back (`views_check: PASS`). The release
 also closes the review findings RV-11 and RV-12 (`doc/design_review.rst`,
 section 6): the records no longer name a folder outside the repository, the
