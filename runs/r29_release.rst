@@ -42,6 +42,10 @@ run started by hand once its lane's sign-off run had ended
    SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+CI (``.ci/run`` with an empty home folder) on a clean clone of the commit
+that first recorded this run, ``2820a71``, ended ``ci: 8 passed, 0 failed``
+in 11 minutes, the derivative's placement and early sign-off run included.
+
 2 Stage times
 =============
 

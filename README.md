@@ -64,8 +64,9 @@ derivative run 27's.
 
 ## Release 1.3
 
-Release 1.3 is commit `8668d52`, and its figures are recorded in the commits
-after it, which change only records and documents. It rebuilds the
+Release 1.3 is commit `8668d52`, and its figures are recorded in commit
+`2820a71`, which changes only records and documents, with the CI result
+added after it. It rebuilds the
 hand-off views and the clock report of every level on each corner's own
 parasitics: the slow and fast SPEF and Liberty views of release 1.2 and
 earlier carried nominal wire capacitance, and their SDC views read the
