@@ -24,26 +24,33 @@ specification, and the ports and registers in the Sinope-XCOR interface.
 The pin groups, their edges and their timing are listed below. Every input
 is captured and every output launched on the rising edge of its clock.
 
-============================  ======  ===========  ========================================
-Pins                          Edge    Clock        Timing at the pin
-============================  ======  ===========  ========================================
-``smp_a_i``, ``smp_a_q``,     west    ``clk_smp``  input valid at most 10 ns after the
-``smp_b_i``, ``smp_b_q``,                          edge and held at least until the edge,
-``smp_valid``, ``smp_start``                       driven by ``sg13g2_buf_2`` or stronger
-``clk_smp``, ``rst_smp_n``    west    none         clock and asynchronous reset
-AHB-Lite inputs               north   ``hclk``     input valid at most 11 ns after the
-                                                   edge, driven by ``sg13g2_buf_4`` or
-                                                   stronger
-``hreadyout``, ``hresp``,     north   ``hclk``     from flops, leaving 11 ns to the
-``hrdata``, ``irq``                                fabric, 30 fF load
-``hresetn``                   north   ``hclk``     asserted at any time, released at most
-                                                   11 ns after an ``hclk`` edge
-``hclk``, ``clk_core``,       north   none         clocks and asynchronous reset
-``rst_core_n``
-``scan_en``, ``test_mode``,   south   none         test only (section 8)
-``scan_in``, ``scan_out``
-``VDD``, ``VSS``              top     none         TopMetal1 straps (section 7)
-============================  ======  ===========  ========================================
++------------------------------+-------+-------------+----------------------------------------+
+| Pins                         | Edge  | Clock       | Timing at the pin                      |
++==============================+=======+=============+========================================+
+| ``smp_a_i``, ``smp_a_q``,    | west  | ``clk_smp`` | input valid at most 10 ns after the    |
+| ``smp_b_i``, ``smp_b_q``,    |       |             | edge and held at least until the edge, |
+| ``smp_valid``, ``smp_start`` |       |             | driven by ``sg13g2_buf_2`` or stronger |
++------------------------------+-------+-------------+----------------------------------------+
+| ``clk_smp``, ``rst_smp_n``   | west  | none        | clock and asynchronous reset           |
++------------------------------+-------+-------------+----------------------------------------+
+| AHB-Lite inputs              | north | ``hclk``    | input valid at most 11 ns after the    |
+|                              |       |             | edge, driven by ``sg13g2_buf_4`` or    |
+|                              |       |             | stronger                               |
++------------------------------+-------+-------------+----------------------------------------+
+| ``hreadyout``, ``hresp``,    | north | ``hclk``    | from flops, leaving 11 ns to the       |
+| ``hrdata``, ``irq``          |       |             | fabric, 30 fF load                     |
++------------------------------+-------+-------------+----------------------------------------+
+| ``hresetn``                  | north | ``hclk``    | asserted at any time, released at most |
+|                              |       |             | 11 ns after an ``hclk`` edge           |
++------------------------------+-------+-------------+----------------------------------------+
+| ``hclk``, ``clk_core``,      | north | none        | clocks and asynchronous reset          |
+| ``rst_core_n``               |       |             |                                        |
++------------------------------+-------+-------------+----------------------------------------+
+| ``scan_en``, ``test_mode``,  | south | none        | test only (section 8)                  |
+| ``scan_in``, ``scan_out``    |       |             |                                        |
++------------------------------+-------+-------------+----------------------------------------+
+| ``VDD``, ``VSS``             | top   | none        | TopMetal1 straps (section 7)           |
++------------------------------+-------+-------------+----------------------------------------+
 
 Pins on the west edge are on Metal3, and pins on the north and south edges
 on Metal2 or Metal4. The test pins lie between the two macro towers. The

@@ -74,42 +74,53 @@ is kept until a search starts or ``CTRL.RELEASE`` is written. Once a search
 has started on it (owner spectra), the burst store is free for the next
 burst.
 
-================================  ============================================
-Case                              Outcome
-================================  ============================================
-``smp_start`` during a capture    capture restarts at sample 0 with this
-                                  sample
-``smp_start`` during a search     the burst is dropped, ``OVERRUN`` is set,
-                                  the burst store is untouched
-``smp_start`` with owner samples  the burst is dropped, ``OVERRUN`` is set,
-and no search                     the stored burst is kept
-``smp_start`` with owner spectra  the spectra are replaced, the owner becomes
-and no search                     capturing
-``smp_start`` reaching the core   the search starts, the burst is dropped and
-in the cycle of an accepted       ``OVERRUN`` is set
-``CTRL.START``
-``smp_start`` reaching the core   the burst is dropped, ``OVERRUN`` is set and
-in the cycle of a                 the owner becomes empty
-``CTRL.RELEASE`` with owner
-samples
-``rst_smp_n`` during a capture    the core sees the reset within 3
-                                  ``clk_core`` cycles; words that reached the
-                                  core before that may still be written; the
-                                  burst then ends, the owner becomes empty and
-                                  ``CAPTURE_LOST`` is set; no later word is
-                                  written
-``rst_smp_n`` outside a capture   owner and burst store unchanged
-``rst_core_n`` during a capture   the burst is lost, the burst store is empty
-                                  after the core reset; the sample side sees
-                                  the reset within 3 ``clk_smp`` cycles and
-                                  takes no sample until it sees it end
-Samples after ``rst_smp_n``       ignored in the first 2 ``clk_smp`` cycles
-rises                             after the rising edge, accepted from the
-                                  third
-Samples after ``rst_core_n``      ignored in the first 4 ``clk_smp`` cycles
-rises                             after the rising edge, accepted from the
-                                  fifth
-================================  ============================================
++----------------------------------+--------------------------------------------+
+| Case                             | Outcome                                    |
++==================================+============================================+
+| ``smp_start`` during a capture   | capture restarts at sample 0 with this     |
+|                                  | sample                                     |
++----------------------------------+--------------------------------------------+
+| ``smp_start`` during a search    | the burst is dropped, ``OVERRUN`` is set,  |
+|                                  | the burst store is untouched               |
++----------------------------------+--------------------------------------------+
+| ``smp_start`` with owner samples | the burst is dropped, ``OVERRUN`` is set,  |
+| and no search                    | the stored burst is kept                   |
++----------------------------------+--------------------------------------------+
+| ``smp_start`` with owner spectra | the spectra are replaced, the owner        |
+| and no search                    | becomes capturing                          |
++----------------------------------+--------------------------------------------+
+| ``smp_start`` reaching the core  | the search starts, the burst is dropped    |
+| in the cycle of an accepted      | and ``OVERRUN`` is set                     |
+| ``CTRL.START``                   |                                            |
++----------------------------------+--------------------------------------------+
+| ``smp_start`` reaching the core  | the burst is dropped, ``OVERRUN`` is set   |
+| in the cycle of a                | and the owner becomes empty                |
+| ``CTRL.RELEASE`` with owner      |                                            |
+| samples                          |                                            |
++----------------------------------+--------------------------------------------+
+| ``rst_smp_n`` during a capture   | the core sees the reset within 3           |
+|                                  | ``clk_core`` cycles; words that reached    |
+|                                  | the core before that may still be written; |
+|                                  | the burst then ends, the owner becomes     |
+|                                  | empty and ``CAPTURE_LOST`` is set; no      |
+|                                  | later word is written                      |
++----------------------------------+--------------------------------------------+
+| ``rst_smp_n`` outside a capture  | owner and burst store unchanged            |
++----------------------------------+--------------------------------------------+
+| ``rst_core_n`` during a capture  | the burst is lost, the burst store is      |
+|                                  | empty after the core reset; the sample     |
+|                                  | side sees the reset within 3 ``clk_smp``   |
+|                                  | cycles and takes no sample until it sees   |
+|                                  | it end                                     |
++----------------------------------+--------------------------------------------+
+| Samples after ``rst_smp_n``      | ignored in the first 2 ``clk_smp`` cycles  |
+| rises                            | after the rising edge, accepted from the   |
+|                                  | third                                      |
++----------------------------------+--------------------------------------------+
+| Samples after ``rst_core_n``     | ignored in the first 4 ``clk_smp`` cycles  |
+| rises                            | after the rising edge, accepted from the   |
+|                                  | fifth                                      |
++----------------------------------+--------------------------------------------+
 
 3 AHB-Lite slave
 ================
@@ -317,31 +328,39 @@ so a write to it during a search is answered OKAY. The outcomes where an exit
 meets another request or a reset are listed below. The abort's own timing is
 given in the Sinope-XCOR specification, section 2.7.
 
-==================================  ===========================================
-Case                                Outcome
-==================================  ===========================================
-``ENABLE`` 0, or every code at or   the search runs the whole grid and
-below ``THRESHOLD``                 ``STATUS.EARLY_EXIT`` stays 0
-Exit on the last grid point         as any exit, ``STATUS.EARLY_EXIT`` is set
-``EARLY_EXIT`` written during a     the new value applies from the next
-search                              comparison. A comparison in the core cycle
-                                    in which the write completes uses the old
-                                    value
-Abort whose stop flop is set        the hypothesis is not recorded, the search
-before the comparison cycle         ends with ``ABORTED`` and
-                                    ``SEARCH_DONE``, ``STATUS.EARLY_EXIT``
-                                    stays 0
-Abort whose stop flop is set at     the hypothesis is recorded with
-the end of the comparison cycle     ``HYP_DONE``, and the search ends with
-                                    both ``ABORTED`` and ``STATUS.EARLY_EXIT``
-                                    set
-``CTRL.ABORT`` after an exit        no effect, ``STATUS.EARLY_EXIT`` stays 1
-``CTRL.START`` accepted             ``STATUS.EARLY_EXIT`` is cleared and
-                                    ``EARLY_EXIT`` is kept
-``CTRL.START`` rejected             ``STATUS.EARLY_EXIT`` is kept
-``rst_core_n``                      ``EARLY_EXIT`` and ``STATUS.EARLY_EXIT``
-                                    take their reset value 0, and a search in
-                                    progress is lost as in revision A
-``hresetn`` or ``rst_smp_n`` alone  no effect on an exit. A write to
-                                    ``EARLY_EXIT`` follows the rule of 3.2
-==================================  ===========================================
++------------------------------------+--------------------------------------------+
+| Case                               | Outcome                                    |
++====================================+============================================+
+| ``ENABLE`` 0, or every code at or  | the search runs the whole grid and         |
+| below ``THRESHOLD``                | ``STATUS.EARLY_EXIT`` stays 0              |
++------------------------------------+--------------------------------------------+
+| Exit on the last grid point        | as any exit, ``STATUS.EARLY_EXIT`` is set  |
++------------------------------------+--------------------------------------------+
+| ``EARLY_EXIT`` written during a    | the new value applies from the next        |
+| search                             | comparison. A comparison in the core cycle |
+|                                    | in which the write completes uses the old  |
+|                                    | value                                      |
++------------------------------------+--------------------------------------------+
+| Abort whose stop flop is set       | the hypothesis is not recorded, the search |
+| before the comparison cycle        | ends with ``ABORTED`` and ``SEARCH_DONE``, |
+|                                    | ``STATUS.EARLY_EXIT`` stays 0              |
++------------------------------------+--------------------------------------------+
+| Abort whose stop flop is set at    | the hypothesis is recorded with            |
+| the end of the comparison cycle    | ``HYP_DONE``, and the search ends with     |
+|                                    | both ``ABORTED`` and ``STATUS.EARLY_EXIT`` |
+|                                    | set                                        |
++------------------------------------+--------------------------------------------+
+| ``CTRL.ABORT`` after an exit       | no effect, ``STATUS.EARLY_EXIT`` stays 1   |
++------------------------------------+--------------------------------------------+
+| ``CTRL.START`` accepted            | ``STATUS.EARLY_EXIT`` is cleared and       |
+|                                    | ``EARLY_EXIT`` is kept                     |
++------------------------------------+--------------------------------------------+
+| ``CTRL.START`` rejected            | ``STATUS.EARLY_EXIT`` is kept              |
++------------------------------------+--------------------------------------------+
+| ``rst_core_n``                     | ``EARLY_EXIT`` and ``STATUS.EARLY_EXIT``   |
+|                                    | take their reset value 0, and a search in  |
+|                                    | progress is lost as in revision A          |
++------------------------------------+--------------------------------------------+
+| ``hresetn`` or ``rst_smp_n`` alone | no effect on an exit. A write to           |
+|                                    | ``EARLY_EXIT`` follows the rule of 3.2     |
++------------------------------------+--------------------------------------------+

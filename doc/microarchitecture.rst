@@ -89,56 +89,62 @@ The engine latencies below are counted in ``clk_core`` cycles from the issue
 cycle of a butterfly unless another start is named. A unit must meet them
 exactly.
 
-=====================================  =====  ==================================
-Path                                   Value  Notes
-=====================================  =====  ==================================
-``pass_start`` to first issue          1      later when a hold term is set
-Issue to ``src_req``                   1      from a flop, ``src_index`` = n
-``src_req`` to ``src_valid``           7      every source
-Issue to write, stages 2 to 9          7      read-to-write latency 8
-Issue to write, stage 1                12     waits for the source
-Last stage 1 issue to first stage 2    12
-issue
-Last issue to first issue of the next  7      stages 2 to 9
-stage
-Issue to ``snk_valid``                 7      stage 9 of kinds B and inverse
-Issue to ``bs_abin_wr``                7, 8   kind A, bins bitrev9(2m), then
-                                              bitrev9(2m) + 256
-Last stage 9 issue to ``pass_done``    9
-First ``seq_stop`` cycle to            12     pass still issuing
-``pass_done``
-``det_rd_en`` to ``det_rd_data0/1``    2
-Burst store request to ``bs_rdata``    3
-Last B ``snk_valid`` to ``comb_busy``  12     ``DRAIN_CYCLES``
-low
-``det_search_start`` to                       (``WINDOW`` + 1) / 2 + 10, rounded
-``det_search_done``                           down
-=====================================  =====  ==================================
+===========================================  =====  ==================================
+Path                                         Value  Notes
+===========================================  =====  ==================================
+``pass_start`` to first issue                1      later when a hold term is set
+Issue to ``src_req``                         1      from a flop, ``src_index`` = n
+``src_req`` to ``src_valid``                 7      every source
+Issue to write, stages 2 to 9                7      read-to-write latency 8
+Issue to write, stage 1                      12     waits for the source
+Last stage 1 issue to first stage 2 issue    12
+Last issue to first issue of the next stage  7      stages 2 to 9
+Issue to ``snk_valid``                       7      stage 9 of kinds B and inverse
+Issue to ``bs_abin_wr``                      7, 8   kind A, bins bitrev9(2m), then
+                                                    bitrev9(2m) + 256
+Last stage 9 issue to ``pass_done``          9
+First ``seq_stop`` cycle to ``pass_done``    12     pass still issuing
+``det_rd_en`` to ``det_rd_data0/1``          2
+Burst store request to ``bs_rdata``          3
+Last B ``snk_valid`` to ``comb_busy`` low    12     ``DRAIN_CYCLES``
+``det_search_start`` to ``det_search_done``         (``WINDOW`` + 1) / 2 + 10, rounded
+                                                    down
+===========================================  =====  ==================================
 
 The issue stage registers ``comb_busy`` once, and the first inverse
 butterfly holds while the registered copy is high. The sequencer steps are
 tied to the events listed below.
 
-=====================================  ========================================
-Event                                  Cycle
-=====================================  ========================================
-``search_start`` accepted              0
-First ``pass_start`` (from samples)    1
-or ``hyp_load`` (from spectra)
-``pass_start`` of the first B pass     one after ``hyp_load``
-Every later ``pass_start``             one after the previous ``pass_done``
-``det_search_start``                   one after the inverse ``pass_done``
-``hyp_done``, ``last_*`` loaded, next  one after ``det_search_done``
-``hyp_load``
-``pass_kind``, ``pass_block``,         change one after ``pass_done``
-``a_exponent``
-``search_done``                        one after the last ``det_search_done``
-``seq_stop``                           one after ``search_abort``
-``search_done`` after a stop           one after the pass or search in
-                                       progress ends, or one after the
-                                       start or load step that it drops
-``busy`` low, ``search_aborted`` set   one after ``search_done``
-=====================================  ========================================
++---------------------------------------+----------------------------------------+
+| Event                                 | Cycle                                  |
++=======================================+========================================+
+| ``search_start`` accepted             | 0                                      |
++---------------------------------------+----------------------------------------+
+| First ``pass_start`` (from samples)   | 1                                      |
+| or ``hyp_load`` (from spectra)        |                                        |
++---------------------------------------+----------------------------------------+
+| ``pass_start`` of the first B pass    | one after ``hyp_load``                 |
++---------------------------------------+----------------------------------------+
+| Every later ``pass_start``            | one after the previous ``pass_done``   |
++---------------------------------------+----------------------------------------+
+| ``det_search_start``                  | one after the inverse ``pass_done``    |
++---------------------------------------+----------------------------------------+
+| ``hyp_done``, ``last_*`` loaded, next | one after ``det_search_done``          |
+| ``hyp_load``                          |                                        |
++---------------------------------------+----------------------------------------+
+| ``pass_kind``, ``pass_block``,        | change one after ``pass_done``         |
+| ``a_exponent``                        |                                        |
++---------------------------------------+----------------------------------------+
+| ``search_done``                       | one after the last ``det_search_done`` |
++---------------------------------------+----------------------------------------+
+| ``seq_stop``                          | one after ``search_abort``             |
++---------------------------------------+----------------------------------------+
+| ``search_done`` after a stop          | one after the pass or search in        |
+|                                       | progress ends, or one after the start  |
+|                                       | or load step that it drops             |
++---------------------------------------+----------------------------------------+
+| ``busy`` low, ``search_aborted`` set  | one after ``search_done``              |
++---------------------------------------+----------------------------------------+
 
 ``ref_cycles`` is the cycle of the first ``hyp_load``. The cycles of a
 hypothesis are its ``hyp_done`` cycle minus its ``hyp_load`` cycle, and

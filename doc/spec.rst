@@ -326,17 +326,17 @@ not defined.
 The eight macros, their words and the use of their ports are listed below.
 The word formats are defined in the Sinope-XCOR microarchitecture, section 2.
 
-====================  ==================================  ================================  ===================================
-Instances             Macro                               Word                              Port use
-====================  ==================================  ================================  ===================================
-``u_bs0`` to          RM_IHPSG13_1P_512x64_c2_bm_bist     [63:32] A sample, then A bin,     one port: capture write, A sample
-``u_bs3``                                                 [31:0] B sample                   read, A bin write by mask, B sample
-                                                                                            read, A bin read by the combiner
-``u_fft0``,           RM_IHPSG13_2P_256x32_c2_bm_bist     16-bit I and Q                    port A read (engine, detector),
-``u_fft1``                                                                                  port B write
-``u_acc_re``,         RM_IHPSG13_2P_512x32_c2_bm_bist     32-bit real or imaginary sum of   accumulation: A read, B write.
-``u_acc_im``                                              bin k at row k                    Inverse load: A and B read
-====================  ==================================  ================================  ===================================
+==========================  ==================================  ================================  ===================================
+Instances                   Macro                               Word                              Port use
+==========================  ==================================  ================================  ===================================
+``u_bs0`` to ``u_bs3``      RM_IHPSG13_1P_512x64_c2_bm_bist     [63:32] A sample, then A bin,     one port: capture write, A sample
+                                                                [31:0] B sample                   read, A bin write by mask, B sample
+                                                                                                  read, A bin read by the combiner
+``u_fft0``, ``u_fft1``      RM_IHPSG13_2P_256x32_c2_bm_bist     16-bit I and Q                    port A read (engine, detector),
+                                                                                                  port B write
+``u_acc_re``, ``u_acc_im``  RM_IHPSG13_2P_512x32_c2_bm_bist     32-bit real or imaginary sum of   accumulation: A read, B write.
+                                                                bin k at row k                    Inverse load: A and B read
+==========================  ==================================  ================================  ===================================
 
 In the FFT memory, element i of the 9-bit index space lies in bank
 parity(i) at row i[8:1]. The two operands of a butterfly differ in exactly
@@ -606,27 +606,27 @@ successive values. Held data is bounded the same way against its toggle, so
 it settles before its qualifier arrives, which takes at least two
 destination periods through the synchronizer.
 
-======================================  ============  ============  ==========================  =========
-Signal                                  From          To            Scheme                      Bound
-======================================  ============  ============  ==========================  =========
-Capture FIFO write pointer (Gray)       ``clk_smp``   ``clk_core``  three-stage synchronizer    8.474 ns
-Capture FIFO read pointer (Gray)        ``clk_core``  ``clk_smp``   three-stage synchronizer    8.474 ns
-Capture FIFO words                      ``clk_smp``   ``clk_core``  qualified by the            8.474 ns
-                                                                    synchronized write pointer
-Bridge request toggle, address and      ``hclk``      ``clk_core``  three-stage toggle          8.474 ns
-write data                                                          synchronizer, data
-                                                                    qualified
-Bridge acknowledge toggle, read data    ``clk_core``  ``hclk``      three-stage toggle          8.474 ns
-                                                                    synchronizer, data
-                                                                    qualified
-Interrupt level                         ``clk_core``  ``hclk``      two-stage synchronizer      8.474 ns
-``rst_core_n``                          port          ``hclk``,     reset flag: catch and       8.474 ns
-                                                      ``clk_smp``   two-stage synchronizer
-``rst_smp_n``                           port          ``clk_core``  reset flag                  8.474 ns
-``hresetn``                             ``hclk``      ``clk_core``  reset flag                  19.474 ns
-                                        port                                                    from the
-                                                                                                port
-======================================  ============  ============  ==========================  =========
+=============================================  ============  ============  ==========================  =========
+Signal                                         From          To            Scheme                      Bound
+=============================================  ============  ============  ==========================  =========
+Capture FIFO write pointer (Gray)              ``clk_smp``   ``clk_core``  three-stage synchronizer    8.474 ns
+Capture FIFO read pointer (Gray)               ``clk_core``  ``clk_smp``   three-stage synchronizer    8.474 ns
+Capture FIFO words                             ``clk_smp``   ``clk_core``  qualified by the            8.474 ns
+                                                                           synchronized write pointer
+Bridge request toggle, address and write data  ``hclk``      ``clk_core``  three-stage toggle          8.474 ns
+                                                                           synchronizer, data
+                                                                           qualified
+Bridge acknowledge toggle, read data           ``clk_core``  ``hclk``      three-stage toggle          8.474 ns
+                                                                           synchronizer, data
+                                                                           qualified
+Interrupt level                                ``clk_core``  ``hclk``      two-stage synchronizer      8.474 ns
+``rst_core_n``                                 port          ``hclk``,     reset flag: catch and       8.474 ns
+                                                             ``clk_smp``   two-stage synchronizer
+``rst_smp_n``                                  port          ``clk_core``  reset flag                  8.474 ns
+``hresetn``                                    ``hclk``      ``clk_core``  reset flag                  19.474 ns
+                                               port                                                    from the
+                                                                                                       port
+=============================================  ============  ============  ==========================  =========
 
 No combinational logic lies between a launching flop and the first stage of
 a synchronizer, and no two synchronizers are chained. The pointers and
@@ -851,15 +851,14 @@ every chain checks the stitched netlist.
 
 The macros are the eight largest objects. Their sizes are listed below.
 
-======================  ==================  ================  =============
-Instances               Macro               Size (um)         Area (mm2)
-======================  ==================  ================  =============
-``u_bs0`` to ``u_bs3``  1P 512x64           784.5 x 191.3     4 x 0.1501
-``u_fft0``, ``u_fft1``  2P 256x32           702.8 x 137.0     2 x 0.0963
-``u_acc_re``,           2P 512x32           685.5 x 219.8     2 x 0.1507
-``u_acc_im``
-Total                                                         1.094
-======================  ==================  ================  =============
+==========================  ==================  ================  =============
+Instances                   Macro               Size (um)         Area (mm2)
+==========================  ==================  ================  =============
+``u_bs0`` to ``u_bs3``      1P 512x64           784.5 x 191.3     4 x 0.1501
+``u_fft0``, ``u_fft1``      2P 256x32           702.8 x 137.0     2 x 0.0963
+``u_acc_re``, ``u_acc_im``  2P 512x32           685.5 x 219.8     2 x 0.1507
+Total                                                             1.094
+==========================  ==================  ================  =============
 
 Utilization counts cells plus macros over the core. The outline was set at
 RTL freeze from the synthesized netlist of run 17, which already holds the
@@ -1004,16 +1003,15 @@ The macro outputs are late. Their slow-corner clock-to-output is 5.25 to
 DOUT margin of the slowest output of each macro is derived below with the
 5% late derate and 0.254 ns of uncertainty.
 
-=================================  =========  =========  =========
-Step (ns)                          512x32     512x64     256x32
-=================================  =========  =========  =========
-Clock-to-output                    6.70       6.56       5.39
-With 5% late derate                7.04       6.89       5.66
-Plus uncertainty                   7.29       7.14       5.91
-Left in 8.474 ns                   1.19       1.33       2.56
-Left with the macro clock 0.7 ns   1.89       2.03       3.26
-early
-=================================  =========  =========  =========
+======================================  =========  =========  =========
+Step (ns)                               512x32     512x64     256x32
+======================================  =========  =========  =========
+Clock-to-output                         6.70       6.56       5.39
+With 5% late derate                     7.04       6.89       5.66
+Plus uncertainty                        7.29       7.14       5.91
+Left in 8.474 ns                        1.19       1.33       2.56
+Left with the macro clock 0.7 ns early  1.89       2.03       3.26
+======================================  =========  =========  =========
 
 The capture flop's setup and the wire to it come out of what is left, which
 leaves about 1.0 ns on the 512x32 macros, and about 1.6 ns with the early

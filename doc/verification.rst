@@ -170,56 +170,56 @@ state change falls on the same core cycle as in revision A.
 The project's own checks are listed below with the bad input on which each
 was seen to fail.
 
-==========================  ===============================  ===========================================
-Check                       Command                          Seen to fail on
-==========================  ===============================  ===========================================
-Issue and hold trace        ``make trace``                   a trace line changed from issue to hold, a
-                                                             run with no search traced
-Revision B trace and exit   ``make trace-revb``              ``>=`` in place of ``>``, ENABLE ignored,
-                                                             grid points not skipped, the status bit
-                                                             kept at START
-FFT engine against model    ``tests/unit/fft_run.py``        a wrong model width, a corrupted trace
-                                                             line, a shifted done cycle
-Rotator and NCO             ``tests/unit/rot_check.py``      a one-state NCO (4,096 mismatches)
-Combiner                    ``tests/unit/comb_check.py``     corrupted sums, sums preloaded near 2^31
-                                                             (wrap assertion)
-Detector                    ``tests/unit/det_check.py``      the model exponent offset by one, the
-                                                             stronger peak's exponent lowered by one
-                                                             (DR-14 case)
-Top-level smoke search      ``tests/unit/top_smoke.py``      the combiner's A word taken from the
-                                                             wrong block (found and fixed)
-Burst store ownership       ``tests/unit/owner_check.py``    the model with the previous rule that a
-                                                             burst replaces stored samples (540
-                                                             differences), two altered capture units
-Capture, store, registers,  ``tests/unit/cap_tb.sv`` and     core-side state reset by one reset only,
-bridge                      others                           irq from the current state, clear winning
-                                                             over set
-Floorplan and scan targets  ``scripts/check_floorplan.py``   a macro turned R180, a sample pin moved
-                                                             south, a cell inside a halo (7 failures)
-Constraints read cleanly    ``flow/check_sdc.tcl``           a misspelled port, a missing clock
-Reset domains               ``make reset-domains``           the netlist before the reset flags (74
-                                                             flops cleared by another domain's reset),
-                                                             a hand-written bad netlist
-Four-state reset            ``make reset-check``             ``hrdata`` left without reset (147 cycles
-                                                             with an unknown output), the sequencer
-                                                             without enum casts, no Icarus 13
-Scan shift                  ``make scan-sim``                two flops of chain 5 swapped in the chain
-                                                             table, a changed chain length, a flop on
-                                                             the wrong clock, a chain ending on a
-                                                             synchronizer's first stage
-Clock tree and utilization  ``make clock-report``            one macro clock pin moved onto a gated
-                                                             register leaf (lead -0.217 ns), a stock
-                                                             tree, a corner or macro missing, a slow
-                                                             corner report on nominal capacitance
-Stream-out                  ``make gds``                     a macro GDS swapped for another, Via2
-                                                             removed
-Hand-off views              ``make views``                   a fast view that was the slow one, a
-                                                             sample pin on the north edge, a missing
-                                                             SDC, views of release 1.2 (slow and fast
-                                                             SPEF at nominal capacitance, no SDC by
-                                                             corner), an SDC that sources a file, an
-                                                             input delay 0.1 ns off
-==========================  ===============================  ===========================================
+=================================  ===============================  ===========================================
+Check                              Command                          Seen to fail on
+=================================  ===============================  ===========================================
+Issue and hold trace               ``make trace``                   a trace line changed from issue to hold, a
+                                                                    run with no search traced
+Revision B trace and exit          ``make trace-revb``              ``>=`` in place of ``>``, ENABLE ignored,
+                                                                    grid points not skipped, the status bit
+                                                                    kept at START
+FFT engine against model           ``tests/unit/fft_run.py``        a wrong model width, a corrupted trace
+                                                                    line, a shifted done cycle
+Rotator and NCO                    ``tests/unit/rot_check.py``      a one-state NCO (4,096 mismatches)
+Combiner                           ``tests/unit/comb_check.py``     corrupted sums, sums preloaded near 2^31
+                                                                    (wrap assertion)
+Detector                           ``tests/unit/det_check.py``      the model exponent offset by one, the
+                                                                    stronger peak's exponent lowered by one
+                                                                    (DR-14 case)
+Top-level smoke search             ``tests/unit/top_smoke.py``      the combiner's A word taken from the wrong
+                                                                    block (found and fixed)
+Burst store ownership              ``tests/unit/owner_check.py``    the model with the previous rule that a
+                                                                    burst replaces stored samples (540
+                                                                    differences), two altered capture units
+Capture, store, registers, bridge  ``tests/unit/cap_tb.sv`` and     core-side state reset by one reset only,
+                                   others                           irq from the current state, clear winning
+                                                                    over set
+Floorplan and scan targets         ``scripts/check_floorplan.py``   a macro turned R180, a sample pin moved
+                                                                    south, a cell inside a halo (7 failures)
+Constraints read cleanly           ``flow/check_sdc.tcl``           a misspelled port, a missing clock
+Reset domains                      ``make reset-domains``           the netlist before the reset flags (74
+                                                                    flops cleared by another domain's reset), a
+                                                                    hand-written bad netlist
+Four-state reset                   ``make reset-check``             ``hrdata`` left without reset (147 cycles
+                                                                    with an unknown output), the sequencer
+                                                                    without enum casts, no Icarus 13
+Scan shift                         ``make scan-sim``                two flops of chain 5 swapped in the chain
+                                                                    table, a changed chain length, a flop on
+                                                                    the wrong clock, a chain ending on a
+                                                                    synchronizer's first stage
+Clock tree and utilization         ``make clock-report``            one macro clock pin moved onto a gated
+                                                                    register leaf (lead -0.217 ns), a stock
+                                                                    tree, a corner or macro missing, a slow
+                                                                    corner report on nominal capacitance
+Stream-out                         ``make gds``                     a macro GDS swapped for another, Via2
+                                                                    removed
+Hand-off views                     ``make views``                   a fast view that was the slow one, a sample
+                                                                    pin on the north edge, a missing SDC, views
+                                                                    of release 1.2 (slow and fast SPEF at
+                                                                    nominal capacitance, no SDC by corner), an
+                                                                    SDC that sources a file, an input delay 0.1
+                                                                    ns off
+=================================  ===============================  ===========================================
 
 The four-state reset check runs the RTL under Icarus with every flop
 unknown at time 0. It asserts the three resets together, then each alone in
@@ -276,27 +276,31 @@ against 27 of 30 and 16 of 20 with the first nine runs. The
 The survivors are listed below with the reason no test at the ports can
 catch them.
 
-========================================================  ============================================
-Survivor                                                  Reason
-========================================================  ============================================
-``u_combiner.dout_valid`` never reset                     every ``clk_core`` edge in reset loads it
-                                                          with 0, and every reset spans such edges
-                                                          (two more from the synchronizer, and at
-                                                          least 11 in a 100 ns pulse in
-                                                          ``test_mode``)
-``u_ahb_bridge.reg_valid`` stuck at 1 for the read data   the extra load is overwritten on the edge
-register                                                  that toggles the acknowledge
-``u_combiner.acc_b_ren`` stuck at 1                       port B read data is used only during the
-                                                          inverse load, when nothing is written
-``u_ahb_bridge.hold_write`` stuck at 0 for ``hrdata``     ``hrdata`` outside a read data phase is not
-                                                          specified
-``u_sequencer`` clear of ``stop`` on ``accept`` inverted  ``stop`` is already 0 whenever ``accept``
-                                                          can be 1, so the clear is redundant
-``u_rotator.req_pipe[3]`` left out of the rotator's       stage-1 requests come every other cycle, so
-clock gate enable                                         another pipeline bit keeps the gate open;
-                                                          the rotator unit bench with random request
-                                                          gaps catches it (411 mismatches)
-========================================================  ============================================
++------------------------------------------+----------------------------------------------+
+| Survivor                                 | Reason                                       |
++==========================================+==============================================+
+| ``u_combiner.dout_valid`` never reset    | every ``clk_core`` edge in reset loads it    |
+|                                          | with 0, and every reset spans such edges     |
+|                                          | (two more from the synchronizer, and at      |
+|                                          | least 11 in a 100 ns pulse in ``test_mode``) |
++------------------------------------------+----------------------------------------------+
+| ``u_ahb_bridge.reg_valid`` stuck at 1    | the extra load is overwritten on the edge    |
+| for the read data register               | that toggles the acknowledge                 |
++------------------------------------------+----------------------------------------------+
+| ``u_combiner.acc_b_ren`` stuck at 1      | port B read data is used only during the     |
+|                                          | inverse load, when nothing is written        |
++------------------------------------------+----------------------------------------------+
+| ``u_ahb_bridge.hold_write`` stuck at 0   | ``hrdata`` outside a read data phase is not  |
+| for ``hrdata``                           | specified                                    |
++------------------------------------------+----------------------------------------------+
+| ``u_sequencer`` clear of ``stop`` on     | ``stop`` is already 0 whenever ``accept``    |
+| ``accept`` inverted                      | can be 1, so the clear is redundant          |
++------------------------------------------+----------------------------------------------+
+| ``u_rotator.req_pipe[3]`` left out of    | stage-1 requests come every other cycle, so  |
+| the rotator's clock gate enable          | another pipeline bit keeps the gate open;    |
+|                                          | the rotator unit bench with random request   |
+|                                          | gaps catches it (411 mismatches)             |
++------------------------------------------+----------------------------------------------+
 
 5 Known weaknesses
 ==================
