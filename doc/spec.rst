@@ -831,14 +831,13 @@ over horizontal bands of 40 um and cut into equal parts, so that neighbours
 in a chain are neighbours on the die. The chain lengths of run 22, with the
 20 spare flops, are listed below.
 
-======  ============  ======  ================================
-Chain   Domain        Flops   Shift cycles at 25 MHz
-======  ============  ======  ================================
-0 to 5  ``clk_core``  696     697 (27.9 us)
-        or 697
-6       ``clk_smp``   467     467
-7       ``hclk``      107     107
-======  ============  ======  ================================
+======  ============  ==========  ============================
+Chain   Domain        Flops       Shift cycles at 25 MHz
+======  ============  ==========  ============================
+0 to 5  ``clk_core``  696 or 697  697 (27.9 us)
+6       ``clk_smp``   467         467
+7       ``hclk``      107         107
+======  ============  ==========  ============================
 
 Each chain output leaves through a port buffer. A shift simulation through
 every chain checks the stitched netlist.
