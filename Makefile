@@ -97,7 +97,7 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
 
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_cts.odb FORCE
-	$(call stamp,$< flow/grt.tcl flow/rc.tcl flow/summary.tcl $(FUNC_SDC),$(call settings,Floorplan "Clock tree" Routing "Timing repair"))
+	$(call stamp,$< flow/grt.tcl flow/diodes.tcl flow/rc.tcl flow/summary.tcl $(FUNC_SDC),$(call settings,Floorplan "Clock tree" Routing "Timing repair"))
 
 $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/grt.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/grt.tcl > $(LOGS)/6_grt.log 2>&1 || { tail -20 $(LOGS)/6_grt.log; false; }
@@ -112,7 +112,7 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database, judged on sign-off's scaled parasitics
 $(BUILD_DIR)/fix.stamp: $(BUILD_DIR)/7_route.odb FORCE
-	$(call stamp,$< flow/fix.tcl flow/fix_route.tcl flow/clock_report.tcl flow/corner.tcl flow/corner_libs.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
+	$(call stamp,$< flow/fix.tcl flow/diodes.tcl flow/fix_route.tcl flow/clock_report.tcl flow/corner.tcl flow/corner_libs.tcl flow/reroute.tcl flow/extract.tcl flow/extract_copy.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair" "Routed repair"))
 
 # Each round checks and repairs in one session and routes in the next; the
 # round that finds nothing to repair, or the last, writes the database
@@ -131,7 +131,7 @@ $(BUILD_DIR)/7_fix.odb: $(BUILD_DIR)/fix.stamp
 	@cat $(BUILD_DIR)/reports/fix_summary.txt
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/7_fix.odb FORCE
-	$(call stamp,$< flow/final.tcl flow/extract.tcl flow/summary.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
+	$(call stamp,$< flow/final.tcl flow/diodes.tcl flow/extract.tcl flow/summary.tcl $(FUNC_SDC),$(call settings,Floorplan Routing "Timing repair"))
 
 $(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/final.stamp
 	FLOW_SDC=$(FUNC_SDC) $(OPENROAD) flow/final.tcl > $(LOGS)/8_final.log 2>&1 || { tail -20 $(LOGS)/8_final.log; false; }
@@ -201,6 +201,16 @@ $(BUILD_DIR)/gds.stamp: $(FINAL_ODB) FORCE
 $(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/gds.stamp
 	FLOW_ODB=$(FINAL_ODB) $(OPENROAD) flow/gds.tcl > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; false; }
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/gds/8_final.def $@ 2>&1 | tee -a $(LOGS)/gds.log
+
+# Antenna ratios of the GDS with each diode and driver counted from the
+# layer that joins it, which the sign-off command does not measure
+.PHONY: antenna-strict antenna-strict-eco
+
+ANTENNA_GDS     ?= $(BUILD_DIR)/8_final.gds
+ANTENNA_THREADS ?= 4
+
+antenna-strict: $(ANTENNA_GDS)
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --work $(BUILD_DIR)/antenna --threads $(ANTENNA_THREADS)
 
 # Timing views one corner a session, each on its own corner's parasitics,
 # and constraints by mode and corner that stand alone. Then every port's
@@ -365,9 +375,9 @@ ci:
 # derivative's steps in a third once it is built. Each lane takes its steps
 # in turn, and the target fails if any step failed.
 SIGNOFF_PREP   ?= $(BUILD_DIR)/8_final.odb $(BUILD_DIR)/8_final.gds
-SIGNOFF_LANE_A ?= signoff-run scan-sim reset-check reset-domains clock-report trace views
-SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb views-eco
-SIGNOFF_LANE_C ?= signoff-run scan-sim reset-check reset-domains clock-report check-floorplan views
+SIGNOFF_LANE_A ?= signoff-run scan-sim reset-check reset-domains clock-report trace views antenna-strict
+SIGNOFF_LANE_B ?= signoff-run-eco scan-sim-eco reset-check-eco reset-domains-eco clock-report-eco trace-revb views-eco antenna-strict-eco
+SIGNOFF_LANE_C ?= signoff-run scan-sim reset-check reset-domains clock-report check-floorplan views antenna-strict
 
 # The derivative's level, build folder and thread count in its lane
 COMPACT_DIR     ?= build/xcor_compact
@@ -407,6 +417,9 @@ clock-report-eco: eco
 
 eco-image: eco
 	FLOW_ECO=$(ECO_DIR) openroad -python -exit flow/eco_image.py
+
+antenna-strict-eco: eco-gds
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/8_final.gds antenna-strict BUILD_DIR=$(ECO_DIR) ANTENNA_GDS=$(ECO_DIR)/8_final.gds
 
 # Hand-off views of revision B, built like revision A's
 .PHONY: views-eco
@@ -498,7 +511,7 @@ ifneq ($(ECO_DIR),$(BUILD_DIR))
 eco: $(ECO_DIR)/8_final.odb
 
 $(ECO_DIR)/eco.stamp: $(BUILD_DIR)/8_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Routing "Timing repair"))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.tcl flow/diodes.tcl eco/xcor_revb_eco.v flow/reroute.tcl flow/extract.tcl flow/summary.tcl flow/rc.tcl $(FUNC_SDC),$(call settings,Synthesis Routing "Timing repair"))
 
 $(ECO_DIR)/8_final.odb: $(ECO_DIR)/eco.stamp
 	@mkdir -p $(ECO_DIR)/logs

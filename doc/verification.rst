@@ -213,6 +213,9 @@ Clock tree and utilization         ``make clock-report``            one macro cl
                                                                     corner report on nominal capacitance
 Stream-out                         ``make gds``                     a macro GDS swapped for another, Via2
                                                                     removed
+Antenna ratios, layer by layer     ``make antenna-strict``          release 1.3's GDS of revision A (a macro
+                                                                    address pin at 244.6), a kit deck that
+                                                                    the edits no longer match, a missing GDS
 Hand-off views                     ``make views``                   a fast view that was the slow one, a sample
                                                                     pin on the north edge, a missing SDC, views
                                                                     of release 1.2 (slow and fast SPEF at
@@ -232,6 +235,12 @@ The scan shift simulation runs the stitched netlist under Icarus with the
 kit's cell models, in the ``shift`` mode, and compares every flop with a
 model of its chain on every cycle. It checks order and connectivity, not
 shift timing, which sign-off times in the ``shift`` mode.
+
+The antenna check runs the kit's antenna deck on the final GDS, macros
+included, with each diode or driver counted only from the layer that joins
+it, and fails if one of the deck's edits no longer matches. A gate whose
+cumulative metal ratio lies between the limit of 200 and 220 may stand and
+is listed with its ratio. Any other item fails.
 
 The views check reads every view back in a fresh session. It holds the slow
 and fast SPEF to sign-off's capacitance scale against the nominal extraction

@@ -304,6 +304,13 @@ set antenna_iterations   5
 set post_antenna_rounds  2
 set antenna_margin       10
 set antenna_rounds       3
+
+# A macro input counts as protected by a diode within 40 um of its pin,
+# where legalization leaves it. Forty microns of Metal2 add about 40 to an
+# antenna ratio whose limit is 200.
+set macro_diode          sg13g2_antennanp
+set macro_diode_reach    40
+
 set reroute_attempts     4
 
 # Decap cells break Metal1 rules beside some cells, so fill only

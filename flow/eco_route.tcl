@@ -93,6 +93,12 @@ if {[file exists $report_dir/eco_drc.rpt]} {
   set violations [regexp -all -line {^violation type} [read $handle]]
   close $handle
 }
+source [file join [file dirname [info script]] diodes.tcl]
+set bare_inputs [bare_macro_inputs $block [[ord::get_db] findMaster $macro_diode] $macro_diode_reach]
+foreach pin $bare_inputs {
+  puts "eco: $pin has no diode"
+}
+
 set lines [list \
   [format "%-26s %10d" "cells added" $added] \
   [format "%-26s %10d" "antenna diodes added" $diodes] \
@@ -102,7 +108,8 @@ set lines [list \
   [format "%-26s %10d" "nets unread, rerouted" [llength $reread]] \
   [format "%-26s %10d" "issue hold loads moved" $stop_moved] \
   [format "%-26s %10d" "antenna rounds" $antenna_round] \
-  [format "%-26s %10d" "router violations" $violations]]
+  [format "%-26s %10d" "router violations" $violations] \
+  [format "%-26s %10d" "macro inputs, no diode" [llength $bare_inputs]]]
 foreach corner {slow fast} {
   foreach delay {max min} {
     lappend lines [format "%-26s %10s" "patch $corner $delay slack ns" [patch_slack $corner $delay]]

@@ -34,6 +34,14 @@ foreach net {VDD VSS} {
 }
 check_antennas -report_file $report_dir/final_antennas.rpt
 
+# Macro inputs without a diode
+source [file join [file dirname [info script]] diodes.tcl]
+set diode_master [[ord::get_db] findMaster $macro_diode]
+set bare_inputs [bare_macro_inputs [ord::get_db_block] $diode_master $macro_diode_reach]
+foreach pin $bare_inputs {
+  puts "final: $pin has no diode"
+}
+
 write_db  $build_dir/8_final.odb
 write_def $build_dir/8_final.def
 write_verilog -remove_cells $fill_cells $build_dir/8_final.v
@@ -49,7 +57,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 source [file join [file dirname [info script]] summary.tcl]
-write_summary $report_dir/final_summary.txt
+write_summary $report_dir/final_summary.txt [list \
+  [format "%-26s %10d" "macro inputs, no diode" [llength $bare_inputs]]]
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded -digits 3 > $report_dir/final_setup.txt

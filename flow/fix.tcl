@@ -31,6 +31,7 @@ source $rc_script
 set_routing_layers -signal $route_layers -clock $route_layers
 set_dont_use $dont_use_cells
 source [file join [file dirname [info script]] summary.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 set block [ord::get_db_block]
 
@@ -629,6 +630,11 @@ if {$violations > 0 && $round <= $fix_rounds} {
       puts "fix: $kind repair stopped: $message"
     }
   }
+
+  # Repair may have split a macro input from its diode
+  set diode_master [[ord::get_db] findMaster $macro_diode]
+  set diodes [place_macro_diodes $block $diode_master $macro_halo $macro_diode_reach]
+  puts "fix: round $round, $diodes diodes added at macro inputs"
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -23,6 +23,18 @@ set_routing_layers -signal $route_layers -clock $route_layers
 set_dont_use $dont_use_cells
 
 # ============================================================================
+# Macro input diodes
+# ============================================================================
+
+source [file join [file dirname [info script]] diodes.tcl]
+set block        [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $macro_diode]
+set macro_diodes [place_macro_diodes $block $diode_master $macro_halo $macro_diode_reach]
+detailed_placement
+global_connect
+puts "grt: $macro_diodes diodes at macro inputs"
+
+# ============================================================================
 # Global routing
 # ============================================================================
 
@@ -63,7 +75,6 @@ proc register_mean_arrival {} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set macro_pads 0
 for {set round 0} {$round < $macro_clock_pad_rounds} {incr round} {
@@ -170,6 +181,16 @@ for {set round 0} {$round < $post_antenna_rounds} {incr round} {
 }
 check_antennas -report_file $report_dir/grt_antennas.rpt
 
+# Repair may have split a macro input from its diode
+set later_diodes [place_macro_diodes $block $diode_master $macro_halo $macro_diode_reach]
+if {$later_diodes} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_diodes.rpt
+}
+incr macro_diodes $later_diodes
+puts "grt: $later_diodes diodes added at macro inputs after repair"
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -181,7 +202,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 write_summary $report_dir/grt_summary.txt [list \
   [format "%-26s %10d" "macro clock delay buffers" $macro_pads] \
-  [format "%-26s %10d" "antenna repairs" $antenna_repairs]]
+  [format "%-26s %10d" "antenna repairs" $antenna_repairs] \
+  [format "%-26s %10d" "macro input diodes" $macro_diodes]]
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -format full_clock_expanded -digits 3 > $report_dir/grt_setup.txt

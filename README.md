@@ -242,14 +242,17 @@ which builds revision A and the compact derivative from synthesis to GDS
 then runs three lanes. Once revision A is built, the first lane runs
 `signoff run signoff/xcor.toml` on it and the project's own checks (scan
 shift simulation, four-state reset check, reset-domain check, clock tree
-report at every corner, trace comparison) and builds and reads back its
-hand-off views (`make views`). The second builds revision B by
+report at every corner, trace comparison), builds and reads back its
+hand-off views (`make views`) and runs the kit's antenna deck on its GDS with
+each diode or driver counted from the layer that joins it
+(`make antenna-strict`). The second builds revision B by
 the ECO stage on revision A's final database (`make eco eco-gds
 eco-synth`), runs `signoff run signoff/xcor_eco.toml` and the same checks on
-it (`make trace-revb` for its trace, `make views-eco` for its views). Once the derivative is built, the
+it (`make trace-revb` for its trace, `make views-eco` for its views,
+`make antenna-strict-eco` for its antennas). Once the derivative is built, the
 third runs `signoff run signoff/xcor_compact.toml` and its own checks (scan
 shift, four-state reset, reset domains, the clock report with every lead 20
-ps inside its window, the floorplan check and its views). It ends with a line
+ps inside its window, the floorplan check, its views and its antennas). It ends with a line
 `signoff: N passed, N failed of N steps`, counting both flows, and each
 lane's log is in `build/signoff/`. The derivative's flow runs at
 `COMPACT_THREADS` (6). `make fingerprint` prints
@@ -278,7 +281,7 @@ in a session of its own. Run 22's stage times are in
 | `signoff` (1.6) | the project's sign-off command; only its SIGNOFF PASS signs the design off |
 | Yosys 0.69 with `read_slang` | synthesis, and the revision B patch logic |
 | OpenROAD 26Q2 | floorplan, power grid, placement, scan stitching, clock tree, routing, timing ECO, revision B ECO, views |
-| KLayout 0.30 (Python module in `$PYTHON_EXE`) | GDS stream-out |
+| KLayout 0.30 (Python module in `$PYTHON_EXE`) | GDS stream-out, the kit's antenna deck (`make antenna-strict`) |
 | Verilator 5.046 | testbench, unit benches, trace |
 | Icarus Verilog 13 | unit benches, four-state reset check, scan shift simulation |
 | Python 3.11 with NumPy | reference model, case generator, scripts |
@@ -300,6 +303,6 @@ in a session of its own. Run 22's stage times are in
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings; `flow/levels/` holds the compact derivative's changes to them |
 | `signoff/` | sign-off configurations of both revisions and the derivative, the settings they share, locked limits, feed points, pending items |
-| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, feed points, worst sign-off paths, database fingerprint, region density, pin spans |
+| `scripts/` | floorplan and scan check, clock report, scan and reset checks, trace comparison, layer-by-layer antenna check, feed points, worst sign-off paths, database fingerprint, region density, pin spans |
 | `doc/` | specification, interface, microarchitecture, review table, integration notes, verification |
 | `runs/` | run table and records |
