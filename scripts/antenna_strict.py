@@ -17,6 +17,10 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--report", help="report of an earlier run, read without running the deck")
 args = parser.parse_args()
 
+# KLayout reads a relative report path from the layout's folder
+args.gds = os.path.abspath(args.gds)
+args.work = os.path.abspath(args.work)
+
 # A cumulative metal ratio up to 220 against the limit of 200 may stand for
 # this deck, and is listed with its figure
 STANDING_RATIO = 220.0
