@@ -215,7 +215,9 @@ Stream-out                         ``make gds``                     a macro GDS 
                                                                     removed
 Antenna ratios, layer by layer     ``make antenna-strict``          release 1.3's GDS of revision A (a macro
                                                                     address pin at 244.6), a kit deck that
-                                                                    the edits no longer match, a missing GDS
+                                                                    the edits no longer match, a missing GDS,
+                                                                    a report that KLayout could not save
+                                                                    (run 31)
 Hand-off views                     ``make views``                   a fast view that was the slow one, a sample
                                                                     pin on the north edge, a missing SDC, views
                                                                     of release 1.2 (slow and fast SPEF at
@@ -350,3 +352,13 @@ The following gaps are known and not yet closed.
   search wins is checked in the capture unit bench.
 - The abort timing check of the ``registers`` run relies on the exact periods
   of 8.474 ns and 20 ns.
+- The antenna check lets a cumulative metal ratio from 200 to 220 stand.
+  The derivative of release 1.4 has one such gate, an input of an
+  ``sg13g2_and3_2`` in the capture area at 201.0 (``runs/r31_release.rst``).
+  The flow's own ``check_antennas`` does not see these, because it counts a
+  driver from the lowest layer of its net.
+- A macro input counts as protected by a diode on its net within 40 um of
+  the pin. In release 1.4 four byte mask inputs of revisions A and B and
+  five of the derivative share a net with other byte mask pins and have
+  their nearest diode 40 to 48 um away, so the final summary counts them as
+  without a diode. The antenna check lists none of their gates.

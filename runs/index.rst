@@ -58,6 +58,8 @@ Run    Change                 Stage      Setup     Setup     Hold      Overflow 
 27     release 1.2            routed     0.278     0.000     met       0           0      792,902    0.703  4cc86e3
 28     views at each corner   routed     0.235     0.000     met       0           n/a    799,477    0.596  8668d52
 29     release 1.3            routed     0.235     0.000     met       0           0      799,477    0.596  8668d52
+30     macro input diodes     routed     0.412     0.000     met       0           0      804,084    0.598  4bb6301
+31     release 1.4            routed     0.412     0.000     met       0           0      804,084    0.598  a8bc3cd
 =====  =====================  =========  ========  ========  ========  ==========  =====  =========  =====  =======
 
 Runs 23 to 26 are the compact derivative ``xcor_compact``
@@ -76,7 +78,13 @@ macro clock trim on scaled leads changes both layouts
 run 22's, with run 22's sign-off slack. Run 29 is release 1.3, ``make
 signoff`` from a clean checkout with the views of every level, and its row
 gives revision A; every level rebuilt to its released database byte for
-byte (``r29_release.rst``).
+byte (``r29_release.rst``). Run 30 rebuilt revision A from its clock tree
+database in the project's checkout with a diode in front of every driven
+macro input, then revision B and the derivative, and its row gives revision
+A's sign-off run (``r30_macro_diodes.rst``). Its flow is that of commit
+``4bb6301`` up to the wording of one comment. Run 31 is release 1.4, ``make
+signoff`` from a clean checkout, which gave run 30's final databases byte
+for byte at every level (``r31_release.rst``).
 
 Run 01 placed a bring-up netlist with stand-in logic, so its figures are not
 recorded. Run 11 shows its figures after the tree, since its global route was
@@ -163,6 +171,14 @@ The runs that decided something have a record of their own:
   clone, release 1.1, repeating run 21 byte for byte. Its layout is shown in
   ``r22_final.png``, the area of revision B's change in ``r22_eco_area.png``,
   and its sign-off runs in ``r22_signoff.txt`` and ``r22_eco_signoff.txt``.
+
+- ``r30_macro_diodes.rst``: release 1.3's antenna fault at a macro address
+  pin, the diodes in front of the macro inputs, and the layer-by-layer
+  antenna check.
+- ``r31_release.rst``: ``make signoff`` of every level from a clean clone,
+  release 1.4, with its failed antenna steps and their result from the
+  corrected script. Revision A's layout is shown in ``r31_final.png`` and
+  its sign-off run in ``r31_signoff.txt``.
 
 The placed layout of run 10 is shown in ``r10_place.png``.
 

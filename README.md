@@ -12,55 +12,98 @@ Revision B adds early exit as a functional ECO on revision A's layout. The
 compact derivative `xcor_compact` is revision A's function in a die 15.3%
 smaller (`make LEVEL=xcor_compact`, specification section 14).
 
-![Routed layout, run 22](doc/layout.png)
+![Routed layout, run 31](doc/layout.png)
 
-The picture is the routed layout of run 22, revision A (made by `make
-image`): the burst store tower on the west edge, the FFT and accumulator
+The picture is the routed layout of revision A in release 1.4 (made by
+`make image` on run 30's final database, which run 31 rebuilt byte for
+byte): the burst store tower on the west edge, the FFT and accumulator
 tower on the east edge, and the logic between them. Fill cells and the
 supply grid are hidden.
 
 ## Status
 
-Release 1.3 is signed off. Run 29 is `make signoff THREADS=8` from a clean
-checkout of the release commit. It built revision A and the compact
-derivative from synthesis to GDS, revision B by its ECO, ran the sign-off
-command and the project's own checks on each level, and built and read back
-every level's hand-off views, and it ended with every step passed. The
-sign-off command gives SIGNOFF PASS for revision A (`signoff/xcor.toml`),
-revision B (`signoff/xcor_eco.toml`) and the compact derivative
-(`signoff/xcor_compact.toml`), also with `--release`, and `signoff/pending`
-is empty. Revisions A and B rebuilt to run 22's databases byte for byte,
-and the derivative to run 27's. `runs/r28_corner_views.rst` and
-`runs/r29_release.rst` give the views and clock report at each corner's
-parasitics and the release run.
+Release 1.4 puts an antenna diode in front of every macro input that logic
+drives. Run 31 is `make signoff THREADS=8` from a clean checkout of the
+release commit. The sign-off command gives SIGNOFF PASS for revision A
+(`signoff/xcor.toml`), revision B (`signoff/xcor_eco.toml`) and the compact
+derivative (`signoff/xcor_compact.toml`), also with `--release`, and
+`signoff/pending` is empty. Every project check of the run passed except
+the new layer-by-layer antenna check (`make antenna-strict`), whose three
+steps could not save their report and failed. The run as a whole therefore
+did not pass. The check's script was corrected after the release, and run
+on the release's GDS files it lists no gate over the limit at any level
+(`runs/r31_release.rst`).
 
 ## Targets and results
 
-Figures are from run 29, built by `make signoff THREADS=8` from a clean
-checkout of commit `8668d52`, at the slow corner (1.08 V, 125 C) with 5% OCV
-unless stated. Revisions A and B are byte for byte run 22's, and the
-derivative run 27's.
+Figures are from run 31, built by `make signoff THREADS=8` from a clean
+checkout of commit `a8bc3cd`, at the slow corner (1.08 V, 125 C) with 5% OCV
+unless stated. Every level's final database is byte for byte that of run
+30's trial build.
 
-| Target | Specification | Revision A (run 29) | Revision B (run 29) | Compact derivative (run 29) | Source |
+| Target | Specification | Revision A (run 31) | Revision B (run 31) | Compact derivative (run 31) | Source |
 |---|---|---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.235 ns | met, WNS +0.235 ns | met, WNS +0.278 ns | sign-off `slack` |
-| Hold, slow and fast | met | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.058 ns (fast) | met in both modes at every corner, WNS +0.072 ns (fast) | sign-off `slack` |
+| Core clock, setup | 118 MHz (8.474 ns) | met, WNS +0.412 ns | met, WNS +0.413 ns | met, WNS +0.234 ns | sign-off `slack` |
+| Hold, slow and fast | met | met in both modes at every corner, WNS +0.080 ns (fast) | met in both modes at every corner, WNS +0.080 ns (fast) | met in both modes at every corner, WNS +0.048 ns (fast) | sign-off `slack` |
 | Sample and AHB budgets | 10 ns in, 11 ns in and out | met, port registers within the skew limit | met | met | sign-off `sdc`, `clocks` |
 | Hypothesis | at most 16,000 cycles | 13,908 cycles at `WINDOW` 24, 14,024 at `WINDOW` 255 | as revision A with early exit off | as revision A | bench run `workload`, specification section 5 |
 | 32-point grid | 590,000 cycles (5 ms) | `CYCLES_REF` 11,509 + 32 x 13,908 = 456,565 cycles (3.87 ms) at `WINDOW` 24, 460,277 (3.90 ms) at `WINDOW` 255 | as revision A with early exit off; an exit ends the grid early | as revision A | bench run `workload` of each level, specification section 5 |
 | Standard cells | about 41,000 logic cells (corrected from 32,000) | 41,611 logic cells at `FFT_WIDTH` 14 | 61 cells added (57 of the patch, 4 fanout buffers), 36 spare cells taken over, none moved | revision A's netlist | synthesis, `eco_summary.txt` |
-| Outline and utilization | 1.5:1; 56% at RTL freeze and die at most 3,261,000 um2 (A, B); die at most 2,800,000 um2 (derivative) | die 2,206.1 x 1,478.0 um (3,260,542 um2); 55.9% at floorplan, 57.2% placed, 59.6% routed | same outline | die 2,030.4 x 1,360.8 um (2,762,968 um2); 66.1% at floorplan, 67.6% placed, 70.3% routed, a departure from 56% for die cost | sign-off `goals`, `make check-floorplan`, `make density` |
+| Outline and utilization | 1.5:1; 56% at RTL freeze and die at most 3,261,000 um2 (A, B); die at most 2,800,000 um2 (derivative) | die 2,206.1 x 1,478.0 um (3,260,542 um2); 55.9% at floorplan, 57.2% placed, 59.8% routed | same outline | die 2,030.4 x 1,360.8 um (2,762,968 um2); 66.1% at floorplan, 67.6% placed, 70.4% routed, a departure from 56% for die cost | sign-off `goals`, `make check-floorplan`, `make density` |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met; 0 rule violations, 0 opens and shorts | met; 0 rule violations | met; 0 rule violations | sign-off `routing` |
-| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.621 to 0.865 ns slow, 0.278 to 0.354 ns fast | clock tree of revision A, 0.622 to 0.865 ns slow, 0.278 ns or more fast | 0.715 to 0.858 ns slow, 0.306 to 0.355 ns fast, every lead at least 20 ps inside | `make clock-report`, each corner on its own scaled capacitance |
-| Hold network slack | at least 0.5 ns at the slow corner | 1.649 ns | 1.368 ns | 0.969 ns | `final_summary.txt`, `eco_summary.txt` |
-| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.081% (VSS), 0.061% (VDD) at 35.4 mW of the workload run | 0.081% (VSS), 0.061% (VDD) at 35.4 mW | 0.108% (VSS), 0.051% (VDD) at 34.6 mW | sign-off `power`, `ir` |
-| Slew, capacitance, fanout | Liberty limits, at least 5% inside | met at every corner; worst slew 0.503 of 0.595 ns, worst capacitance 52.1 of 64 fF | met at every corner | met at every corner; worst slew 0.512 of 0.595 ns, worst capacitance 53.4 of 64 fF | sign-off `electrical` |
+| Macro clock lead | 0.5 to 0.9 ns at the slow corner, at least 0.27 ns at the fast corner | 0.638 to 0.793 ns slow, 0.294 to 0.321 ns fast | clock tree of revision A, 0.639 to 0.794 ns slow, 0.294 to 0.321 ns fast | 0.637 to 0.857 ns slow, 0.300 to 0.346 ns fast, every lead at least 20 ps inside | `make clock-report`, each corner on its own scaled capacitance |
+| Hold network slack | at least 0.5 ns at the slow corner | 1.660 ns | 1.380 ns | 1.282 ns | `final_summary.txt`, `eco_summary.txt` |
+| Static IR drop | 3% per rail, fed at TopMetal2 crossings | 0.073% (VSS), 0.061% (VDD) at 35.4 mW of the workload run | 0.073% (VSS), 0.061% (VDD) at 35.4 mW | 0.111% (VSS), 0.052% (VDD) at 34.6 mW | sign-off `power`, `ir` |
+| Slew, capacitance, fanout | Liberty limits, at least 5% inside | met at every corner; worst slew 0.516 of 0.595 ns, worst capacitance 43.0 of 64 fF | met at every corner | met at every corner; worst slew 0.509 of 0.595 ns, worst capacitance 53.1 of 64 fF | sign-off `electrical` |
 | Full scan, 25 MHz shift | eight chains | 6 x 696 or 697, 467 and 107 flops, shift simulation passes | same chains, shift simulation passes | eight chains, shift simulation passes | `make scan-sim` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC that chip integration reads | built and read back; slow and fast SPEF and Liberty on 1.12 and 0.88 of the nominal capacitance; SDC of each mode and corner standing alone, every port's slack within 2 ps of the project's constraints | as revision A | as revision A | `make views` |
-| DRC, LVS, antennas | clean | clean (862 deck rules) | clean | clean (862 deck rules) | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean (862 deck rules); antenna deck counted layer by layer lists no gate | clean; layer by layer no gate | clean (862 deck rules); layer by layer one gate at 201.0, which stands | sign-off `drc`, `lvs`, `antenna`; `make antenna-strict` on the release GDS with the corrected script |
 | Resets of one domain | no asynchronous change in a running domain | no flop cleared by another domain's reset | as revision A | as revision A | `make reset-domains` |
 | Early exit (revision B) | ECO of at most 200 cells, equivalent to the changed RTL | n/a | 61 cells added and none moved by sign-off's count; equivalent to the changed RTL; frozen items unchanged | n/a | sign-off `frozen`, `goals`, `equiv` |
 
+
+## Release 1.4
+
+Release 1.4 is commit `a8bc3cd`, and its figures are recorded in the
+commit that follows commit `8dd0a08`, which changes only records and
+documents. It places an antenna diode in front of every macro input that
+logic drives, before global routing and again wherever global routing or
+the timing ECO stage has split an input from its diode (specification,
+section 10.4). Release 1.3's GDS of revisions A and B broke the kit's
+cumulative antenna ratio of 200 at `u_acc_im`'s `B_ADDR[7]` (244.6 counted
+layer by layer), which the sign-off command, the flow's check and the kit's
+own deck pass. `make antenna-strict` now runs the kit's deck with each
+diode or driver counted from the layer that joins it, and every lane of
+`make signoff` ends with it. Run 31 was `make signoff THREADS=8` in a clean
+clone of `a8bc3cd`, which stayed at that commit for the whole run. The
+locked limits were present for that clone, so `lock` was compared. It ended
+with `signoff: 23 passed, 3 failed of 26 steps` after 122 minutes, and its
+sign-off runs ended as follows.
+
+- Revision A: `SIGNOFF PASS xcor: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
+- Revision B: `SIGNOFF PASS xcor_eco: 31 passed; not applicable: rebuilt, levels, faults`, the same with `--release`
+- Derivative: `SIGNOFF PASS xcor_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults`, the same with `--release`
+
+The three failed steps are the new antenna check, which ran its deck and
+could not save the report, since KLayout reads a relative report path from
+the layout's folder. Commit `8dd0a08`, after the release, passes absolute
+paths. With it, the check on the release's GDS files lists no gate at
+revisions A and B and one gate of the derivative at 201.0, which stands
+(`runs/r31_release.rst`). It leaves open the following.
+
+- `make signoff` of the release did not pass as a whole, and the antenna
+  check's result rests on a run outside it with the corrected script.
+- The layer-by-layer antenna check lets a metal ratio from 200 to 220
+  stand. The derivative has one such gate, an input of an `sg13g2_and3_2`
+  at 201.0.
+- Four byte mask inputs of revisions A and B, and five of the derivative,
+  share a net with other byte mask pins and have their nearest diode 40 to
+  48 um away, beyond the 40 um that the final summary counts.
+- The timing ECO stage's macro clock trim still picks its moves on leads at
+  nominal capacitance.
+- RV-13 stays open in part. The derivative's worst setup path (+0.234 ns)
+  starts again at `u_combiner.delay_block[0][6]`, as revision A's did in
+  release 1.3. It was not analysed further.
 
 ## Release 1.3
 
