@@ -64,9 +64,9 @@ unless stated. Every level's final database is byte for byte that of run
 
 ## Release 1.4
 
-Release 1.4 is commit `a8bc3cd`, and its figures are recorded in the
-commit that follows commit `8dd0a08`, which changes only records and
-documents. It places an antenna diode in front of every macro input that
+Release 1.4 is commit `a8bc3cd`, and its figures are recorded in commit
+`3e3260f`, which changes only records and documents, with its own name added
+after it. It places an antenna diode in front of every macro input that
 logic drives, before global routing and again wherever global routing or
 the timing ECO stage has split an input from its diode (specification,
 section 10.4). Release 1.3's GDS of revisions A and B broke the kit's
