@@ -947,22 +947,23 @@ East     none
 -------------------
 
 Every macro input that logic drives has an antenna diode
-(``sg13g2_antennanp``) in front of its pin, within 40 um of it. The macro
-abstracts give each input's gate area and the metal of its own pin, and that
-metal alone reaches 41% of the cumulative ratio limit of 200 on the address
-pins. The router's antenna check also counts a driver for a net on every
-layer once any layer joins it, so a macro input net routed over Metal4 and
-Metal5 can break the limit in the GDS while that check passes. A diode next
-to the pin joins the net on the lowest layers, and the metal above no longer
-counts against the macro's gate. A tied input needs no diode, because its
-tie cell stands beside the pin.
+(``sg13g2_antennanp``) on its net in the first row in front of its pin. The
+macro's own wiring of an address pin reaches 41% of the cumulative ratio
+limit of 200 before any routed metal. The router's antenna check does not
+see the metal and gates inside the macros, and the kit's antenna deck
+counts a driver for a net on every layer once any layer joins it, so a macro
+input net routed over Metal4 and Metal5 can break the limit in the GDS while
+both checks pass. A diode next to the pin joins the net on the lowest
+layers, and the metal above no longer counts against the macro's gate. A
+tied input needs no diode, because its tie cell stands beside the pin.
 
 The diodes are placed before global routing. Global routing and the timing
 ECO stage place them again for any input that their repairs have moved to a
-net without one, and the final summary counts the inputs that are left
-without a diode. The GDS of every level is checked with the kit's antenna
-deck changed so that a diode or driver counts only from the layer that joins
-it (``make antenna-strict``).
+net without one. The final summary counts the inputs with no diode within
+40 um of the pin, where legalization may leave one a few microns further
+away. The GDS of every level is checked with the kit's antenna deck changed
+so that a diode or driver counts only from the layer that joins it
+(``make antenna-strict``).
 
 11 Power grid
 =============

@@ -355,8 +355,7 @@ The following gaps are known and not yet closed.
 - The antenna check lets a cumulative metal ratio from 200 to 220 stand.
   The derivative of release 1.4 has one such gate, an input of an
   ``sg13g2_and3_2`` in the capture area at 201.0 (``runs/r31_release.rst``).
-  The flow's own ``check_antennas`` does not see these, because it counts a
-  driver from the lowest layer of its net.
+  The flow's own ``check_antennas`` did not report it.
 - A macro input counts as protected by a diode on its net within 40 um of
   the pin. In release 1.4 four byte mask inputs of revisions A and B and
   five of the derivative share a net with other byte mask pins and have

@@ -2,12 +2,12 @@
 # diodes.tcl  Antenna diodes at the macro inputs
 # ----------------------------------------------------------------------------
 
-# The macro abstracts give each input its gate area and its pin's own metal,
-# but check_antennas counts a driver as protecting a net on layers below the
-# one that joins it, so a macro input net can break the kit's ratio in the
-# GDS while the flow's check passes. Every input of a macro that logic
-# drives therefore gets a diode in the first row in front of its pin. A tied
-# input needs none, since its tie cell stands beside the pin.
+# check_antennas does not see the metal and gates inside a macro, and the
+# kit's deck counts a driver on every layer once any layer joins it, so a
+# macro input net can break the ratio in the GDS while both pass. Every
+# input of a macro that logic drives therefore gets a diode in the first row
+# in front of its pin. A tied input needs none, since its tie cell stands
+# beside the pin.
 proc macro_input_pins {block} {
   set pins {}
   foreach inst [$block getInsts] {
